@@ -66,7 +66,8 @@ desc_credit      8     in   one credit returned in this cycle
 
 Per slice: 24 + 2 + 1 + 1 + 4 + 96 = 128 bits. ``desc_oif`` carries all eight
 fields of the block as written; fields at and above ``desc_count`` carry no
-meaning for the receiver but are sent unchanged.
+meaning for the receiver but are sent unchanged. A count above 8 is sent as
+written.
 
 Punt port, west edge
 ~~~~~~~~~~~~~~~~~~~~
@@ -192,8 +193,8 @@ index                function
 
 Software places an (S,G) entry in either way at the set given by that way's
 hash, and a (*,G) entry at its hash. Example: S = 10.1.2.3 (0x0A010203), G =
-239.1.1.1 (0xEF010101), V = 0: ``fold8(S)`` = 0x08, ``fold8(G)`` = 0xEE, way 0 set
-0xE6, way 1 set ``rotl8(0x08,1) ^ rotl8(0xEE,3)`` = 0x10 ^ 0x77 = 0x67, (*,G)
+239.1.1.1 (0xEF010101), V = 0: ``fold8(S)`` = 0x0A, ``fold8(G)`` = 0xEE, way 0 set
+0xE4, way 1 set ``rotl8(0x0A,1) ^ rotl8(0xEE,3)`` = 0x14 ^ 0x77 = 0x63, (*,G)
 entry 0xEE.
 
 Match
@@ -266,7 +267,8 @@ Acceptance
 * in the cycle before a lookup-table write or read uses its macro (one cycle
   per command);
 * while the job queue cannot take the jobs of every lookup already in the
-  pipeline (queue depth 8, ready low at 4 or more entries).
+  pipeline (queue depth 8; ready low at 4 or more entries, counting a job that
+  enters the queue in the same cycle).
 
 A slice accepts one lookup a cycle otherwise. Punts never lower ``req_ready``.
 
@@ -287,8 +289,9 @@ table command is issued. A list that lost a slot keeps priority until it has
 issued, so a steady stream of new lists can never starve a running one.
 
 Each context counts the blocks of its list. On the 256th block it forces
-``desc_last``, ends the list and pulses ``evt_list_cut``, so a looping or
-unwritten list ends.
+``desc_last`` and ends the list, so a looping or unwritten list ends. It pulses
+``evt_list_cut`` when that block's own last flag is clear, so a list of exactly
+256 blocks that ends itself counts no cut.
 
 Descriptor order: the blocks of one list leave in list order. Blocks of the two
 contexts interleave, in the order in which their reads were issued. A later
@@ -303,10 +306,14 @@ leaves reset. While it is high, ``desc_credit`` is discarded. The receiver must
 return one credit for each free entry only after ``desc_link_reset`` falls, and
 one for each entry it frees after that. A credit may be returned every cycle.
 
-The slice supports a receiver of up to 32 entries and a round trip (descriptor
-out to credit back) of up to 32 cycles; 32 entries then sustain one block a
-cycle. The credit counter holds at most 32; a credit that finds it full is
-dropped and pulses ``evt_credit_excess``.
+The slice supports a receiver of up to 32 entries. With 32 entries it sustains
+one block a cycle when a credit returns at most 29 cycles after the descriptor
+that freed it (cycle of ``desc_valid`` to cycle of ``desc_credit``, both at the
+north edge). The other three cycles of the 32 are spent inside the slice, from
+the read that takes the credit to ``desc_valid``, and in the credit's input
+register. The credit counter holds at most 32; a credit that finds it full is
+dropped and pulses ``evt_credit_excess``, even when a read takes a credit in the
+same cycle.
 
 On ``desc_link_reset`` the receiver discards every list whose last descriptor
 it has not received; the packets are lost with the reset.
@@ -325,8 +332,9 @@ it.
 Table commands
 --------------
 
-Commands arrive on ``tbl_*``, at least 16 cycles apart. A slice completes each
-within 8 cycles of its arrival.
+Commands arrive on ``tbl_*``, at least 16 cycles apart; the top keeps that
+spacing whatever the APB timing. A slice completes each within 8 cycles of its
+arrival.
 
 =================== =========================================================================
 command             effect in a slice
@@ -347,6 +355,8 @@ case                                       outcome
 ========================================== ================================================================
 lookup-table write against lookups         a lookup accepted before the blocked cycle sees the whole old entry; from the cycle after it, the whole new one
 OIF write against a walk of that block     the walk reads the whole old or the whole new block, by slot order
+range-entry write against lookups          a lookup whose hash cycle is before the write's cycle sees the old entry, later ones the new
+hit-bit read against a set                 the read returns the group as it stood before that cycle's set
 hit-bit set and clear in one cycle         the set wins: the bit stays set
 two contexts' descriptors                  per list in order; between lists free (slot order)
 punts of several slices                    per slice in order; between slices free
@@ -403,7 +413,7 @@ bits       field
 [108]      last flag
 ========== ==========================
 
-Range entry ``n`` (0 to 15):
+Range entry ``n`` (0 to ``RANGE_ENTRIES`` - 1):
 
 ======== =================
 bits     field
@@ -420,7 +430,7 @@ bits     field
 
 Hit bits: bit ``b`` of the slice's hit vector is (S,G) way ``w`` set ``s`` for
 ``b = 256w + s``, (*,G) entry ``e`` for ``b = 512 + e``, and range entry ``n`` for
-``b = 768 + n``. Group ``g`` (0 to 24) holds bits ``32g`` to ``32g+31``; a hit
+``b = 768 + n``, so up to 32 range entries fit. Group ``g`` (0 to 24) holds bits ``32g`` to ``32g+31``; a hit
 read returns the group in ``[31:0]``.
 
 After a core reset every SRAM word is zero, every range entry and hit bit is
@@ -438,7 +448,7 @@ offset name             type reset         fields
 ====== ================ ==== ============= ===========================================================
 0x000  ID               RO   0x4B4D4301    block identifier
 0x004  STATUS           RO   0             [0] core ready; [1] fence pending; [15:8] fence done per slice
-0x008  FENCE            WO   \-            any write starts a walk fence in every slice
+0x008  FENCE            WO   \-            a write starts a walk fence in every slice
 0x010  DATA0            RW   0             entry image [31:0]
 0x014  DATA1            RW   0             entry image [63:32]
 0x018  DATA2            RW   0             entry image [95:64]
@@ -452,19 +462,28 @@ offset name             type reset         fields
 0x044  ASSERT_DEPTH     RW   16            [15:0] bucket size in tokens
 0x048  REGISTER_RATE    RW   0x10000       as ASSERT_RATE
 0x04C  REGISTER_DEPTH   RW   16            as ASSERT_DEPTH
-0x050  PUNT_PASSED      RC   0             punts sent on the punt port
-0x054  BUCKET_DROP_A    RC   0             assert punts dropped by the bucket
-0x058  BUCKET_DROP_R    RC   0             register traps dropped by the bucket
-0x100  slice counters   RC   0             slice ``i`` counter ``k`` at 0x100 + 0x40i + 4k
+0x050  PUNT_PASSED      CNT  0             punts sent on the punt port
+0x054  BUCKET_DROP_A    CNT  0             assert punts dropped by the bucket
+0x058  BUCKET_DROP_R    CNT  0             register traps dropped by the bucket
+0x100  slice counters   CNT  0             slice ``i`` counter ``k`` at 0x100 + 0x40i + 4k
 ====== ================ ==== ============= ===========================================================
 
-Type RC: a read returns the count, and a write of any value clears it.
+Type CNT: a read returns the count, and a write of any value clears it. A
+clear and an event in the same cycle leave the count at zero.
+
+STATUS[0] is set once the core is ready. Because an access while the core is
+not ready ends with ``apb_pslverr``, software sees a core that is not ready as
+that error rather than as a zero in this bit. STATUS[1] is set by a FENCE write
+and clears when all eight slices report done. A FENCE write while STATUS[1] is
+set ends with ``apb_pslverr`` and changes nothing. A RATE or DEPTH write takes
+effect in the bucket's next update, one cycle after the write reaches the core.
 
 COMMAND: a write ends only when the command is done, so a read of RDATA after a
 read command returns its image. A write command goes to every slice (the slice
 field is ignored). A read or a hit-bit clear goes to the slice named. Allowed:
 write and read of tables 0 to 4, read of table 5, and hit-bit clear of table 5.
-Index limits: range 0 to 15, hit group 0 to 24, others 0 to 255. A clear takes
+Index limits: range 0 to ``RANGE_ENTRIES`` - 1 (16 entries in this
+release), hit group 0 to 24, others 0 to 255. A clear takes
 its mask from DATA0.
 
 Counters
@@ -509,7 +528,8 @@ Core reset alone
 
 The core reset is captured asynchronously and then synchronized to ``clk``. It
 is held inside for at least 16 cycles, however short the pulse at ``rst_n``, and
-then spread to the slices over a register pipeline. The port gates are registers
+then spread to the slices over a register pipeline of the same depth to every
+slice, so all slices enter and leave reset in the same cycle. The port gates are registers
 clocked by ``clk``: ``req_ready``, ``desc_valid`` and ``punt_valid`` fall, and
 ``desc_credit`` is ignored, no later than the first cycle in which any logic
 behind them is in reset, and they stay so until every slice has left reset.

@@ -1,0 +1,234 @@
+Kendal-MCR integration notes
+============================
+
+Kendal-MCR (``kendal_mcr``) is a hard block of about 613 x 255 um that serves
+eight ingress pipelines, one slice each. The chip has two, one per die half, and
+they share nothing. Each pipeline offers lookups on the south edge and receives
+OIF descriptors on a credit link on the north edge. Punts, APB, clocks, resets
+and scan are on the west edge. The fields of every port, the register map and
+the ordering rules are in the interface specification (Kendal-MCR interface).
+These notes cover what the chip around the block has to provide.
+
+Ports
+-----
+
+The block is timed against the delays below, with a ``BUFx4_ASAP7_75t_R``
+driving each input and 4 fF on each output. Setup uncertainty is 28 ps and hold
+uncertainty 8 ps. Every port switches through a buffer in the block's edge
+strips or west margin.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 8 46 14 10 22
+
+   * - edge
+     - ports
+     - pins
+     - clock
+     - delay, in and out
+   * - south
+     - ``req_valid``, ``req_vrf``, ``req_source``, ``req_group``, ``req_iif``, ``req_handle``, ``req_class``, ``req_direct``, ``req_dr``
+     - 904 in
+     - ``clk``
+     - 424 ps
+   * - south
+     - ``req_ready``
+     - 8 out
+     - ``clk``
+     - 424 ps
+   * - north
+     - ``desc_valid``, ``desc_handle``, ``desc_class``, ``desc_first``, ``desc_last``, ``desc_count``, ``desc_oif``, ``desc_link_reset``
+     - 1,040 out
+     - ``clk``
+     - 613 ps
+   * - north
+     - ``desc_credit``
+     - 8 in
+     - ``clk``
+     - 613 ps
+   * - west
+     - ``punt_*``
+     - 97 out, 1 in
+     - ``clk``
+     - 377 ps
+   * - west
+     - ``apb_*``, with ``apb_pclk`` and ``apb_presetn``
+     - 81 and the clock and reset
+     - ``apb_pclk``
+     - half the APB period (2.5 ns)
+   * - west
+     - ``clk``, ``rst_n``
+     - 2 in
+     - 
+     - clock, and a reset asserted asynchronously
+   * - west
+     - ``scan_en``, ``test_mode``, ``scan_in``, ``scan_out``
+     - 36 in, 34 out
+     - both
+     - 40% of the period in each mode
+
+Slice ``i`` of a top-level bus occupies bits ``[i*W +: W]``. Slices 0 to 3 are
+the south row from west to east, and slice ``i+4`` sits above slice ``i``. The
+pins of a slice's bits lie along its column, and pipeline ``i`` is best placed
+to reach them. The supply is taken from M8 and M9 over the whole block, and signals use
+M1 to M7. The pin order along each edge is given by the block's LEF.
+
+Clocks and resets
+-----------------
+
+============== =============================== ==============================================
+clock          frequency                       notes
+============== =============================== ==============================================
+``clk``        1.06 GHz (943 ps)               core, enters at the west edge level with the spine
+``apb_pclk``   200 MHz (5 ns)                  asynchronous to ``clk``
+both, shift    100 MHz (10 ns)                 with ``scan_en`` and ``test_mode`` at 1
+============== =============================== ==============================================
+
+Both resets are active low and may be asserted at any time, for any length,
+without regard to either clock. The block captures each one asynchronously and
+releases it through a synchronizer in its own domain. With ``test_mode`` at 1
+the synchronized resets are replaced by their ports.
+
+Core reset alone (``rst_n``)
+  The block holds its core in reset for at least 16 cycles, however short the
+  pulse. At the first clock edge after ``rst_n`` falls, ``req_ready``,
+  ``desc_valid`` and ``punt_valid`` go low and ``desc_credit`` is ignored, and
+  they stay so until every slice has left reset. ``desc_link_reset`` is high
+  over the same span and 64 cycles longer. Lookups, jobs, lists, punts and
+  credits in flight are lost. Every table is then cleared, with ``req_ready``
+  low, and all core registers, buckets and counters return to their reset
+  values. The block is ready again a little over 256 cycles after ``rst_n``
+  rises, most of that for the clear (the exact figure is not yet measured).
+  Until then every APB access ends at once with ``apb_pslverr``, and one that
+  was in progress when the reset came ends the same way.
+
+APB reset alone (``apb_presetn``)
+  ``apb_pready`` is low during the reset and for 4 ``apb_pclk`` cycles after
+  it, and an access in that time waits and is then served. Lookups, tables and
+  core registers are not affected. An operation that the core had already
+  started for an access cut off by the reset is completed, and its response is
+  discarded, so software cannot tell whether such a write took effect.
+
+Credit link receiver
+--------------------
+
+Each of the eight links needs a receiver at the replication engine. There is
+no ready signal. The slice sends a descriptor only when it holds a credit, and
+the receiver must take every descriptor it is sent.
+
+* The receiver may have up to 32 entries. It returns one credit on
+  ``desc_credit`` for each entry it frees, at most one a cycle, and never more
+  in all than it has entries. A credit that finds the slice's counter at 32 is
+  dropped and counted in ``CREDIT_EXCESS``, which points to a receiver fault.
+* The slice supports a round trip of up to 32 cycles from ``desc_valid`` to
+  ``desc_credit`` at the ports. The slice adds three cycles to each
+  credit's loop, and a receiver keeps one block a cycle only if its entries
+  cover the round trip plus three. With 32 entries that is a round trip of 29
+  cycles or less.
+* While ``desc_link_reset`` is high the receiver returns no credit, and any
+  credit it does return is discarded. It drops every list whose last
+  descriptor it has not received, because those packets are lost with the
+  reset. After ``desc_link_reset`` falls it returns one credit for each free
+  entry and then one for each entry it frees.
+* Descriptors of one list arrive in list order, from ``desc_first`` to
+  ``desc_last``. At most two lists are open on a link at a time, and their
+  blocks interleave. A later lookup's list can finish before an earlier one's,
+  so lists are told apart by ``desc_handle``.
+* ``desc_count`` gives the number of valid interfaces in ``desc_oif``. Fields
+  at and above it carry no meaning.
+
+Punt receiver
+-------------
+
+The punt port is one valid/ready port for all eight slices. A punt carries the
+reason (assert punt or register trap), the slice, and the packet's VRF,
+handle, source and group (``punt_group`` is ``req_group[27:0]``, because an IPv4
+group always begins 1110). The ingress pipeline keeps the packet's incoming
+interface and class with the handle.
+
+Punts of one slice arrive in order, and the order between slices is free. Punt
+latency has no bound, and ``punt_ready`` may stay low as long as needed without
+slowing lookups. A punt can be dropped, either at a full slice queue or by the
+token bucket of its reason, and the drop is only counted (``PUNT_DROP_A``,
+``PUNT_DROP_R``, ``BUCKET_DROP_A``, ``BUCKET_DROP_R``). The block gives no
+notice of a drop at its ports, so whatever holds a packet for its punt must be
+able to release it without one.
+
+Software rules
+--------------
+
+* Place an (S,G) entry in either way at the set given by that way's hash, and a
+  (\*,G) entry at its hash, using the functions in the interface specification
+  ("Keys and hashes"). A key whose two sets are both taken cannot be placed in
+  the (S,G) table.
+* Write an entry by writing ``DATA0`` to ``DATA3`` and then ``COMMAND``. The
+  ``COMMAND`` write ends only when every slice has done the command, so
+  commands are serialized by the APB transfer itself, and ``DATA`` may be
+  rewritten once it has ended. A read command leaves the image in ``RDATA0``
+  to ``RDATA3``.
+* To move an entry to a new list, write the new list's blocks, then the entry,
+  then ``FENCE``. Reuse the old blocks only when ``STATUS`` shows the fence
+  done in all eight slices. Write ``FENCE`` only while no fence is pending,
+  because the slices ignore a fence that arrives while one is pending, and it
+  would not cover the entries changed since the first.
+* After a core reset, wait until an access ends without ``apb_pslverr``. Every
+  table is then zero and every register at its reset value, and software loads
+  the tables and the bucket settings again.
+* After an APB reset alone, repeat any write that was in progress. Repeating a
+  write is harmless for each register in the map.
+* Counters are 32 bits and wrap, and a write clears one. ``LOOKUPS`` wraps
+  after about 4 s at one lookup a cycle, so it must be read more often than
+  that.
+* The lowest non-zero ``RATE`` is one token every 65,536 cycles, about 16,200
+  punts a second at 1.06 GHz. ``RATE`` = 0 stops a reason's punts once its
+  ``DEPTH`` tokens are spent.
+
+Power
+-----
+
+The block is designed for 3% static drop per rail from its bump pads to its
+cells, shared as 2.0% from the bumps to the slices' pins and 1.0% inside each
+slice.
+The package, bumps and the chip's grid come on top of that. The analysis
+takes 3 mW for each of the 56 SRAMs at full rate, an estimate because the
+kit's SRAM views are typical only.
+
+Hand-off views
+--------------
+
+The chip team receives the views below for both levels. Each Liberty view is
+written in a session with one corner loaded, and the slice's views are written
+from an SDC without a driving cell. ``make slice-views`` builds the slice's
+abstract, timing views and netlist into ``build/mcr_slice/views/``, which the top
+reads. The make target for the complete hand-off of both levels is not yet
+written.
+
+===================== ================================ ===============================
+view                  ``kendal_mcr``                   ``mcr_slice``
+===================== ================================ ===============================
+GDS                   yes                              yes
+LEF abstract          yes                              yes (``make slice-views``)
+Liberty               SS, TT and FF                    SS, TT and FF (``make slice-views``)
+netlist (Verilog)     yes                              yes (``make slice-views``)
+SPEF                  yes                              yes
+SDC                   ``func`` and ``shift``           ``func`` and ``shift``
+===================== ================================ ===============================
+
+The kit's ``fakeram_256x64`` has LEF, a typical Liberty view and a simulation
+model but no layout. The GDS therefore holds each SRAM as an empty cell of that
+name, and timing through the SRAMs is an estimate.
+
+Figures
+-------
+
+================================= ========================
+figure                            value
+================================= ========================
+lookups a cycle, each slice       not yet measured
+blocks a cycle, each slice        not yet measured
+uncontended latency               not yet measured
+setup and hold slack              not yet measured
+clock insertion delay             not yet measured
+power at the workload             not yet measured
+static IR drop, top and slice     not yet measured
+================================= ========================
