@@ -447,7 +447,7 @@ read-only register, or a command that the table below does not allow ends with
 offset name             type reset         fields
 ====== ================ ==== ============= ===========================================================
 0x000  ID               RO   0x4B4D4301    block identifier
-0x004  STATUS           RO   0             [0] core ready; [1] fence pending; [15:8] fence done per slice
+0x004  STATUS           RO   \-            [0] core ready; [1] fence pending; [15:8] fence done per slice
 0x008  FENCE            WO   \-            a write starts a walk fence in every slice
 0x010  DATA0            RW   0             entry image [31:0]
 0x014  DATA1            RW   0             entry image [63:32]
@@ -468,8 +468,8 @@ offset name             type reset         fields
 0x100  slice counters   CNT  0             slice ``i`` counter ``k`` at 0x100 + 0x40i + 4k
 ====== ================ ==== ============= ===========================================================
 
-Type CNT: a read returns the count, and a write of any value clears it. A
-clear and an event in the same cycle leave the count at zero.
+Type CNT: a read returns the count, and a write of any value clears it. An
+event in the same cycle as the clear is counted, so the count then reads 1.
 
 STATUS[0] is set once the core is ready. Because an access while the core is
 not ready ends with ``apb_pslverr``, software sees a core that is not ready as
@@ -526,14 +526,22 @@ Resets
 Core reset alone
 ~~~~~~~~~~~~~~~~
 
-The core reset is captured asynchronously and then synchronized to ``clk``. It
-is held inside for at least 16 cycles, however short the pulse at ``rst_n``, and
+The core reset is captured asynchronously and then synchronized to ``clk``, in
+its assertion as well as its release. It takes effect at the second or third
+rising edge of ``clk`` after ``rst_n`` falls (the third when the fall comes too
+close to an edge for the first synchronizer stage); we call that edge the reset
+edge. A transfer at the reset edge still completes, and none completes after it.
+The reset is held inside for at least 16 cycles, however short the pulse at ``rst_n``, and
 then spread to the slices over a register pipeline of the same depth to every
 slice, so all slices enter and leave reset in the same cycle. The port gates are registers
-clocked by ``clk``: ``req_ready``, ``desc_valid`` and ``punt_valid`` fall, and
-``desc_credit`` is ignored, no later than the first cycle in which any logic
-behind them is in reset, and they stay so until every slice has left reset.
-``desc_link_reset`` is high over the same span and 64 cycles more.
+clocked by ``clk``: ``req_ready``, ``desc_valid`` and ``punt_valid`` are low,
+and ``desc_credit`` is ignored, from the cycle after the reset edge, which is no
+later than the first cycle in which any logic behind them is in reset, and they
+stay so until every slice has left reset. The slices enter reset three cycles
+after the reset edge. ``desc_link_reset`` is high over the same span and 64
+cycles more. Because the port gates are registers, no port output changes
+between clock edges, so a receiver that is not in reset never samples a moving
+edge.
 
 Everything in flight is lost: lookups, jobs, lists, punts and credits. Every
 SRAM word is cleared afterwards (256 cycles, ``req_ready`` low), the range
@@ -541,15 +549,17 @@ entries, hit bits, buckets, counters and registers return to their reset
 values, and the APB side reports the core not ready until the clear is done.
 
 An APB access that is in progress when the core is reset ends with
-``apb_pslverr``. One that starts while the core is not ready ends at once with
+``apb_pslverr``, unless the core had already answered it; its effect is then
+undone by the reset like any other. One that starts while the core is not ready ends at once with
 ``apb_pslverr``. No access is lost, repeated or answered with another's data.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-While the APB side is in reset, and for 4 ``apb_pclk`` cycles after
-``apb_presetn`` rises, ``apb_pready`` is low. An access in that time waits and
-is then served normally. A core operation already started by an access that the
+``apb_pready`` falls at the first rising edge of ``apb_pclk`` after
+``apb_presetn`` falls, and stays low until at least the eighth rising edge after
+``apb_presetn`` rises. An access in that time waits and is then served
+normally. A core operation already started by an access that the
 APB reset cut off is completed by the core; its response is discarded. The core
 side and its tables are not affected.
 
