@@ -24,6 +24,7 @@
     "rtl/mcr_punt_arbiter.sv",
     "rtl/mcr_token_bucket.sv",
     "rtl/mcr_slice_counters.sv",
+    "rtl/mcr_local_flop.sv",
     "rtl/kendal_mcr.sv"
   ],
   "inc": [],

@@ -482,7 +482,7 @@ COMMAND: a write ends only when the command is done, so a read of RDATA after a
 read command returns its image. A write command goes to every slice (the slice
 field is ignored). A read or a hit-bit clear goes to the slice named. Allowed:
 write and read of tables 0 to 4, read of table 5, and hit-bit clear of table 5.
-Index limits: range 0 to ``RANGE_ENTRIES`` - 1 (22 entries in this
+Index limits: range 0 to ``RANGE_ENTRIES`` - 1 (21 entries in this
 release), hit group 0 to 24, others 0 to 255. A clear takes
 its mask from DATA0.
 

@@ -53,7 +53,7 @@ and is captured by the slice's south input register at the end of cycle 0.
      - hash
      - ``u_hash`` computes the two (S,G) sets and the (\*,G) index and drives
        address and enable of the five lookup macros. ``u_range`` matches all
-       22 range entries and selects the longest prefix.
+       21 range entries and selects the longest prefix.
      - the range winner, and the address in the five lookup macros
    * - 2
      - read and compare
@@ -114,7 +114,7 @@ Units
 unit                     instance                     job
 ======================== ============================ ==============================================================
 ``mcr_hash``             ``u_hash``                   set and index hashes, macro address and enable in cycle 1
-``mcr_range_table``      ``u_range``                  22 range entries in flops, prefix match and longest-prefix select
+``mcr_range_table``      ``u_range``                  21 range entries in flops, prefix match and longest-prefix select
 ``mcr_sg_table``         ``u_sg_way0``, ``u_sg_way1`` one (S,G) way: key and data macros and the key compare
 ``mcr_star_table``       ``u_star``                   the (\*,G) macro and its compare
 ``mcr_resolve``          ``u_resolve``                outcome, events, job and punt
@@ -319,8 +319,9 @@ outline at 1.3:1    about 142 x 109 um                    die 142.72 x 109.66 um
 The die height is then rounded so that the top M6 track lies on the north
 edge, where the north pins are. The range-table size (16 entries planned, 8 to
 24 accepted) moves the cell count most. The first synthesis at 16 entries gave
-21,014 cells, and 20, 22 and 24 entries gave 23,325, 25,342 and 27,777, so the
-release uses 22 entries, the nearest to the planned 25,000 (runs/sizing.rst).
+21,014 cells, and 20, 21, 22 and 24 entries gave 23,325, 24,868, 25,342 and
+27,777, so the release uses 21 entries, the nearest to the planned 25,000
+(runs/sizing.rst).
 The table above is from the 16-entry synthesis. Hold buffers for the macro inputs come out
 of the same area: the macros need 50 ps of hold at each corner, which takes up
 to about five buffers on each of a macro's 75 inputs.

@@ -54,9 +54,10 @@ module kendal_mcr (
   logic       core_reset_n;
   logic       apb_reset_n;
   logic       reset_root_n;
-  logic [3:0] reset_column_n;
+  logic [7:0] reset_column_n;
   logic [7:0] slice_reset_n;
-  logic [7:0] port_open;
+  logic [7:0] port_open_south;
+  logic [7:0] port_open_north;
   logic       punt_open;
 
   // APB crossing and registers
@@ -152,26 +153,38 @@ module kendal_mcr (
   );
 
   // slice reset pipeline, root then column then slice
+  // The column and slice stages, and the port gates, are kept as one copy for each slice and each die
+  // edge (mcr_local_flop), because one shared flop cannot reach the ports of both rows within a cycle.
   always_ff @(posedge clk) begin
     reset_root_n <= core_reset_n;
-  end
-
-  for (genvar column = 0; column < 4; column++) begin : g_reset_column
-    always_ff @(posedge clk) begin
-      reset_column_n[column] <= reset_root_n;
-    end
   end
 
   // Port gates fall with the top's own reset, three cycles ahead of the slices, and open only in the
   // cycle in which the slice itself leaves reset.
   for (genvar slice = 0; slice < 8; slice++) begin : g_reset_slice
-    always_ff @(posedge clk) begin
-      slice_reset_n[slice] <= reset_column_n[slice % 4];
-    end
+    mcr_local_flop u_column_stage (
+      .clk      (clk),
+      .data_in  (reset_root_n),
+      .data_out (reset_column_n[slice])
+    );
 
-    always_ff @(posedge clk) begin
-      port_open[slice] <= core_reset_n & slice_reset_n[slice];
-    end
+    mcr_local_flop u_slice_stage (
+      .clk      (clk),
+      .data_in  (reset_column_n[slice]),
+      .data_out (slice_reset_n[slice])
+    );
+
+    mcr_local_flop u_gate_south (
+      .clk      (clk),
+      .data_in  (core_reset_n & slice_reset_n[slice]),
+      .data_out (port_open_south[slice])
+    );
+
+    mcr_local_flop u_gate_north (
+      .clk      (clk),
+      .data_in  (core_reset_n & slice_reset_n[slice]),
+      .data_out (port_open_north[slice])
+    );
   end
 
   always_ff @(posedge clk) begin
@@ -213,7 +226,7 @@ module kendal_mcr (
       .desc_count        (desc_count[i*4 +: 4]),
       .desc_oif          (desc_oif[i*96 +: 96]),
       .desc_link_reset   (slice_desc_link_reset),
-      .desc_credit       (desc_credit[i] & port_open[i]),
+      .desc_credit       (desc_credit[i] & port_open_north[i]),
       .tbl_valid         (column_valid[i % 4]),
       .tbl_sel           (slice_select[i]),
       .tbl_op            (column_op[i % 4]),
@@ -246,9 +259,9 @@ module kendal_mcr (
     );
 
     // port gates
-    assign req_ready[i] = slice_req_ready & port_open[i];
-    assign desc_valid[i] = slice_desc_valid & port_open[i];
-    assign desc_link_reset[i] = slice_desc_link_reset | !port_open[i];
+    assign req_ready[i] = slice_req_ready & port_open_south[i];
+    assign desc_valid[i] = slice_desc_valid & port_open_north[i];
+    assign desc_link_reset[i] = slice_desc_link_reset | !port_open_north[i];
 
     mcr_slice_counters #(
       .SLICE (i)

@@ -4,7 +4,7 @@
 // which cover the 4 stages to the farthest column, its 8 cycles to complete, the 4 stages back and the
 // capture. Configuration registers and counters sit behind clock gates whose enables include the reset.
 module mcr_regs #(
-  parameter int RANGE_ENTRIES = 22
+  parameter int RANGE_ENTRIES = 21
 ) (
   input  logic         clk,
   input  logic         rst_n,

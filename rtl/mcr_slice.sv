@@ -4,7 +4,7 @@
 // cycle 6. Table commands from the spine share the lookup macros through mcr_table_port, which holds
 // req_ready low for the cycle before each command's macro cycle.
 module mcr_slice #(
-  parameter int RANGE_ENTRIES = 22
+  parameter int RANGE_ENTRIES = 21
 ) (
   input  logic         clk,
   input  logic         rst_n,

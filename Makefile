@@ -1,0 +1,163 @@
+# Kendal-MCR implementation flow: mcr_slice first, then kendal_mcr with the slice as a hardened block.
+# Each stage reruns when the content of its inputs changes: its stamp holds a hash of them.
+
+NUM_THREADS ?= 8
+PYTHON ?= python3
+PYTHON_EXE ?= python3
+export PYTHON_EXE
+YOSYS ?= yosys
+OPENROAD ?= openroad
+export TMPDIR := /tmp
+export NUM_THREADS
+
+BUILD := build
+SLICE := $(BUILD)/mcr_slice
+TOP := $(BUILD)/kendal_mcr
+
+rtl_files = $(shell $(PYTHON) -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' $(1))
+SLICE_RTL := $(call rtl_files,designs/mcr_slice.json)
+TOP_RTL := $(call rtl_files,design.json)
+
+SLICE_SDC := constraints/mcr_slice.func.sdc
+TOP_SDC := constraints/kendal_mcr.func.sdc
+
+FLOW := flow/tech.tcl flow/config.tcl
+STAGE := $(FLOW) flow/common.tcl
+SLICE_FLOW := flow/mcr_slice/config.tcl
+TOP_FLOW := flow/kendal_mcr/config.tcl
+
+# Views of the slice that the top reads, from this stage of the slice
+SLICE_VIEWS_FROM ?= 4_place
+SLICE_VIEWS := $(SLICE)/views/mcr_slice.lef $(foreach corner,SS TT FF,$(SLICE)/views/mcr_slice.$(corner).lib) \
+	$(SLICE)/views/mcr_slice.v
+
+# Stamp: the hash of the named files and settings, rewritten only when it changes
+define stamp
+	@mkdir -p $(@D)
+	@{ echo "threads $(NUM_THREADS) $(2)"; sha256sum $(1); } | sha256sum > $@.new
+	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
+endef
+
+# OpenROAD stage: level, script, log name, more settings
+define openroad_stage
+	@mkdir -p $(BUILD)/$(1)/logs
+	$(4) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(if $(filter mcr_slice,$(1)),$(SLICE_SDC),$(TOP_SDC)) \
+	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(2) \
+	  > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
+endef
+
+.PHONY: all ci-flow slice-synth slice-floorplan slice-pdn slice-place slice-views slice-ci slice-congestion \
+	top-synth top-floorplan top-pdn top-place top-congestion clean-slice clean-top FORCE
+FORCE:
+
+all: top-place
+
+slice-synth: $(SLICE)/1_synth.v
+slice-floorplan: $(SLICE)/2_floorplan.odb
+slice-pdn: $(SLICE)/3_pdn.odb
+slice-place: $(SLICE)/4_place.odb
+slice-views: $(SLICE_VIEWS)
+top-synth: $(TOP)/1_synth.v
+top-floorplan: $(TOP)/2_floorplan.odb
+top-pdn: $(TOP)/3_pdn.odb
+top-place: $(TOP)/4_place.odb
+
+# Slice synthesis
+$(SLICE)/.stamps/1_synth: FORCE
+	$(call stamp,$(SLICE_RTL) $(FLOW) $(SLICE_FLOW) flow/synth.tcl flow/abc_delay.script)
+
+$(SLICE)/1_synth.v: $(SLICE)/.stamps/1_synth
+	@mkdir -p $(SLICE)/logs
+	LEVEL=mcr_slice OUT_DIR=$(SLICE) RTL_FILES="$(SLICE_RTL)" $(YOSYS) -q -l $(SLICE)/logs/1_synth.log -c flow/synth.tcl
+	@grep -E " cells$$|Chip area" $(SLICE)/reports/synth_stat.txt | tail -2
+
+# Slice floorplan, macros, pins, taps and scan swap
+$(SLICE)/.stamps/2_floorplan: FORCE $(SLICE)/1_synth.v
+	$(call stamp,$(SLICE)/1_synth.v $(SLICE_SDC) $(STAGE) $(SLICE_FLOW) flow/floorplan.tcl \
+	  flow/mcr_slice/floorplan.tcl flow/mcr_slice/pins.tcl scripts/scan_swap.tcl)
+
+$(SLICE)/2_floorplan.odb: $(SLICE)/.stamps/2_floorplan
+	$(call openroad_stage,mcr_slice,flow/floorplan.tcl,2_floorplan)
+
+# Slice power grid
+$(SLICE)/.stamps/3_pdn: FORCE $(SLICE)/2_floorplan.odb
+	$(call stamp,$(SLICE)/2_floorplan.odb $(SLICE_SDC) $(STAGE) $(SLICE_FLOW) flow/pdn.tcl flow/mcr_slice/pdn.tcl)
+
+$(SLICE)/3_pdn.odb: $(SLICE)/.stamps/3_pdn
+	$(call openroad_stage,mcr_slice,flow/pdn.tcl,3_pdn)
+
+# Slice placement and scan stitching
+$(SLICE)/.stamps/4_place: FORCE $(SLICE)/3_pdn.odb
+	$(call stamp,$(SLICE)/3_pdn.odb $(SLICE_SDC) $(STAGE) $(SLICE_FLOW) flow/place.tcl \
+	  scripts/scan_stitch.tcl flow/shapes.tcl flow/image.py)
+
+$(SLICE)/4_place.odb: $(SLICE)/.stamps/4_place
+	$(call openroad_stage,mcr_slice,flow/place.tcl,4_place)
+	@cat $(SLICE)/reports/4_place.summary.txt
+
+# Slice views for the top: abstract LEF, netlist, and a timing model for each corner in a session of its own
+$(SLICE)/.stamps/views: FORCE $(SLICE)/$(SLICE_VIEWS_FROM).odb
+	$(call stamp,$(SLICE)/$(SLICE_VIEWS_FROM).odb $(SLICE_SDC) $(STAGE) $(SLICE_FLOW) flow/views.tcl,$(SLICE_VIEWS_FROM))
+
+$(SLICE)/views/mcr_slice.lef $(SLICE)/views/mcr_slice.v &: $(SLICE)/.stamps/views
+	$(call openroad_stage,mcr_slice,flow/views.tcl,views_abstract,STAGE_DB=$(SLICE_VIEWS_FROM) VIEW=abstract)
+
+$(SLICE)/views/mcr_slice.%.lib: $(SLICE)/.stamps/views
+	$(call openroad_stage,mcr_slice,flow/views.tcl,views_$*,STAGE_DB=$(SLICE_VIEWS_FROM) VIEW=$*)
+
+# CI: the slice through placement with its gate, and the top's synthesis
+ci-flow: slice-ci top-synth
+
+# Gate on the placed slice: fails on constraint, macro or supply faults
+slice-ci: $(SLICE)/4_place.odb
+	$(call openroad_stage,mcr_slice,flow/check_place.tcl,check_place)
+	@cat $(SLICE)/reports/check_place.txt
+
+# Global-route estimate of the placed slice
+slice-congestion: $(SLICE)/4_place.odb
+	$(call openroad_stage,mcr_slice,flow/congestion.tcl,congestion)
+	@grep -A12 "Final congestion report" $(SLICE)/logs/congestion.log
+
+# Top synthesis, with the slice as a black box
+$(TOP)/.stamps/1_synth: FORCE
+	$(call stamp,$(TOP_RTL) $(FLOW) $(TOP_FLOW) flow/synth.tcl flow/abc_delay.script)
+
+$(TOP)/1_synth.v: $(TOP)/.stamps/1_synth
+	@mkdir -p $(TOP)/logs
+	LEVEL=kendal_mcr OUT_DIR=$(TOP) RTL_FILES="$(TOP_RTL)" $(YOSYS) -q -l $(TOP)/logs/1_synth.log -c flow/synth.tcl
+	@grep -E " cells$$|Chip area" $(TOP)/reports/synth_stat.txt | tail -2
+
+# Top floorplan: slice rows, spine, strips, pins, taps and scan swap
+$(TOP)/.stamps/2_floorplan: FORCE $(TOP)/1_synth.v $(SLICE_VIEWS)
+	$(call stamp,$(TOP)/1_synth.v $(SLICE_VIEWS) $(TOP_SDC) $(STAGE) $(TOP_FLOW) flow/floorplan.tcl \
+	  flow/kendal_mcr/floorplan.tcl flow/kendal_mcr/pins.tcl scripts/scan_swap.tcl)
+
+$(TOP)/2_floorplan.odb: $(TOP)/.stamps/2_floorplan
+	$(call openroad_stage,kendal_mcr,flow/floorplan.tcl,2_floorplan)
+
+# Top power mesh
+$(TOP)/.stamps/3_pdn: FORCE $(TOP)/2_floorplan.odb
+	$(call stamp,$(TOP)/2_floorplan.odb $(TOP_SDC) $(STAGE) $(TOP_FLOW) flow/pdn.tcl flow/kendal_mcr/pdn.tcl)
+
+$(TOP)/3_pdn.odb: $(TOP)/.stamps/3_pdn
+	$(call openroad_stage,kendal_mcr,flow/pdn.tcl,3_pdn)
+
+# Top placement and scan stitching
+$(TOP)/.stamps/4_place: FORCE $(TOP)/3_pdn.odb
+	$(call stamp,$(TOP)/3_pdn.odb $(SLICE_VIEWS) $(TOP_SDC) $(STAGE) $(TOP_FLOW) flow/place.tcl \
+	  scripts/scan_stitch.tcl flow/shapes.tcl flow/image.py)
+
+$(TOP)/4_place.odb: $(TOP)/.stamps/4_place
+	$(call openroad_stage,kendal_mcr,flow/place.tcl,4_place)
+	@cat $(TOP)/reports/4_place.summary.txt
+
+# Global-route estimate of the placed top
+top-congestion: $(TOP)/4_place.odb
+	$(call openroad_stage,kendal_mcr,flow/congestion.tcl,congestion)
+	@grep -A12 "Final congestion report" $(TOP)/logs/congestion.log
+
+clean-slice:
+	rm -rf $(SLICE)
+
+clean-top:
+	rm -rf $(TOP)

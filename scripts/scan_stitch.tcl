@@ -1,0 +1,136 @@
+# Scan chains by location
+# The scan flops of each clock domain are cut by height into that domain's chains of equal
+# length. Each chain then runs east and back west through an even number of bands of its
+# strip, so that both of its ends lie at the west edge with the scan pins: scan_in to the
+# first SI, the last QN to scan_out. The chains invert, since SDFH has only QN.
+
+set block [ord::get_db_block]
+set band_um 10.0
+set dbu [$block getDbUnitsPerMicron]
+
+# Clock port behind a clock pin, through clock gates, buffers and inverters
+proc clock_source {iterm} {
+  set net [$iterm getNet]
+  for {set depth 0} {$depth < 32 && $net ne "NULL"} {incr depth} {
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "INPUT"} {
+        return [$bterm getName]
+      }
+    }
+    set driver ""
+    foreach candidate [$net getITerms] {
+      if {[$candidate isOutputSignal]} {
+        set driver $candidate
+      }
+    }
+    if {$driver eq ""} {
+      return ""
+    }
+    set inst [$driver getInst]
+    set input [$inst findITerm CLK]
+    if {$input eq "NULL"} {
+      set input [$inst findITerm A]
+    }
+    if {$input eq "NULL"} {
+      return ""
+    }
+    set net [$input getNet]
+  }
+  return ""
+}
+
+proc port_net {name} {
+  set block [ord::get_db_block]
+  set bterm [$block findBTerm $name]
+  if {$bterm eq "NULL"} {
+    error "no port $name"
+  }
+  set net [$bterm getNet]
+  if {$net eq "NULL"} {
+    set net [odb::dbNet_create $block $name]
+    $bterm connect $net
+  }
+  return [list $bterm $net]
+}
+
+# Scan flops by domain
+foreach inst [$block getInsts] {
+  if {![string match SDFH* [[$inst getMaster] getName]]} {
+    continue
+  }
+  set domain [clock_source [$inst findITerm CLK]]
+  if {![dict exists $scan_chains $domain]} {
+    error "scan flop [$inst getName] is clocked from '$domain', which has no chain"
+  }
+  lassign [$inst getLocation] x y
+  lappend flops($domain) [list $x $y $inst]
+}
+
+set report [open $out_dir/reports/scan_chains.txt w]
+set order [open $out_dir/scan_chains.txt w]
+dict for {domain chains} $scan_chains {
+  if {![info exists flops($domain)]} {
+    error "no scan flops on $domain"
+  }
+  set by_height [lsort -integer -index 1 $flops($domain)]
+  set total [llength $by_height]
+  set count [llength $chains]
+  set start 0
+  for {set k 0} {$k < $count} {incr k} {
+    set chain [lindex $chains $k]
+    set end [expr {($k + 1) * $total / $count}]
+    set strip [lrange $by_height $start [expr {$end - 1}]]
+    set start $end
+
+    # Out east and back west through the strip's bands
+    set low [lindex $strip 0 1]
+    set high [lindex $strip end 1]
+    set bands [expr {2 * max(1, round(($high - $low) / (2.0 * $band_um * $dbu)))}]
+    set height [expr {max(1.0, double($high - $low + 1) / $bands)}]
+    set ordered {}
+    foreach flop $strip {
+      lassign $flop x y inst
+      set band [expr {min($bands - 1, int(($y - $low) / $height))}]
+      lappend ordered [list $band [expr {$band % 2 ? -$x : $x}] $inst]
+    }
+    set members [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+
+    lassign [port_net "scan_in\[$chain\]"] scan_in input_net
+    set previous $input_net
+    puts $order "chain $chain scan_in\[$chain\]"
+    foreach member $members {
+      set inst [lindex $member 2]
+      [$inst findITerm SI] connect $previous
+      set output [$inst findITerm QN]
+      set previous [$output getNet]
+      if {$previous eq "NULL"} {
+        set previous [odb::dbNet_create $block [$inst getName]_qn]
+        $output connect $previous
+      }
+      puts $order "  [string map {\\ {}} [$inst getName]]"
+    }
+
+    # scan_out was tied low in the netlist; its tie cell goes.
+    lassign [port_net "scan_out\[$chain\]"] scan_out tied_net
+    foreach iterm [$tied_net getITerms] {
+      if {[$iterm isOutputSignal] && ![string match TIE* [[[$iterm getInst] getMaster] getName]]} {
+        error "scan_out\[$chain\] is driven by [[$iterm getInst] getName], not by a tie cell"
+      }
+    }
+    $scan_out disconnect
+    foreach iterm [$tied_net getITerms] {
+      set tie [$iterm getInst]
+      if {[string match TIE* [[$tie getMaster] getName]] && [llength [$tied_net getITerms]] == 1} {
+        odb::dbInst_destroy $tie
+      }
+    }
+    if {[llength [$tied_net getITerms]] == 0 && [llength [$tied_net getBTerms]] == 0} {
+      odb::dbNet_destroy $tied_net
+    }
+    $scan_out connect $previous
+    puts $order "chain $chain scan_out\[$chain\]"
+    puts $report [format "chain %2d  %-8s %5d flops" $chain $domain [llength $members]]
+  }
+}
+close $order
+close $report
