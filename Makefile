@@ -27,9 +27,11 @@ SLICE_FLOW := flow/mcr_slice/config.tcl
 TOP_FLOW := flow/kendal_mcr/config.tcl
 
 # Views of the slice that the top reads, from this stage of the slice
-SLICE_VIEWS_FROM ?= 4_place
+SLICE_VIEWS_FROM ?= final
 SLICE_VIEWS := $(SLICE)/views/mcr_slice.lef $(foreach corner,SS TT FF,$(SLICE)/views/mcr_slice.$(corner).lib) \
 	$(SLICE)/views/mcr_slice.v
+SLICE_HANDOFF := $(SLICE_VIEWS) $(foreach corner,SS TT FF,$(SLICE)/views/mcr_slice.$(corner).spef) \
+	$(SLICE)/views/mcr_slice.sdc
 
 # Stamp: the hash of the named files and settings, rewritten only when it changes
 define stamp
@@ -47,7 +49,9 @@ define openroad_stage
 endef
 
 .PHONY: all ci-flow slice-synth slice-floorplan slice-pdn slice-place slice-views slice-ci slice-congestion \
-	top-synth top-floorplan top-pdn top-place top-congestion clean-slice clean-top FORCE
+	top-synth top-floorplan top-pdn top-place top-congestion clean-slice clean-top FORCE \
+	slice-cts slice-global slice-route slice-eco slice-final slice-gds \
+	top-cts top-global top-route top-eco top-final top-gds
 FORCE:
 
 all: top-place
@@ -56,11 +60,23 @@ slice-synth: $(SLICE)/1_synth.v
 slice-floorplan: $(SLICE)/2_floorplan.odb
 slice-pdn: $(SLICE)/3_pdn.odb
 slice-place: $(SLICE)/4_place.odb
-slice-views: $(SLICE_VIEWS)
+slice-cts: $(SLICE)/5_cts.odb
+slice-global: $(SLICE)/6_1_global.odb
+slice-route: $(SLICE)/6_route.odb
+slice-eco: $(SLICE)/7_eco.odb
+slice-final: $(SLICE)/final.odb
+slice-gds: $(SLICE)/final.gds
+slice-views: $(SLICE_HANDOFF)
 top-synth: $(TOP)/1_synth.v
 top-floorplan: $(TOP)/2_floorplan.odb
 top-pdn: $(TOP)/3_pdn.odb
 top-place: $(TOP)/4_place.odb
+top-cts: $(TOP)/5_cts.odb
+top-global: $(TOP)/6_1_global.odb
+top-route: $(TOP)/6_route.odb
+top-eco: $(TOP)/7_eco.odb
+top-final: $(TOP)/final.odb
+top-gds: $(TOP)/final.gds
 
 # Slice synthesis
 $(SLICE)/.stamps/1_synth: FORCE
@@ -95,15 +111,75 @@ $(SLICE)/4_place.odb: $(SLICE)/.stamps/4_place
 	$(call openroad_stage,mcr_slice,flow/place.tcl,4_place)
 	@cat $(SLICE)/reports/4_place.summary.txt
 
-# Slice views for the top: abstract LEF, netlist, and a timing model for each corner in a session of its own
+# Slice views for the top, from the final slice: abstract LEF and netlist, and for each corner
+# a timing model and parasitics in a session of its own
 $(SLICE)/.stamps/views: FORCE $(SLICE)/$(SLICE_VIEWS_FROM).odb
 	$(call stamp,$(SLICE)/$(SLICE_VIEWS_FROM).odb $(SLICE_SDC) $(STAGE) $(SLICE_FLOW) flow/views.tcl,$(SLICE_VIEWS_FROM))
 
 $(SLICE)/views/mcr_slice.lef $(SLICE)/views/mcr_slice.v &: $(SLICE)/.stamps/views
 	$(call openroad_stage,mcr_slice,flow/views.tcl,views_abstract,STAGE_DB=$(SLICE_VIEWS_FROM) VIEW=abstract)
 
-$(SLICE)/views/mcr_slice.%.lib: $(SLICE)/.stamps/views
+$(SLICE)/views/mcr_slice.%.lib $(SLICE)/views/mcr_slice.%.spef &: $(SLICE)/.stamps/views
 	$(call openroad_stage,mcr_slice,flow/views.tcl,views_$*,STAGE_DB=$(SLICE_VIEWS_FROM) VIEW=$*)
+
+$(SLICE)/views/mcr_slice.sdc: $(SLICE_SDC) $(SLICE)/.stamps/views
+	cp $(SLICE_SDC) $@
+
+# Back end of one level: clock tree, global route, detailed route, ECO, finish and stream-out.
+# Arguments: level, SDC, and other inputs whose change reruns the clock tree.
+define back_end
+$(BUILD)/$(1)/.stamps/5_cts: FORCE $(BUILD)/$(1)/4_place.odb
+	$$(call stamp,$(BUILD)/$(1)/4_place.odb $(2) $(3) $$(STAGE) flow/$(1)/config.tcl flow/cts.tcl \
+	  $$(wildcard flow/$(1)/cts.tcl))
+
+$(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/.stamps/5_cts
+	$$(call openroad_stage,$(1),flow/cts.tcl,5_cts)
+	@cat $(BUILD)/$(1)/reports/5_cts.summary.txt
+
+$(BUILD)/$(1)/.stamps/6_1_global: FORCE $(BUILD)/$(1)/5_cts.odb
+	$$(call stamp,$(BUILD)/$(1)/5_cts.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/route.tcl \
+	  $$(wildcard flow/$(1)/route.tcl))
+
+$(BUILD)/$(1)/6_1_global.odb: $(BUILD)/$(1)/.stamps/6_1_global
+	$$(call openroad_stage,$(1),flow/route.tcl,6_1_global,ROUTE_STEP=global)
+	@grep -A12 "Final congestion report" $(BUILD)/$(1)/logs/6_1_global.log | tail -13
+	@cat $(BUILD)/$(1)/reports/6_1_global.summary.txt
+
+$(BUILD)/$(1)/.stamps/6_route: FORCE $(BUILD)/$(1)/6_1_global.odb
+	$$(call stamp,$(BUILD)/$(1)/6_1_global.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/route.tcl \
+	  flow/shapes.tcl flow/image.py $$(wildcard flow/$(1)/route.tcl))
+
+$(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/.stamps/6_route
+	$$(call openroad_stage,$(1),flow/route.tcl,6_route,ROUTE_STEP=detail)
+	@grep "Total number of violations" $(BUILD)/$(1)/logs/6_route.log | tail -1
+	@cat $(BUILD)/$(1)/reports/6_route.summary.txt
+
+$(BUILD)/$(1)/.stamps/7_eco: FORCE $(BUILD)/$(1)/6_route.odb
+	$$(call stamp,$(BUILD)/$(1)/6_route.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
+	  $$(wildcard flow/$(1)/eco.tcl))
+
+$(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/.stamps/7_eco
+	$$(call openroad_stage,$(1),flow/eco.tcl,7_eco)
+	@cat $(BUILD)/$(1)/reports/7_eco.summary.txt
+
+$(BUILD)/$(1)/.stamps/final: FORCE $(BUILD)/$(1)/7_eco.odb
+	$$(call stamp,$(BUILD)/$(1)/7_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/finish.tcl \
+	  $$(wildcard flow/$(1)/finish.tcl))
+
+$(BUILD)/$(1)/final.odb $(BUILD)/$(1)/final.def $(BUILD)/$(1)/final.v &: $(BUILD)/$(1)/.stamps/final
+	$$(call openroad_stage,$(1),flow/finish.tcl,8_final,FINISH_STEP=database)
+	@cat $(BUILD)/$(1)/reports/final.summary.txt
+
+$(BUILD)/$(1)/.stamps/gds: FORCE $(BUILD)/$(1)/final.def
+	$$(call stamp,$(BUILD)/$(1)/final.def $$(FLOW) flow/finish.tcl flow/stream.py)
+
+$(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/.stamps/gds
+	$$(call openroad_stage,$(1),flow/finish.tcl,8_gds,FINISH_STEP=stream)
+	@tail -1 $(BUILD)/$(1)/logs/8_gds.log
+endef
+
+$(eval $(call back_end,mcr_slice,$(SLICE_SDC)))
+$(eval $(call back_end,kendal_mcr,$(TOP_SDC),$(SLICE_VIEWS)))
 
 # CI: the slice through placement with its gate, and the top's synthesis
 ci-flow: slice-ci top-synth
@@ -161,3 +237,13 @@ clean-slice:
 
 clean-top:
 	rm -rf $(TOP)
+
+# Continuous integration: the sign-off command on the RTL and bench, the slice through placement,
+# early sign-off of both levels and the project's own checks
+.PHONY: ci check-bad-inputs
+ci:
+	bash scripts/ci.sh
+
+# Each project check on its bad input, which it must fail
+check-bad-inputs:
+	bash scripts/ci.sh bad_inputs

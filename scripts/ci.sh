@@ -91,9 +91,9 @@ runs() {
   [[ $wanted == *" $1 "* ]]
 }
 
-# Sources: lock, design and the testbench
+# Sources: lock, design, the testbench, its coverage and mutants
 runs signoff && step signoff 60m \
-  signoff run signoff/kendal_mcr.toml --only lock,design,bench -j $threads --out $out/signoff_kendal_mcr
+  signoff run signoff/kendal_mcr.toml --only lock,design,bench,coverage,mutants -j $threads --out $out/signoff_kendal_mcr
 
 # The slice through global placement, and the top's synthesis
 runs flow && step flow 75m make ci-flow

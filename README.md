@@ -1,0 +1,76 @@
+# Kendal-MCR
+
+Kendal-MCR is the PIM-SM multicast replication lookup of a core-router
+forwarding ASIC, built in ASAP7 for 1.06 GHz (943 ps). One block serves eight
+ingress pipelines through eight identical hardened slices (`mcr_slice`) and a
+top spine (`kendal_mcr`). Each slice takes one 112-bit lookup a cycle, matches
+it against a two-way (S,G) table, a (*,G) table and a group-range table, makes
+the RPF decision, and walks the winner's OIF list into 128-bit descriptors on a
+credit link, one block a cycle. The spine holds the APB slave and its clock
+crossing, the table-write broadcast, the punt merge with its token buckets and
+the per-slice counters. The memory release withdraws the 256x128 SRAM, so every
+table sits in `fakeram_256x64` macros: seven a slice, 56 in the block, at the
+same six-cycle lookup latency.
+
+![placed slice](runs/img/slice_place_r22.png)
+
+The picture is the slice after placement (run P3 in `runs/runs.rst`): the
+(S,G), (*,G) and OIF macros in grey, cells coloured by unit.
+
+## Status
+
+**Not signed off.** The RTL, testbench, constraints and both levels through
+placement are done; clock trees, routing, GDS and the sign-off runs of both
+levels are in progress. `signoff/pending` lists every open item with its
+figure.
+
+| target | specification | measured | run |
+|---|---|---|---|
+| core clock, slice placed at SS (5% OCV, 28 ps uncertainty) | 943 ps, WNS >= 0 | +1.1 ps (22 range entries) | P3 |
+| core clock, top placed at SS | 943 ps, WNS >= 0 | -274 ps | P4 (fixed in RTL since, not yet rerun) |
+| lookups per cycle, slowest slice | 1.0 | 1.0 | bench workload |
+| blocks per cycle, slowest slice | 1.0 | 1.0 | bench workload |
+| latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run | bench, every run |
+| withdrawn 256x128 shape | no instance at any level | none | `scripts/check_withdrawn_shape.py` |
+| slice cells | about 25,000 (range entries 8 to 24) | 24,868 synthesized at 21 entries | runs/sizing.rst |
+| top cells | about 14,000 | 25,325 synthesized | P4 |
+| slice outline and utilization | 1.3:1 at 53% | 1.298:1, 52.6% | P3 |
+| block outline | about 2.4:1 | 2.39:1 | P4 |
+| channels between slices | at most 12 um | 10.2 um | P4 |
+| SLVT share | at most 25% | 0.2% slice, 0.9% top | P3, P4 |
+| static IR drop | 3% per rail (1% slice, 2% top) | not yet measured | |
+| coverage, lines and branches | 90% | 99.4% and 98.4% | signoff coverage |
+| mutants caught | 26 of 30, 14 of 20 control | 23 of 30, 16 of 20 | signoff mutants |
+
+## Building and testing
+
+The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
+command on the RTL and testbench (`lock`, `design`, `bench`, `coverage`,
+`mutants`), the slice flow through placement with its gate, the early
+sign-off of both levels, and the project's floorplan and withdrawn-shape
+checks, and closes with a line `N passed, M failed`.
+
+`make signoff` rebuilds both levels from a clean checkout to GDS and runs the
+sign-off command and the project's own scripts on each. It takes hours.
+
+## Tools
+
+The project needs the `signoff` command installed on the machine; only its
+SIGNOFF PASS counts as signed off, and the project writes no copy or wrapper of
+its checks. It also needs Yosys (with read_slang), OpenROAD, Verilator, Icarus
+Verilog, KLayout and OpenROAD-flow-scripts' ASAP7 platform, which the flow reads
+where it lies.
+
+## Layout of the repository
+
+| folder | contents |
+|---|---|
+| `rtl/` | SystemVerilog, one module a file |
+| `tb/` | the self-checking top-level testbench, and the project's scan-shift and four-state benches |
+| `model/` | the Python reference model and the generator of `tests/cases/` |
+| `constraints/` | SDC by level and mode |
+| `flow/` | Yosys and OpenROAD scripts, one a stage, and the technology set-up |
+| `signoff/` | sign-off configurations, locked limits and the pending list |
+| `scripts/` | the project's own checks and CI steps |
+| `doc/` | specification (`plan.rst`, `interface.rst`, `memory_map.rst`), review, integration notes |
+| `runs/` | the table of runs, run records, pictures and report excerpts |
