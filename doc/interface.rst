@@ -556,10 +556,12 @@ undone by the reset like any other. One that starts while the core is not ready 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
-``apb_pready`` falls at the first rising edge of ``apb_pclk`` after
-``apb_presetn`` falls, and stays low until at least the eighth rising edge after
-``apb_presetn`` rises. An access in that time waits and is then served
-normally. A core operation already started by an access that the
+The APB reset is taken into the ``apb_pclk`` domain like the core reset: it
+takes effect at the second or third rising edge of ``apb_pclk`` after
+``apb_presetn`` falls (the APB reset edge), and an access can still end at that
+edge. ``apb_pready`` is low after the APB reset edge and until at least the
+eighth rising edge after ``apb_presetn`` rises, however short the pulse. An
+access in that time waits and is then served normally. A core operation already started by an access that the
 APB reset cut off is completed by the core; its response is discarded. The core
 side and its tables are not affected.
 

@@ -2,13 +2,14 @@
 // Self-checking top-level testbench of kendal_mcr; the run is chosen with +test=NAME
 module kendal_mcr_tb;
 
-  // Range entries of this release
-  localparam int RANGE_ENTRIES = 22;
+  // Range entries: the shadow has room for 32, and the count of this release is taken from the
+  // cases, where the long-prefix range set writes every entry
+  localparam int RANGE_SPACE = 32;
 
   // Loop bounds as variables, so that the simulator keeps these loops rolled
   int slice_total = 8;
   int line_total = 64;
-  int range_total = RANGE_ENTRIES;
+  int range_entries = 0;
   int counter_total = 9;
   int group_bits = 32;
   int group_total = 25;
@@ -236,7 +237,11 @@ module kendal_mcr_tb;
         stream_start[id] = k;
       stream_size[id]++;
     end
-    if (table_mem[0][151:144] == 8'hFF || stream_size[STREAM_WORKLOAD] == 0) begin
+    for (int k = 0; k < 1024 && table_mem[k][151:144] != 8'hFF; k++)
+      if (int'(table_mem[k][151:144]) == PHASE_RANGE_LONG && int'(table_mem[k][143:136]) == 4)
+        range_entries++;
+    if (table_mem[0][151:144] == 8'hFF || stream_size[STREAM_WORKLOAD] == 0 || range_entries == 0
+        || range_entries > RANGE_SPACE) begin
       error("tests/cases could not be read");
       finish_run();
     end

@@ -103,17 +103,18 @@ initial begin : apb_master
   end
 end
 
-// apb_pready in an APB reset: it may still be high at the first rising edge after apb_presetn
-// falls, and must be low at every later edge of the reset and at the first seven after it rises
+// apb_pready in an APB reset: the reset takes effect at the second or third rising edge after
+// apb_presetn falls, so pready may still be high up to that edge. It must be low at every later edge
+// of the reset and at the first seven after apb_presetn rises, however short the pulse.
 int      apb_edges_since_rise = 1000;
-int      apb_edges_since_fall = 0;
+int      apb_edges_since_fall = 1000;
 realtime apb_rise_time = 0;
 
-always @(posedge apb_pclk)
+always @(posedge apb_pclk) begin
+  apb_edges_since_fall++;
   if (apb_presetn)
     apb_edges_since_rise++;
-  else
-    apb_edges_since_fall++;
+end
 
 always @(posedge apb_presetn) begin
   apb_edges_since_rise = 0;
@@ -125,10 +126,10 @@ always @(negedge apb_presetn)
 
 always @(negedge apb_pclk) begin
   #0.2;
-  if (apb_pready && !apb_presetn && apb_edges_since_fall >= 1)
-    error($sformatf("apb_pready high at %0.1f ns while the APB side is in reset (psel %0d, penable %0d)", $realtime, apb_psel,
-                    apb_penable));
-  if (apb_pready && apb_presetn && apb_edges_since_rise < 7)
+  if (apb_pready && !apb_presetn && apb_edges_since_fall >= 3)
+    error($sformatf("apb_pready high at %0.1f ns, after the reset edge of an APB reset (psel %0d, penable %0d)", $realtime,
+                    apb_psel, apb_penable));
+  if (apb_pready && apb_presetn && apb_edges_since_fall >= 3 && apb_edges_since_rise < 7)
     error($sformatf("apb_pready high at %0.1f ns, rising edge %0d after apb_presetn rose, before the eighth (psel %0d, penable %0d)",
                     $realtime, apb_edges_since_rise + 1, apb_psel, apb_penable));
 end

@@ -59,7 +59,7 @@ endclass
 logic [127:0] sh_sg [2][256];
 logic [63:0]  sh_star [256];
 logic [127:0] sh_oif [256];
-logic [68:0]  sh_range [RANGE_ENTRIES];
+logic [68:0]  sh_range [RANGE_SPACE];
 
 function automatic void shadow_clear();
   for (int i = 0; i < 256; i++) begin
@@ -68,7 +68,7 @@ function automatic void shadow_clear();
     sh_star[i] = '0;
     sh_oif[i] = '0;
   end
-  for (int n = 0; n < range_total; n++)
+  for (int n = 0; n < range_entries; n++)
     sh_range[n] = '0;
 endfunction
 
@@ -151,7 +151,7 @@ function automatic outcome_t model_lookup(input request_t q, input int override_
   hit_star = st[0] && st[8:1] == q.vrf && st[40:9] == q.group;
   best = -1;
   winner_range = -1;
-  for (int n = 0; n < range_total; n++) begin
+  for (int n = 0; n < range_entries; n++) begin
     rg = (override_table == 4 && override_index == n) ? override_image[68:0] : sh_range[n];
     length = int'(rg[46:41]) > 32 ? 32 : int'(rg[46:41]);
     if (rg[0] && rg[8:1] == q.vrf && length > best) begin

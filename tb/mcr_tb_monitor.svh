@@ -233,7 +233,7 @@ function automatic item_t stream_item(input int stream, input int k);
 endfunction
 
 function automatic void gen_stream_on(input int s, input int stream, input int period, input int first = 0,
-                             input int count = -1, input int left = -1);
+                                      input int count = -1, input int left = -1);
   gen_stream[s] = stream;
   gen_first[s] = first;
   gen_count[s] = count < 0 ? stream_size[stream] - first : count;
@@ -257,7 +257,7 @@ function automatic void gen_push(input int s, input int stream, input int k, inp
 endfunction
 
 function automatic void rx_configure(input int s, input int size, input int forward_delay, input int back_delay,
-                            input int free_after, input int credit_gap = 1);
+                                     input int free_after, input int credit_gap = 1);
   if (size > rx_size[s] && !rx_in_reset[s])
     rx_owed[s] += size - rx_size[s];
   rx_size[s] = size;

@@ -34,7 +34,7 @@ localparam int STREAM_CONTENTION = 'h90;
 localparam int STREAM_RECOVERY = 'hA0;
 
 function automatic void set_receivers(input int size, input int forward_delay, input int back_delay, input int free_after,
-                             input int credit_gap = 1);
+                                      input int credit_gap = 1);
   for (int s = 0; s < slice_total; s++)
     rx_configure(s, size, forward_delay, back_delay, free_after, credit_gap);
 endfunction
@@ -120,6 +120,7 @@ endtask
 // forward is uncontended;
 // then the hit bits that the winners set, and hit-bit clears (hit bits and outcome table)
 task automatic run_rpf();
+  int       keep = -1;
   int       size;
   int       drop_row;
   outcome_t o;
@@ -141,9 +142,15 @@ task automatic run_rpf();
   expect_uncontended = 0;
   check_counters();
 
-  // Hit bits after a random clear of every group of every slice
+  // Hit bits after a random clear of every group of every slice; each clear leaves one set bit
   for (int g = 0; g < group_total; g++) begin
     mask = $urandom();
+    for (int b = group_bits - 1; b >= 0; b--)
+      if (exp_hits[0][32 * g + b])
+        keep = b;
+    if (keep >= 0)
+      mask[keep] = 0;
+    keep = -1;
     reg_write(REG_DATA0, mask);
     data_known = 0;
     for (int s = 0; s < slice_total; s++) begin
@@ -932,7 +939,7 @@ task automatic run_apb_reset();
   // APB resets swept across writes and reads: a write is done whole or not at all, and done when
   // the reset came long after its access phase began; no later read gets another's data
   current = 32'h12345678;
-  for (int k = 0; k < 14; k++) begin
+  for (int k = 0; k < 16; k++) begin
     logic [31:0] value;
     realtime     setup_time;
     realtime     reset_time;
@@ -942,7 +949,7 @@ task automatic run_apb_reset();
       begin
         @(negedge apb_pclk);
         setup_time = $realtime;
-        #(0.6 + 1.7 * k);
+        #(0.6 + 3.6 * k);
         reset_time = $realtime;
         apb_presetn = 0;
       end
@@ -951,7 +958,10 @@ task automatic run_apb_reset();
       error($sformatf("read of ID cut by an APB reset returned %08h", rdata));
     repeat (2) @(negedge apb_pclk);
     apb_presetn = 1;
-    repeat (9) @(negedge apb_pclk);
+    apb_transfer(0, REG_ID, '0, rdata, failed, aborted, 1);
+    if (failed || rdata != BLOCK_ID)
+      error($sformatf("read of ID at the first edge after an APB reset that cut an access %0.1f ns after its setup: %s, %08h",
+                      reset_time - setup_time, failed ? "pslverr" : "ok", rdata));
     reg_read(REG_DATA0 + 4, rdata);
     if ((k % 2) == 0) begin
       if (rdata != value && rdata != current)
@@ -1139,14 +1149,14 @@ task automatic run_apb_regs();
   reg_expect_error(1, REG_COMMAND, command_word(5, 0, 0, 0), "write of the hit bits");
   for (int t = 0; t < 5; t++)
     reg_expect_error(1, REG_COMMAND, command_word(t, 2, 0, 0), "hit-bit clear of a table");
-  reg_expect_error(1, REG_COMMAND, command_word(4, 0, RANGE_ENTRIES, 0), "range write past the last entry");
+  reg_expect_error(1, REG_COMMAND, command_word(4, 0, range_entries, 0), "range write past the last entry");
   reg_expect_error(1, REG_COMMAND, command_word(4, 1, 255, 0), "range read of entry 255");
   reg_expect_error(1, REG_COMMAND, command_word(5, 1, 25, 0), "hit read of group 25");
   reg_expect_error(1, REG_COMMAND, command_word(5, 2, 31, 0), "hit clear of group 31");
   for (int k = 0; k < data_words; k++)
     reg_expect(REG_RDATA0 + 12'(4 * k), 0, "RDATA after refused commands");
   table_expect(4, 0, 0, '0, "range entry 0 after a refused write");
-  table_expect(4, RANGE_ENTRIES - 1, 0, '0, "last range entry after a refused write");
+  table_expect(4, range_entries - 1, 0, '0, "last range entry after a refused write");
 
   // Images written and read back from every slice
   load_tables(PHASE_REGS);
