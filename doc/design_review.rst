@@ -146,8 +146,11 @@ run or layout run that covers it.
        reset in mid-cycle cuts the signal at a receiver that is not in reset,
        which can capture a runt pulse or a partial transfer.
      - high
-     - The port gates are ``clk`` registers.
-     - core_reset
+     - The reset is taken into the ``clk`` domain on its assertion as well as
+       its release, and the port gates are ``clk`` registers that close at the
+       same edge as the top's logic enters reset. The APB reset is treated the
+       same way for ``apb_pready``.
+     - core_reset, apb_reset
    * - S5
      - A core reset shorter than the reset pipeline ends before the slices have
        seen it, and the ports open again while the slices are only now being
