@@ -68,8 +68,16 @@
     "plusargs": [
       "+test=workload",
       "+test=rpf",
+      "+test=table_write",
+      "+test=punt_bucket",
       "+test=credit_stall",
-      "+test=core_reset"
+      "+test=long_lists",
+      "+test=fence",
+      "+test=core_reset",
+      "+test=apb_reset",
+      "+test=first_access",
+      "+test=apb_regs",
+      "+test=contention"
     ],
     "instance": "dut.g_slice[0].u_slice"
   },
