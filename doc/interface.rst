@@ -64,7 +64,8 @@ desc_link_reset  8     out  the link is in reset; the receiver must return no cr
 desc_credit      8     in   one credit returned in this cycle
 ================ ===== ==== ===========================================================
 
-Per slice: 24 + 2 + 1 + 1 + 4 + 96 = 128 bits. ``desc_oif`` carries all eight
+Per slice: 24 + 2 + 1 + 1 + 4 + 96 = 128 bits. While ``desc_valid`` is low the
+descriptor fields hold the last descriptor sent (unknown before the first). ``desc_oif`` carries all eight
 fields of the block as written; fields at and above ``desc_count`` carry no
 meaning for the receiver but are sent unchanged. A count above 8 is sent as
 written.
