@@ -37,6 +37,10 @@ bit     range_new_seen [8];
 bit     oif_new_seen [8];
 longint oif_write_done = 64'h7FFF_FFFF_FFFF_FFFF;
 
+// Last descriptor sent on each link, which the fields must hold while desc_valid is low
+bit           desc_sent [8];
+logic [127:0] desc_sent_fields [8];
+
 // Table write under traffic: kind 0 for (S,G) and (*,G) (the blocked cycle splits old from new),
 // 1 for a range entry (old or new, in order), 2 for an OIF block (old or new block per read)
 bit           tw_active = 0;
@@ -149,6 +153,8 @@ function automatic void init_state();
     desc_total[s] = 0;
     range_new_seen[s] = 0;
     oif_new_seen[s] = 0;
+    desc_sent[s] = 0;
+    desc_sent_fields[s] = '0;
     tw_switched[s] = 0;
     tw_low[s] = 0;
     window_lookups[s] = 0;
@@ -256,6 +262,15 @@ function automatic void gen_push(input int s, input int stream, input int k, inp
   gen_queue[s].push_back(it);
 endfunction
 
+function automatic void gen_push_request(input int s, input request_t q, input longint not_before);
+  item_t it;
+  it.req = q;
+  it.expected_line = '1;
+  it.stream = 8'hFF;
+  it.not_before = 32'(not_before);
+  gen_queue[s].push_back(it);
+endfunction
+
 function automatic void rx_configure(input int s, input int size, input int forward_delay, input int back_delay,
                                      input int free_after, input int credit_gap = 1);
   if (size > rx_size[s] && !rx_in_reset[s])
@@ -304,6 +319,11 @@ function automatic void do_reset_flush();
   for (int k = 0; k < data_words; k++)
     data_shadow[k] = '0;
   tw_active = 0;
+endfunction
+
+function automatic logic [127:0] desc_fields(input int s);
+  return {desc_handle[s*24 +: 24], desc_class[s*2 +: 2], desc_first[s], desc_last[s], desc_count[s*4 +: 4],
+          desc_oif[s*96 +: 96]};
 endfunction
 
 function automatic bit image_matches(input logic [127:0] image, input int s);
@@ -652,6 +672,7 @@ always @(negedge clk) begin : core_cycle
   bit     in_reset;
   int     e;
   bit     punt_ready_now;
+  logic [127:0] fields;
   c = cycle;
 
   // The reset takes effect at the second or third rising edge after rst_n falls, and the
@@ -754,6 +775,22 @@ always @(negedge clk) begin : core_cycle
     issue_kind[s][(c - 2) % 1024] = 0;
     if (desc_valid[s])
       take_descriptor(s, c);
+
+    // Descriptor fields hold between descriptors; a core reset makes them unknown again
+    fields = desc_fields(s);
+    if (!rst_n || slice_closed[s]) begin
+      desc_sent[s] = 0;
+    end else if (desc_valid[s]) begin
+      desc_sent[s] = 1;
+      desc_sent_fields[s] = fields;
+    end else if (desc_sent[s] && fields !== desc_sent_fields[s]) begin
+      error($sformatf("slice %0d: descriptor fields moved while desc_valid was low: handle %06h class %0d first %0d last %0d %s, held %06h %0d %0d %0d %s",
+                      s, fields[127:104], fields[103:102], fields[101], fields[100],
+                      $sformatf("count %0d oif %024h", fields[99:96], fields[95:0]), desc_sent_fields[s][127:104],
+                      desc_sent_fields[s][103:102], desc_sent_fields[s][101], desc_sent_fields[s][100],
+                      $sformatf("count %0d oif %024h", desc_sent_fields[s][99:96], desc_sent_fields[s][95:0])));
+      desc_sent_fields[s] = fields;
+    end
 
     forward_line_valid[s][(c + rx_forward_delay[s]) % 64] = desc_valid[s];
     forward_line_reset[s][(c + rx_forward_delay[s]) % 64] = desc_link_reset[s];

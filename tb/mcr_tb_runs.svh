@@ -198,6 +198,7 @@ task automatic run_rpf();
         gen_push(s, stream, (k + 3 * s) % stream_size[stream], cycle + 10 + 3 * k);
     drain();
   end
+  check_range_lengths();
   check_counters();
   print_latency();
 endtask
@@ -737,6 +738,8 @@ task automatic run_core_reset();
   logic [31:0] value [4];
   realtime     fall_time;
   longint      received [8];
+  logic [68:0] written_range [RANGE_SPACE];
+  request_t    q;
   min_lookups = 800;
   min_descriptors = 300;
   set_receivers(32, 2, 2, 1);
@@ -746,6 +749,10 @@ task automatic run_core_reset();
     xcheck[STREAM_WORKLOAD + k] = 1;
   reg_write(REG_ASSERT_RATE, 32'h8000);
   reg_write(REG_REGISTER_DEPTH, 5);
+  for (int n = 4; n < range_entries; n++)
+    table_write(4, n, {59'b0, 8'(1 + 2 * (n % 4)), 2'b0, 12'($urandom_range(4095, 1)), 6'd32, 32'($urandom()), 8'h70, 1'b1});
+  for (int n = 0; n < range_entries; n++)
+    written_range[n] = sh_range[n];
   reg_write(REG_DATA0 + 8, 32'hDEADBEEF);
   punt_ready_mode = 2;
   streams_on(STREAM_WORKLOAD, 1, 1);
@@ -786,6 +793,19 @@ task automatic run_core_reset();
   table_expect(0, 8'hE4, 1, '0, "(S,G) entry after reset");
   table_expect(3, 1, 6, '0, "OIF block after reset");
   table_expect(4, 1, 3, '0, "range entry after reset");
+
+  // Range entries written before the reset read as zero and match nothing
+  for (int n = 0; n < range_entries; n++) begin
+    if (n != 1)
+      table_expect(4, n, n % slice_total, '0, "range entry after reset");
+    q = '0;
+    q.vrf = written_range[n][8:1];
+    q.source = $urandom();
+    q.group = written_range[n][40:9];
+    q.iif = written_range[n][58:47];
+    for (int s = 0; s < slice_total; s++)
+      gen_push_request(s, q, cycle + 2 * n);
+  end
   wait_cycles(200);
 
   for (int i = 0; i < 8; i++) begin
@@ -1070,6 +1090,7 @@ task automatic run_first_access();
       gen_push(s, STREAM_RECOVERY, k % 3, cycle + 10 + 12 * k + s);
   drain();
   expect_uncontended = 0;
+  check_hit_groups();
   check_counters();
   print_latency();
 endtask
@@ -1197,6 +1218,7 @@ task automatic run_apb_regs();
   reg_read(REG_STATUS, status);
   if (status[1] || status[15:8] != 8'hFF || !status[0])
     error($sformatf("STATUS %08h after a fence with no jobs: want ready, not pending, every slice done", status));
+  check_range_images();
   print_latency();
 endtask
 
@@ -1256,4 +1278,246 @@ task automatic run_contention();
   drain();
   check_counters();
   print_latency();
+endtask
+
+// Every range entry with a random image of all 128 bits, read back from every slice as its 69
+// bits; the second pass writes the complements, so every stored bit is read at both values
+task automatic check_range_images();
+  logic [127:0] image [RANGE_SPACE];
+  bit           distinct;
+  for (int pass = 0; pass < 2; pass++) begin
+    for (int n = 0; n < range_entries; n++) begin
+      if (pass == 0) begin
+        do begin
+          image[n] = {$urandom(), $urandom(), $urandom(), $urandom()};
+          distinct = 1;
+          for (int k = 0; k < n; k++)
+            if (image[k][68:0] == image[n][68:0])
+              distinct = 0;
+        end while (!distinct);
+      end else begin
+        image[n] = ~image[n];
+      end
+      table_write(4, n, image[n]);
+    end
+    for (int n = 0; n < range_entries; n++)
+      for (int s = 0; s < slice_total; s++)
+        table_expect(4, n, s, {59'b0, image[n][68:0]}, $sformatf("random range image, pass %0d", pass));
+  end
+  for (int n = 0; n < range_entries; n++)
+    table_write(4, n, '0);
+endtask
+
+function automatic int range_length(input logic [68:0] entry);
+  return int'(entry[46:41]) > 32 ? 32 : int'(entry[46:41]);
+endfunction
+
+function automatic logic [31:0] below_length(input int length);
+  return length >= 32 ? 32'b0 : (32'hFFFFFFFF >> length);
+endfunction
+
+// Range entries in sets of three on one prefix, with lengths one to three apart and 32 against 33
+// to 63, in both index orders. Each lookup that an entry wins is repeated with every compared bit
+// of the group flipped, and with the wrong interface. The second round complements every prefix,
+// so each stored prefix bit decides lookups at both values.
+task automatic check_range_lengths();
+  int          lengths [2][21] = '{'{24, 25, 26, 26, 25, 24, 28, 30, 31, 31, 30, 28, 32, 33, 31, 47, 32, 29, 29, 63, 32},
+                                   '{20, 22, 23, 23, 21, 20, 27, 29, 26, 33, 32, 30, 32, 40, 21, 63, 33, 32, 30, 32, 60}};
+  logic [31:0] prefix [RANGE_SPACE];
+  logic [11:0] iif [RANGE_SPACE];
+  logic [68:0] entry;
+  logic [31:0] groups [$];
+  request_t    probes [$];
+  request_t    q;
+  outcome_t    o;
+  int          winner;
+  int          longest;
+  int          first;
+  int          last;
+  bit          distinct;
+  for (int n = 0; n < range_entries; n++)
+    prefix[n] = n % 3 == 0 ? $urandom() : prefix[n - 1];
+
+  for (int round = 0; round < 2; round++) begin
+    // Group 24 starts clear on every slice, so that it can be compared afterwards
+    reg_write(REG_DATA0, 32'hFFFFFFFF);
+    data_known = 0;
+    for (int s = 0; s < slice_total; s++) begin
+      reg_write(REG_COMMAND, command_word(5, 2, 24, s));
+      for (int b = 768; b < 800; b++)
+        exp_hits[s][b] = 0;
+    end
+
+    for (int n = 0; n < range_entries; n++) begin
+      if (round == 1)
+        prefix[n] = ~prefix[n];
+      do begin
+        iif[n] = 12'($urandom_range(4095, 1));
+        distinct = 1;
+        for (int k = 0; k < n; k++)
+          if (iif[k] == iif[n])
+            distinct = 0;
+      end while (!distinct);
+      entry[0] = 1;
+      entry[8:1] = 8'(8'h60 + 8 * round + n / 3);
+      entry[40:9] = prefix[n];
+      entry[46:41] = 6'(lengths[round][n % 21]);
+      entry[58:47] = iif[n];
+      entry[59] = (n + round) % 3 == 0;
+      entry[60] = (n + round) % 2 == 1;
+      entry[68:61] = 8'(100 + 2 * ((n + round) % 8));
+      table_write(4, n, {59'b0, entry});
+    end
+
+    probes.delete();
+    for (first = 0; first < range_entries; first += 3) begin
+      last = first + 2 < range_entries ? first + 2 : range_entries - 1;
+      longest = 0;
+      groups.delete();
+      groups.push_back(prefix[first]);
+      for (int n = first; n <= last; n++) begin
+        if (range_length(sh_range[n]) > longest)
+          longest = range_length(sh_range[n]);
+        if (range_length(sh_range[n]) > 0)
+          groups.push_back(prefix[first] ^ (32'b1 << (32 - range_length(sh_range[n]))));
+      end
+      foreach (groups[k]) begin
+        q = '0;
+        q.vrf = sh_range[first][8:1];
+        q.source = $urandom();
+        q.group = groups[k] ^ ($urandom() & below_length(longest));
+        q.traffic_class = 2'($urandom_range(3));
+        o = model_lookup(q, -1, 0, '0);
+        if (!o.hit || o.hit_bit < 768)
+          continue;
+        winner = int'(o.hit_bit) - 768;
+        q.iif = iif[winner];
+        probes.push_back(q);
+        q.iif = iif[winner] ^ 12'(1 << $urandom_range(11));
+        probes.push_back(q);
+        q.iif = iif[winner];
+        q.direct = 1;
+        q.dr = 1;
+        probes.push_back(q);
+        q.direct = 0;
+        q.dr = 0;
+        for (int b = 32 - range_length(sh_range[winner]); b < 32; b++) begin
+          q.group = q.group ^ (32'b1 << b);
+          probes.push_back(q);
+          q.group = q.group ^ (32'b1 << b);
+        end
+      end
+    end
+    for (int s = 0; s < slice_total; s++)
+      foreach (probes[k])
+        gen_push_request(s, probes[(k + 37 * s) % probes.size()], cycle + 10 + k);
+    drain();
+    for (int s = 0; s < slice_total; s++) begin
+      logic [127:0] image;
+      logic [31:0]  want;
+      table_read(5, 24, s, image);
+      for (int b = 0; b < group_bits; b++)
+        want[b] = exp_hits[s][768 + b];
+      if (image[31:0] !== want)
+        error($sformatf("slice %0d range hit group after the length round %0d reads %08h, want %08h", s, round, image[31:0], want));
+    end
+    $display("NOTE range length round %0d: %0d lookups a slice", round, probes.size());
+  end
+endtask
+
+// One (S,G) entry in every set of both ways and one (*,G) entry at every index, each won by a
+// lookup on every slice. A range entry with the register flag also matches all of them, and must
+// not add a register trap. Then every group of every slice is read, cleared with a random mask and
+// read again.
+task automatic check_hit_groups();
+  logic [7:0]   vrf;
+  logic [31:0]  group_way0;
+  logic [31:0]  group_way1;
+  logic [7:0]   fold;
+  logic [127:0] image;
+  logic [68:0]  entry;
+  logic [31:0]  mask;
+  request_t     probes [$];
+  request_t     q;
+  vrf = 8'h6A;
+  group_way0 = 32'hEF6A0100;
+  group_way1 = 32'hEF6A0200;
+
+  entry = '0;
+  entry[0] = 1;
+  entry[8:1] = vrf;
+  entry[40:9] = 32'hEF6A0000;
+  entry[46:41] = 16;
+  entry[58:47] = 12'hA01;
+  entry[60] = 1;
+  entry[68:61] = 8'd90;
+  table_write(4, 1, {59'b0, entry});
+  q = '0;
+  q.vrf = vrf;
+  q.source = 32'h0C6A0001;
+  q.group = 32'hEF6A7777;
+  q.iif = 12'hA01;
+  probes.push_back(q);
+  q.iif = 12'hA03;
+  probes.push_back(q);
+
+  for (int table_number = 0; table_number < 3; table_number++)
+    for (int x = 0; x < 256; x++) begin
+      image = '0;
+      q = '0;
+      q.vrf = vrf;
+      q.iif = x % 4 == 0 ? 12'hA10 : 12'hA1F;
+      q.traffic_class = 2'(x);
+      case (table_number)
+        0: begin
+          fold = 8'(x) ^ fold8(group_way0) ^ vrf;
+          q.source = {8'h0A, 16'h6A00, fold ^ 8'h0A ^ 8'h6A};
+          q.group = group_way0;
+        end
+        1: begin
+          fold = rotl8(8'(x) ^ rotl8(fold8(group_way1), 3) ^ rotl8(vrf, 5), 7);
+          q.source = {8'h0B, 16'h6A00, fold ^ 8'h0B ^ 8'h6A};
+          q.group = group_way1;
+        end
+        default: begin
+          q.source = {8'h0D, 16'h6A00, 8'(x)};
+          q.group = {24'hEF6A03, 8'(x) ^ 8'hEF ^ 8'h6A ^ 8'h03 ^ vrf};
+        end
+      endcase
+      if (table_number < 2) begin
+        image[31:0] = q.group;
+        image[63:32] = q.source;
+        image[64] = 1;
+        image[72:65] = vrf;
+        image[84:73] = 12'hA10;
+        image[94:87] = 8'd90;
+      end else begin
+        image[0] = 1;
+        image[8:1] = vrf;
+        image[40:9] = q.group;
+        image[52:41] = 12'hA10;
+        image[62:55] = 8'd90;
+      end
+      table_write(table_number, x, image);
+      probes.push_back(q);
+    end
+
+  for (int s = 0; s < slice_total; s++)
+    foreach (probes[k])
+      gen_push_request(s, probes[(k + 97 * s) % probes.size()], cycle + 10 + k);
+  drain();
+  for (int s = 0; s < slice_total; s++)
+    check_hit_bits(s);
+  for (int s = 0; s < slice_total; s++)
+    for (int g = 0; g < group_total; g++) begin
+      mask = $urandom();
+      reg_write(REG_DATA0, mask);
+      reg_write(REG_COMMAND, command_word(5, 2, g, s));
+      for (int b = 0; b < group_bits; b++)
+        if (mask[b])
+          exp_hits[s][32 * g + b] = 0;
+    end
+  data_known = 0;
+  for (int s = 0; s < slice_total; s++)
+    check_hit_bits(s);
 endtask
