@@ -53,6 +53,29 @@ proc open_stage {odb {corner_list {SS TT FF}}} {
   set_dont_use $dont_use_layout
 }
 
+# Level hooks
+# flow/LEVEL/STAGE.tcl, where it exists, is sourced at global scope at each named step of the
+# stage, with ::hook_step holding the step's name.
+proc run_hook {stage step} {
+  set file flow/$::level/$stage.tcl
+  if {[file exists $file]} {
+    set ::hook_step $step
+    uplevel #0 [list source $file]
+  }
+}
+
+# Parasitics from the routed layout, with the kit's via resistances
+proc extract_routed {spef_file} {
+  global rcx_rules cut_resistance
+  set tech [ord::get_db_tech]
+  foreach layer [array names cut_resistance] {
+    [$tech findLayer $layer] setResistance $cut_resistance($layer)
+  }
+  define_process_corner -ext_model_index 0 X
+  extract_parasitics -ext_model_file $rcx_rules
+  write_spef $spef_file
+}
+
 proc write_stage {name} {
   global out_dir
   write_db $out_dir/$name.odb

@@ -3,6 +3,7 @@ source flow/common.tcl
 
 open_stage $out_dir/3_pdn.odb
 set_routing_layers -signal $signal_layers_min-$top_routing_layer -clock $clock_layers_min-$top_routing_layer
+run_hook place open
 
 # Synthesis buffers go, so that placement sees the logic and repair buffers by distance.
 remove_buffers
@@ -55,4 +56,4 @@ report_stage 4_place
 # Picture
 source flow/shapes.tcl
 write_shapes $out_dir/4_place.shapes
-exec $::env(PYTHON_EXE) flow/image.py $out_dir/4_place.shapes $out_dir/$level.placed.png
+exec $::env(PYTHON_EXE) flow/image.py $out_dir/4_place.shapes $out_dir/$level.placed.png 2>@ stderr

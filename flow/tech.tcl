@@ -75,8 +75,26 @@ set tap_cell TAPCELL_ASAP7_75t_L
 # Taps 25 um apart in alternate rows keep every cell within the kit's 30 um of one.
 set tap_distance 25
 set flop_pattern {^DFFHQNx([0-9])_ASAP7_75t_(L|SL|R)$}
+set register_pattern {^(SDF|DFF)[A-Z]*x[0-9]+_ASAP7_75t_}
 set scan_flop_format {SDFHx%s_ASAP7_75t_%s}
+
+# Clock tree
+set clock_buffers {BUFx12_ASAP7_75t_L}
+set clock_root_buffer BUFx12_ASAP7_75t_L
+set clock_wire_layer M5
+set sram_clock_pin clk
+set sram_clock_buffer BUFx4_ASAP7_75t_L
+
+# Fill: plain fillers only, since decaps added after routing can come too close to its wires
+set fill_cells {FILLER_ASAP7_75t_L FILLERxp5_ASAP7_75t_L}
 
 # Parasitics and tracks
 set rc_script $platform_dir/setRC.tcl
 set tracks_script $platform_dir/openRoad/make_tracks.tcl
+set rcx_rules $platform_dir/rcx_patterns.rules
+# Via resistance (ohms a cut) for extraction, from the kit's estimates: the rules hold none.
+array set cut_resistance {V1 17.2 V2 17.2 V3 17.2 V4 11.8 V5 11.8 V6 8.2 V7 8.2 V8 6.3}
+
+# Stream-out
+set klayout_tech $platform_dir/KLayout/asap7.lyt
+set empty_gds_pattern {^fakeram}

@@ -1,14 +1,115 @@
-# Views of a hardened level for the level above: abstract LEF and netlist, or one corner's timing model
+# Views of a hardened level for the level above: abstract LEF and netlist, or one corner's
+# timing model and parasitics
 source flow/common.tcl
 
 set source_db $out_dir/$::env(STAGE_DB).odb
 set view $::env(VIEW)
+set before_tree [string match {[1-4]_*} $::env(STAGE_DB)]
 file mkdir $out_dir/views
+
+# Rectangles that cover a box less some holes, as horizontal bands
+proc cover_less {box holes} {
+  lassign $box x0 y0 x1 y1
+  set ys [list $y0 $y1]
+  foreach hole $holes {
+    lassign $hole hx0 hy0 hx1 hy1
+    lappend ys [expr {max($y0, min($y1, $hy0))}] [expr {max($y0, min($y1, $hy1))}]
+  }
+  set ys [lsort -integer -unique $ys]
+  set rectangles {}
+  for {set i 0} {$i < [llength $ys] - 1} {incr i} {
+    set bottom [lindex $ys $i]
+    set top [lindex $ys [expr {$i + 1}]]
+    set cuts {}
+    foreach hole $holes {
+      lassign $hole hx0 hy0 hx1 hy1
+      if {$hy0 <= $bottom && $hy1 >= $top} {
+        lappend cuts [list [expr {max($x0, $hx0)}] [expr {min($x1, $hx1)}]]
+      }
+    }
+    set x $x0
+    foreach cut [lsort -integer -index 0 $cuts] {
+      lassign $cut cx0 cx1
+      if {$cx0 > $x} {
+        lappend rectangles [list $x $bottom $cx0 $top]
+      }
+      set x [expr {max($x, $cx1)}]
+    }
+    if {$x < $x1} {
+      lappend rectangles [list $x $bottom $x1 $top]
+    }
+  }
+  return $rectangles
+}
 
 if {$view eq "abstract"} {
   read_db $source_db
-  write_abstract_lef -bloat_occupied_layers $out_dir/views/$level.lef
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set lef_file $out_dir/views/$level.lef
+  write_abstract_lef -bloat_occupied_layers $lef_file.full
   write_verilog $out_dir/views/$level.v
+
+  # Access to the pins from above
+  # The bloated abstract covers each routing layer whole. A window around every signal pin
+  # is cut from the routing layers up to the pin layer, so that a router above can drop a via
+  # onto each pin.
+  set pin_window_um 0.064
+  set clearance [expr {round($pin_window_um * $dbu)}]
+  set windows {}
+  foreach bterm [$block getBTerms] {
+    if {[$bterm getSigType] in {POWER GROUND}} {
+      continue
+    }
+    foreach bpin [$bterm getBPins] {
+      foreach box [$bpin getBoxes] {
+        lappend windows [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
+          [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+      }
+    }
+  }
+  set pin_level [[[ord::get_db_tech] findLayer $pin_layer] getRoutingLevel]
+
+  set input [open $lef_file.full r]
+  set lines [split [read $input] \n]
+  close $input
+  set output [open $lef_file w]
+  set in_obs 0
+  set cut 0
+  set windowed 0
+  foreach line $lines {
+    if {[string trim $line] eq "OBS"} {
+      set in_obs 1
+    } elseif {$in_obs && [string trim $line] eq "END"} {
+      set in_obs 0
+    }
+    if {$in_obs && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
+      set tech_layer [[ord::get_db_tech] findLayer $layer]
+      set cut [expr {[$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] <= $pin_level}]
+    }
+    if {$in_obs && $cut && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
+      set box {}
+      foreach value [list $x0 $y0 $x1 $y1] {
+        lappend box [expr {round($value * $dbu)}]
+      }
+      foreach rectangle [cover_less $box $windows] {
+        set values {}
+        foreach value $rectangle {
+          lappend values [format %.4f [expr {double($value) / $dbu}]]
+        }
+        puts $output "${indent}RECT  [join $values { }] ;"
+      }
+      incr windowed
+      continue
+    }
+    puts $output $line
+  }
+  close $output
+  file delete $lef_file.full
+  if {$windowed == 0} {
+    error "the abstract has no obstruction on the routing layers to cut pin windows from"
+  }
+  puts "pin windows: [llength $windows] on $windowed obstruction layers"
   exit
 }
 
@@ -16,13 +117,17 @@ if {$view eq "abstract"} {
 # the fast view would get the slow clock-to-output, and a driver would be counted into
 # every arc of the model.
 set ::writing_views 1
+set ::clock_tree_built [expr {!$before_tree}]
 read_corners [list $view]
 read_db $source_db
-read_sdc $sdc_file
-set_parasitics
-set before_tree [string match {[1-4]_*} $::env(STAGE_DB)]
 if {$before_tree} {
+  read_sdc $sdc_file
+  set_parasitics
   estimate_parasitics -placement
+} else {
+  extract_routed $out_dir/views/$level.$view.spef
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
 }
 set lib_file $out_dir/views/$level.$view.lib
 write_timing_model -library_name ${level}_$view -cell_name $level $lib_file

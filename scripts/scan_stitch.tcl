@@ -132,5 +132,117 @@ dict for {domain chains} $scan_chains {
     puts $report [format "chain %2d  %-8s %5d flops" $chain $domain [llength $members]]
   }
 }
+
+# Chains through hardened blocks
+# A level that lists blocks in scan_retimed_blocks puts a scan flop of its own between each of
+# their scan pins and the level's scan port, at the port, so that a block's chain never meets
+# the port budget across the die. The chain grows by these two flops; both keep the block's
+# clock and take the chain on D as well as SI, so they shift the same in either mode.
+if {[info exists scan_retimed_blocks]} {
+  set enable_net [[$block findBTerm scan_en] getNet]
+  set stage_x [expr {[[$block getCoreArea] xMin] + 2 * $dbu}]
+
+  # Scan flop at a port, on the chain's net, driving the given net or a new one
+  proc stage_flop {name clock_net enable_net data_net port x {output ""}} {
+    set block [ord::get_db_block]
+    set master [[ord::get_db] findMaster [format $::scan_flop_format 1 L]]
+    set inst [odb::dbInst_create $block $master $name]
+    foreach pin {D SI} {
+      [$inst findITerm $pin] connect $data_net
+    }
+    [$inst findITerm CLK] connect $clock_net
+    [$inst findITerm SE] connect $enable_net
+    if {$output eq ""} {
+      set output [odb::dbNet_create $block ${name}_qn]
+    }
+    [$inst findITerm QN] connect $output
+    set box [[lindex [$port getBPins] 0] getBBox]
+    $inst setLocation $x [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    $inst setPlacementStatus PLACED
+    return $output
+  }
+
+  # Loads of a net, through buffers that placement may have put on it
+  proc buffered_loads {net} {
+    set found {}
+    foreach iterm [$net getITerms] {
+      if {![$iterm isInputSignal]} {
+        continue
+      }
+      set inst [$iterm getInst]
+      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+        lappend found {*}[buffered_loads [[$inst findITerm Y] getNet]]
+      } else {
+        lappend found [list pin $iterm]
+      }
+    }
+    foreach bterm [$net getBTerms] {
+      if {[$bterm getIoType] eq "OUTPUT"} {
+        lappend found [list port $bterm]
+      }
+    }
+    return $found
+  }
+
+  set retimed 0
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
+      continue
+    }
+    set port_net [$bterm getNet]
+    set entry ""
+    foreach {kind load} [concat {*}[buffered_loads $port_net]] {
+      if {$kind eq "pin" && [lsearch -exact $scan_retimed_blocks [[[$load getInst] getMaster] getName]] >= 0} {
+        set entry $load
+      }
+    }
+    if {$entry eq ""} {
+      continue
+    }
+    set inst [$entry getInst]
+    if {![regexp {^scan_in(\[[0-9]+\])$} [[$entry getMTerm] getName] -> bit]} {
+      error "scan_in\[$chain\] enters [$inst getName] at [[$entry getMTerm] getName]"
+    }
+    set out_port [$block findBTerm "scan_out\[$chain\]"]
+    set exit [$inst findITerm scan_out$bit]
+    if {[buffered_loads [$exit getNet]] ne [list [list port $out_port]]} {
+      error "[$inst getName] scan_out$bit does not drive scan_out\[$chain\] alone"
+    }
+    set domain [clock_source [$inst findITerm clk]]
+    set clock_net [[$block findBTerm $domain] getNet]
+
+    # Entry flop between the port and all that its net fed
+    set loads {}
+    foreach iterm [$port_net getITerms] {
+      lappend loads $iterm
+    }
+    set entry_net [stage_flop scan_in_stage_$chain $clock_net $enable_net $port_net $bterm $stage_x]
+    foreach iterm $loads {
+      $iterm disconnect
+      $iterm connect $entry_net
+    }
+
+    # Exit flop between the net that reached the port and the port, which keeps its net
+    set port_net [$out_port getNet]
+    set exit_net [odb::dbNet_create $block scan_out_stage_${chain}_d]
+    foreach iterm [$port_net getITerms] {
+      if {[$iterm isOutputSignal]} {
+        $iterm disconnect
+        $iterm connect $exit_net
+      }
+    }
+    stage_flop scan_out_stage_$chain $clock_net $enable_net $exit_net $out_port $stage_x $port_net
+
+    set name [string map {\\ {}} [$inst getName]]
+    puts $order "chain $chain scan_in\[$chain\]"
+    puts $order "  scan_in_stage_$chain"
+    puts $order "  $name scan_in$bit scan_out$bit"
+    puts $order "  scan_out_stage_$chain"
+    puts $order "chain $chain scan_out\[$chain\]"
+    puts $report [format "chain %2d  %-8s %5d flops through %s chain %s" $chain $domain 2 $name [string trim $bit {[]}]]
+    incr retimed
+  }
+  puts "scan chains through hardened blocks, with a flop at each port: $retimed"
+}
 close $order
 close $report

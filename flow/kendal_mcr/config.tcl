@@ -4,15 +4,18 @@
 set synth_blackboxes {mcr_slice}
 
 # Hardened slices and their views
+# SLICE_VIEW_DIR reads another set of views, such as a saved copy of the placed slice's.
 set hard_macros {mcr_slice}
-set slice_views build/mcr_slice/views
+set slice_views [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : "build/mcr_slice/views"}]
 set extra_lefs [list $slice_views/mcr_slice.lef]
 foreach corner {SS TT FF} {
   set extra_liberty($corner) [list $slice_views/mcr_slice.$corner.lib]
 }
+set extra_gds [list build/mcr_slice/final.gds]
 
 # Floorplan (um)
-set west_margin 7.0
+# The west margin takes the slice 0 and 4 spine pins and the top's west ports side by side.
+set west_margin 10.0
 set east_margin 2.0
 set slice_channel 10.0
 set south_strip 5.0
@@ -22,14 +25,20 @@ set macro_halo 1.08
 set top_routing_layer M7
 
 # Power grid
-# The bumps stand in columns 25 um apart from x = 17.5 um, alternately VDD and VSS, as the
-# sign-off configuration's power sources give them; each column has its M9 strap.
+# Bumps are 16 um pads in columns 25 um apart from x = 17.5 um, alternately VDD and VSS, in
+# rows 50 um apart (flow/kendal_mcr/bumps.py writes them as sign-off's power sources). Each
+# column has four M9 straps of its rail under its pads.
 set bump_first_column 17.5
+set bump_column_pitch 25.0
+set bump_first_row 25.0
+set bump_row_pitch 50.0
+set bump_size 16.0
+set m9_offsets {-6.0 -2.0 2.0 6.0}
 set strap_m5 {-width 0.12 -spacing 0.072 -pitch 5.4 -offset 0.3}
 set strap_m6 {-width 0.288 -spacing 0.096 -pitch 5.4 -offset 0.513}
 set strap_m7 {-width 0.544 -spacing 0.64 -pitch 10.8 -offset 2.0}
 set strap_m8 {-width 1.6 -spacing 3.4 -pitch 10.0 -offset 2.0}
-set strap_m9 {-width 1.6 -spacing 23.4 -pitch 50.0}
+set strap_m9_width 1.6
 
 # Placement
 # Over the slices only M7 is free, so the router's estimate counts nearly every tile there
@@ -38,3 +47,6 @@ set place_routability 0
 
 # Scan: the top's own chains, one a clock
 set scan_chains {clk {32} apb_pclk {33}}
+# Each slice chain gets a flop of the top at both of its west-edge ports, because the slices'
+# own scan pins use the whole 40% budget and the far column lies 500 um from the edge.
+set scan_retimed_blocks {mcr_slice}

@@ -1,8 +1,9 @@
 # kendal_mcr pins
 # Each request bit enters on the south edge right under its slice pin, and each descriptor bit
 # leaves on the north edge right over it, so the wires run straight on M7. The far row's bits
-# lie half a slice pin pitch (0.24 um) beside the near row's. The other ports take the west
-# edge around the spine, with the clock in the spine's middle.
+# lie half a slice pin pitch (0.24 um) beside the near row's. The other ports take every other
+# M4 track of the west edge across the spine, with the clock in its middle, so that their wires
+# run straight into the spine and leave the west margin's vertical tracks to slices 0 and 4.
 
 proc slice_pin_center {inst pin_name} {
   set mterm [[$inst getMaster] findMTerm $pin_name]
@@ -57,7 +58,7 @@ proc place_level_pins {} {
     }
   }
 
-  # West edge, on M4 tracks around the spine
+  # West edge, on M4 tracks across the spine
   set west {}
   foreach pattern {apb_* punt_* rst_n scan_en test_mode scan_in* scan_out*} {
     foreach port [get_ports $pattern] {
@@ -68,11 +69,15 @@ proc place_level_pins {} {
   if {[llength $west] + [dict size $edge_ports] == 0 || [llength $west] + [llength [get_ports {req_* desc_*}]] != [llength [get_ports *]]} {
     error "ports without a side"
   }
-  set middle [expr {[[[slice_inst 0] getBBox] yMax] / 2 + [[[slice_inst 4] getBBox] yMin] / 2}]
-  set span 110000
+  set spine_low [[[slice_inst 0] getBBox] yMax]
+  set spine_high [[[slice_inst 4] getBBox] yMin]
+  set middle [expr {($spine_low + $spine_high) / 2}]
   set count [llength $west]
-  set step [expr {48 * max(2, int($span / 48 / $count))}]
+  set step 96
   set y [expr {12 + 48 * round(($middle - $step * ($count - 1) / 2.0 - 12) / 48.0)}]
+  if {$y < $spine_low || $y + $step * ($count - 1) > $spine_high} {
+    error "$count west ports do not fit the spine's [expr {($spine_high - $spine_low) / 1000.0}] um"
+  }
   foreach name $west {
     place_top_pin $name M4 100 $y 200 24
     incr y $step

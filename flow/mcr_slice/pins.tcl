@@ -36,13 +36,16 @@ proc place_edge_pins {edge names positions} {
   }
   set length 200
   set width 32
+  # A via onto the edge track would put its M5 enclosure outside the die, so north and south
+  # bars also cover the next track in, where the router drops onto them from M5.
+  set depth 96
   for {set i 0} {$i < $count} {incr i} {
     set slot [expr {$count == 1 ? $slots / 2 : round(double($i) * ($slots - 1) / ($count - 1))}]
     set position [lindex $positions $slot]
     switch $edge {
       west  {set center [list [expr {$length / 2}] $position]; set size [list $length $width]}
-      south {set center [list $position [expr {$width / 2}]]; set size [list $length $width]}
-      north {set center [list $position [expr {[$die yMax] - $width / 2}]]; set size [list $length $width]}
+      south {set center [list $position [expr {$depth / 2}]]; set size [list $length $depth]}
+      north {set center [list $position [expr {[$die yMax] - $depth / 2}]]; set size [list $length $depth]}
     }
     place_pin -pin_name [lindex $names $i] -layer $pin_layer \
       -location [list [expr {[lindex $center 0] / 1000.0}] [expr {[lindex $center 1] / 1000.0}]] \
@@ -51,7 +54,7 @@ proc place_edge_pins {edge names positions} {
 }
 
 proc place_level_pins {} {
-  global strap_m6 core_margin_um
+  global strap_m5 strap_m6 core_margin_um
   set block [ord::get_db_block]
   set die [$block getDieArea]
   set width [$die xMax]
@@ -67,14 +70,21 @@ proc place_level_pins {} {
     error "ports without a side: [llength [get_ports *]] ports, [llength $south] south, [llength $north] north, [llength $west] west"
   }
 
-  # North and south bars sit on the M5 and M6 x grid, at least 0.48 um apart.
-  set south_positions {}
-  for {set x [expr {12 + 48 * round(0.15 * $width / 48)}]} {$x < 0.85 * $width} {incr x 480} {
-    lappend south_positions $x
-  }
-  set north_positions {}
-  for {set x [expr {12 + 48 * round(0.30 * $width / 48)}]} {$x < 0.82 * $width} {incr x 480} {
-    lappend north_positions $x
+  # North and south bars sit on the M5 and M6 x grid, at least 0.48 um apart, and clear of the
+  # M5 strap pairs by one M5 pitch: a bar above a pair left the router no way down to M5.
+  set strap_pitch [expr {round(1000 * [dict get $strap_m5 -pitch])}]
+  set strap_band [expr {round(1000 * (2 * [dict get $strap_m5 -width] + [dict get $strap_m5 -spacing]))}]
+  set strap_first [expr {round(1000 * ($core_margin_um + [dict get $strap_m5 -offset] - [dict get $strap_m5 -width] / 2))}]
+  set keep_out [expr {100 + 48}]
+  foreach {edge from to} {south 0.15 0.85 north 0.30 0.82} {
+    set ${edge}_positions {}
+    for {set x [expr {12 + 48 * round($from * $width / 48)}]} {$x < $to * $width} {incr x 480} {
+      set phase [expr {($x - $strap_first) % $strap_pitch}]
+      if {$phase > $strap_pitch - $keep_out || $phase < $strap_band + $keep_out} {
+        continue
+      }
+      lappend ${edge}_positions $x
+    }
   }
 
   # West pins take the M6 tracks between the straps.

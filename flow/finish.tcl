@@ -1,0 +1,33 @@
+# Stage 8: fill, supplies, and the final database, DEF and netlist (FINISH_STEP=database), then
+# the GDS from that DEF (FINISH_STEP=stream)
+source flow/common.tcl
+
+if {$::env(FINISH_STEP) eq "stream"} {
+  # A level above takes its hardened blocks' GDS from extra_gds in its settings.
+  set block_gds [expr {[info exists extra_gds] ? $extra_gds : {}}]
+  set cell_views [concat [list $tech_lef] $cell_lefs $sram_lefs $extra_lefs $cell_gds $block_gds]
+  exec $::env(PYTHON_EXE) flow/stream.py $klayout_tech $out_dir/final.def $out_dir/final.gds $level \
+    $empty_gds_pattern {*}$cell_views >@ stdout 2>@ stderr
+  exit
+}
+
+set ::clock_tree_built 1
+open_stage $out_dir/7_eco.odb {SS FF}
+set_propagated_clock [all_clocks]
+run_hook finish open
+
+# Fill every row; the taps stay.
+filler_placement $fill_cells
+check_placement -verbose
+global_connect
+run_hook finish done
+
+# The DEF and the database are written before extraction, which drops the router's patches.
+write_stage final
+write_def $out_dir/final.def
+write_verilog $out_dir/final.v
+
+extract_routed $out_dir/final.spef
+set ::free_test_pins 0
+read_sdc $sdc_file
+report_stage final

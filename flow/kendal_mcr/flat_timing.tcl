@@ -1,0 +1,79 @@
+# Timing of the routed kendal_mcr in sta at one corner a session (CORNER=SS or FF): the top with
+# the slice's timing model (VIEW=top), or flat with the slice's own netlist and parasitics in each
+# copy (VIEW=flat)
+
+set ::env(LEVEL) kendal_mcr
+source flow/tech.tcl
+source flow/config.tcl
+set corner $::env(CORNER)
+set view $::env(VIEW)
+set top build/kendal_mcr
+set slice build/mcr_slice
+set report $top/reports/timing_$view.$corner.txt
+
+foreach file $liberty($corner) {
+  read_liberty $file
+}
+if {$view eq "flat"} {
+  read_verilog $slice/final.v
+} else {
+  read_liberty [lindex $extra_liberty($corner) 0]
+}
+read_verilog $top/final.v
+link_design kendal_mcr
+
+# Parasitics: the top's, then in a flat run the slice's for each copy
+read_spef $top/final.spef
+if {$view eq "flat"} {
+  set copies 0
+  foreach cell [get_cells *] {
+    if {[get_property $cell ref_name] eq "mcr_slice"} {
+      read_spef -path [get_full_name $cell] $slice/final.spef
+      incr copies
+    }
+  }
+  if {$copies != 8} {
+    error "found $copies slice copies, expected 8"
+  }
+}
+
+set ::clock_tree_built 1
+read_sdc constraints/kendal_mcr.func.sdc
+if {$view eq "flat"} {
+  # The slice's constraints derate its SRAMs, which have a typical view only, by 10%; a flat
+  # run reads no slice constraints.
+  set_timing_derate -cell_delay -early 0.90 [get_lib_cells */fakeram_256x64]
+  set_timing_derate -cell_delay -late 1.10 [get_lib_cells */fakeram_256x64]
+}
+set_propagated_clock [all_clocks]
+
+set channel [open $report w]
+puts $channel [format "%s timing at %s: worst setup %.1f ps, worst hold %.1f ps" $view $corner \
+  [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+close $channel
+
+# South-row descriptors: the desc_* bits of slices 0 to 3
+set south {}
+set credits {}
+foreach port [get_ports desc_*] {
+  set name [get_full_name $port]
+  if {![regexp {^(desc_[a-z_]+)\[([0-9]+)\]$} $name -> base bit]} {
+    continue
+  }
+  set width [expr {[llength [get_ports "$base\[*\]"]] / 8}]
+  if {$bit / $width < 4} {
+    if {$base eq "desc_credit"} {
+      lappend credits $port
+    } else {
+      lappend south $port
+    }
+  }
+}
+set side [expr {$corner eq "FF" ? "min" : "max"}]
+foreach path_side [list $side [expr {$side eq "max" ? "min" : "max"}]] {
+  report_checks -to $south -path_delay $path_side -group_path_count 8 -format end >> $report
+  report_checks -from $credits -path_delay $path_side -group_path_count 4 -format end >> $report
+}
+report_checks -to $south -path_delay $side -format full_clock_expanded -fields {slew capacitance fanout} -digits 1 >> $report
+report_checks -path_delay max -group_path_count 10 -format end >> $report
+report_checks -path_delay min -group_path_count 10 -format end >> $report
