@@ -14,33 +14,45 @@ same six-cycle lookup latency.
 
 ![placed slice](runs/img/slice_place_r22.png)
 
-The picture is the slice after placement (run P3 in `runs/runs.rst`): the
+The picture is the slice after placement, with 22 range entries (run P3 in `runs/runs.rst`): the
 (S,G), (*,G) and OIF macros in grey, cells coloured by unit.
 
 ## Status
 
-**Not signed off.** The RTL, testbench, constraints and both levels through
-placement are done; clock trees, routing, GDS and the sign-off runs of both
-levels are in progress. `signoff/pending` lists every open item with its
-figure.
+**Not signed off.** The specification, RTL, testbench, constraints, and both
+levels through placement are done. The slice has its clock tree and global
+route; its detailed routing, the top's clock tree and routing, the GDS of both
+levels and their whole sign-off runs are still open. `signoff/pending` lists
+every open item with its figure.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice placed at SS (5% OCV, 28 ps uncertainty) | 943 ps, WNS >= 0 | +1.1 ps (22 range entries) | P3 |
-| core clock, top placed at SS | 943 ps, WNS >= 0 | -274 ps | P4 (fixed in RTL since, not yet rerun) |
+| core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +1.1 ps placed, +4.4 ps after the tree, -6.8 ps at global route | P3, C1, G1 |
+| core clock, top at SS | 943 ps, WNS >= 0 | -274 ps placed; the cause is fixed in the RTL, not yet rerun | P4 |
+| hold at FF, slice | >= 0 | +1.4 ps at global route | G1 |
 | lookups per cycle, slowest slice | 1.0 | 1.0 | bench workload |
 | blocks per cycle, slowest slice | 1.0 | 1.0 | bench workload |
 | latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run | bench, every run |
-| withdrawn 256x128 shape | no instance at any level | none | `scripts/check_withdrawn_shape.py` |
-| slice cells | about 25,000 (range entries 8 to 24) | 24,868 synthesized at 21 entries | runs/sizing.rst |
+| withdrawn 256x128 shape | no instance at any level | none found | `scripts/check_withdrawn_shape.py` |
+| slice cells | about 25,000 (range entries 8 to 24) | 24,868 synthesized at 21 entries | S1, runs/sizing.rst |
 | top cells | about 14,000 | 25,325 synthesized | P4 |
-| slice outline and utilization | 1.3:1 at 53% | 1.298:1, 52.6% | P3 |
+| slice outline and utilization | 1.3:1 at 53% | 1.298:1, 52.6% placed | P3 |
 | block outline | about 2.4:1 | 2.39:1 | P4 |
 | channels between slices | at most 12 um | 10.2 um | P4 |
 | SLVT share | at most 25% | 0.2% slice, 0.9% top | P3, P4 |
 | static IR drop | 3% per rail (1% slice, 2% top) | not yet measured | |
-| coverage, lines and branches | 90% | 99.4% and 98.4% | signoff coverage |
-| mutants caught | 26 of 30, 14 of 20 control | 23 of 30, 16 of 20 | signoff mutants |
+| slice clock taps and top registers | within 15 ps at SS and FF | not yet built | |
+| coverage, lines and branches | 90% | 99.4% and 98.4% | signoff coverage, top |
+| mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | signoff mutants |
+| mutants caught, slice | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants |
+
+Run names refer to `runs/runs.rst`. Known mutant survivors: a counter bit above
+2^17 that no short run reaches, the APB direction register's hold path (the core
+samples it within three core cycles, before an APB edge can change it), the
+slice-reset term of the punt port gate (the slices and the spine leave reset in
+the same cycle, so it changes nothing that a port shows), two pairwise length
+compares of the range select, and two walker terms. Each is a weakness of the
+tests, listed here and not yet answered by a better test.
 
 ## Building and testing
 
