@@ -62,8 +62,10 @@ command on the RTL and testbench (`lock`, `design`, `bench`, `coverage`,
 sign-off of both levels, and the project's floorplan and withdrawn-shape
 checks, and closes with a line `N passed, M failed`.
 
-`make signoff` rebuilds both levels from a clean checkout to GDS and runs the
-sign-off command and the project's own scripts on each. It takes hours.
+`make all` builds both levels through placement. The later stages (clock
+tree, routing, ECO, finish and views) have their scripts in `flow/`; a
+`make signoff` target that rebuilds both levels to GDS and runs the sign-off
+command and the project's own scripts on each is not written yet.
 
 ## Tools
 
