@@ -224,9 +224,9 @@ Figures
 ================================= ========================
 figure                            value
 ================================= ========================
-lookups a cycle, each slice       not yet measured
-blocks a cycle, each slice        not yet measured
-uncontended latency               not yet measured
+lookups a cycle, each slice       1.0 (bench run workload, RTL)
+blocks a cycle, each slice        1.0 (bench run workload, RTL)
+uncontended latency               6 cycles in every bench run (RTL)
 setup and hold slack              not yet measured
 clock insertion delay             not yet measured
 power at the workload             not yet measured

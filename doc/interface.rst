@@ -143,7 +143,7 @@ rst_n               1     in   synchronous reset from the spine, active low
 tbl_valid           1     in   table command valid (broadcast)
 tbl_sel             1     in   this slice is the target of a read or a hit-bit clear
 tbl_op              2     in   0: write, 1: read, 2: hit-bit clear, 3: walk fence
-tbl_table           3     in   0: (S,G) way 0, 1: (S,G) way 1, 2: (*,G), 3: OIF, 4: range, 5: hit bits
+tbl_table           3     in   0: (S,G) way 0, 1: (S,G) way 1, 2: (\*,G), 3: OIF, 4: range, 5: hit bits
 tbl_index           8     in   entry, block or hit-bit group
 tbl_wdata           128   in   entry image (write) or clear mask in ``[31:0]`` (hit-bit clear)
 tbl_rvalid          1     out  read data valid, one cycle
@@ -189,13 +189,13 @@ index                function
 ==================== =============================================================
 (S,G) way 0 set      ``fold8(S) ^ fold8(G) ^ V``
 (S,G) way 1 set      ``rotl8(fold8(S), 1) ^ rotl8(fold8(G), 3) ^ rotl8(V, 5)``
-(*,G) entry          ``fold8(G) ^ V``
+(\*,G) entry          ``fold8(G) ^ V``
 ==================== =============================================================
 
 Software places an (S,G) entry in either way at the set given by that way's
-hash, and a (*,G) entry at its hash. Example: S = 10.1.2.3 (0x0A010203), G =
+hash, and a (\*,G) entry at its hash. Example: S = 10.1.2.3 (0x0A010203), G =
 239.1.1.1 (0xEF010101), V = 0: ``fold8(S)`` = 0x0A, ``fold8(G)`` = 0xEE, way 0 set
-0xE4, way 1 set ``rotl8(0x0A,1) ^ rotl8(0xEE,3)`` = 0x14 ^ 0x77 = 0x63, (*,G)
+0xE4, way 1 set ``rotl8(0x0A,1) ^ rotl8(0xEE,3)`` = 0x14 ^ 0x77 = 0x63, (\*,G)
 entry 0xEE.
 
 Match
@@ -203,14 +203,14 @@ Match
 
 * An (S,G) way hits when its entry is valid and its VRF, source and group equal
   the request's. If both ways hit, way 0 wins.
-* The (*,G) table hits when its entry is valid and its VRF and group equal the
+* The (\*,G) table hits when its entry is valid and its VRF and group equal the
   request's.
 * A range entry hits when it is valid, its VRF equals the request's, and the top
   ``len`` bits of its prefix equal those of the group (``len`` 0 matches every
   group; values above 32 act as 32). Of the hitting entries, the longest
   ``len`` wins, and among equal lengths the lowest entry number.
 
-The winner is the (S,G) hit if there is one, else the (*,G) hit, else the range
+The winner is the (S,G) hit if there is one, else the (\*,G) hit, else the range
 hit, else there is none.
 
 Outcome
@@ -340,7 +340,7 @@ arrival.
 =================== =========================================================================
 command             effect in a slice
 =================== =========================================================================
-write (S,G), (*,G)  both words of the entry are written in one macro cycle, two or more cycles after arrival; ``req_ready`` is low in the cycle before
+write (S,G), (\*,G)  both words of the entry are written in one macro cycle, two or more cycles after arrival; ``req_ready`` is low in the cycle before
 write OIF           both words of the block are written in one walker slot
 write range         the entry's flops are written; a lookup in its hash cycle sees old or new, never a mix
 read                the selected slice returns the image on ``tbl_rdata`` with ``tbl_rvalid``
@@ -388,7 +388,7 @@ bits     field
 [94:87]  OIF head block
 ======== =================
 
-(*,G) entry: one word, ``[63:0]``; ``[127:64]`` is ignored and reads as zero.
+(\*,G) entry: one word, ``[63:0]``; ``[127:64]`` is ignored and reads as zero.
 
 ======== =================
 bits     field
@@ -430,7 +430,7 @@ bits     field
 ======== =================
 
 Hit bits: bit ``b`` of the slice's hit vector is (S,G) way ``w`` set ``s`` for
-``b = 256w + s``, (*,G) entry ``e`` for ``b = 512 + e``, and range entry ``n`` for
+``b = 256w + s``, (\*,G) entry ``e`` for ``b = 512 + e``, and range entry ``n`` for
 ``b = 768 + n``, so up to 32 range entries fit. Group ``g`` (0 to 24) holds bits ``32g`` to ``32g+31``; a hit
 read returns the group in ``[31:0]``.
 

@@ -156,7 +156,7 @@ latency figure                                  value
 =============================================== ====================================
 designed latency                                6 cycles
 bound                                           8 cycles
-measured latency (bench run workload)           see runs/
+measured latency (bench, every run)             6 cycles, no spread (``FIGURE latency_cycles``)
 =============================================== ====================================
 
 Because the kit's simulation model ORs a write into the old word, the project
