@@ -17,11 +17,11 @@ P3   mcr_slice    placement    +1.1      0           +9.7     0          \-    3
 P4   kendal_mcr   placement    -274.0    -4,571      +7.8     60,420     \-    4,056         top_place.rst
 C1   mcr_slice    clock tree   +4.4      0           +0.9     \-         \-    3,876         slice_route.rst
 G1   mcr_slice    global route -6.8      -29.4       +1.4     0          \-    3,937         slice_route.rst
-D1   mcr_slice    detail route \-        \-          \-       0          2,894 \-            slice_route.rst
+D1   mcr_slice    detail route \-        \-          \-       0          4,583 \-            slice_route.rst
 ==== ============ ============ ========= =========== ======== ========== ===== ============= ==========================
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
 
 P1 had 16 range entries, P3 and P4 had 22. The release has 21
 (sizing.rst), which C1, G1 and D1 use. D1 was still running when this table
-was written: its count is the detailed router's at 40% of its first pass.
+was written: its count is the detailed router's at 80% of its first pass.

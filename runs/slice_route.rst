@@ -41,7 +41,7 @@ the south pins, such as ``req_dr`` and ``req_iif[5]``, in the routing boxes
 along the south edge. The pins there were short M6 bars on the edge track,
 which left the router no way in beside the neighbouring bars. The pins were
 moved and the detailed route restarted; at the time of this record it had
-2,894 violations at 40% of its first pass, with repair iterations still to
+2,894 violations at 40% and 4,583 at 80% of its first pass, with repair iterations still to
 come, so nothing is concluded yet. What is still open: the end of detailed
 routing, the ECO stage, fill, GDS, the final views, and the slice's sign-off
 run.
