@@ -46,6 +46,16 @@ module kendal_mcr_tb;
   always @(posedge clk)
     cycle <= cycle + 1;
 
+  // Assertions wait for both resets to act
+  // Registers may start at any value, and the design's assertions are disabled only by its own
+  // synchronized resets, which take up to four edges to assert from power-up. Both resets are low
+  // from time zero, so by the fourth APB edge every reset in the design has acted.
+  initial begin : assertions_after_reset
+    $assertoff;
+    repeat (4) @(posedge apb_pclk);
+    $asserton;
+  end
+
   // Ports
   logic         rst_n = 0;
   logic [7:0]   req_valid = '0;

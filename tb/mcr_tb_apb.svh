@@ -106,8 +106,10 @@ end
 // apb_pready in an APB reset: the reset takes effect at the second or third rising edge after
 // apb_presetn falls, so pready may still be high up to that edge. It must be low at every later edge
 // of the reset and at the first seven after apb_presetn rises, however short the pulse.
+// apb_presetn starts low with no falling edge, so the capture flops clear at the first clock edge
+// instead of at the fall: the count starts one edge back.
 int      apb_edges_since_rise = 1000;
-int      apb_edges_since_fall = 1000;
+int      apb_edges_since_fall = -1;
 realtime apb_rise_time = 0;
 
 always @(posedge apb_pclk) begin
