@@ -154,12 +154,28 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/.stamps/6_route
 	@grep "Total number of violations" $(BUILD)/$(1)/logs/6_route.log | tail -1
 	@cat $(BUILD)/$(1)/reports/6_route.summary.txt
 
-$(BUILD)/$(1)/.stamps/7_eco: FORCE $(BUILD)/$(1)/6_route.odb
+$(BUILD)/$(1)/.stamps/7_1_eco: FORCE $(BUILD)/$(1)/6_route.odb
 	$$(call stamp,$(BUILD)/$(1)/6_route.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
 	  $$(wildcard flow/$(1)/eco.tcl))
 
+$(BUILD)/$(1)/7_1_eco.odb: $(BUILD)/$(1)/.stamps/7_1_eco
+	$$(call openroad_stage,$(1),flow/eco.tcl,7_1_eco,ECO_PASS=1)
+	@cat $(BUILD)/$(1)/reports/7_1_eco.summary.txt
+
+$(BUILD)/$(1)/.stamps/7_2_eco: FORCE $(BUILD)/$(1)/7_1_eco.odb
+	$$(call stamp,$(BUILD)/$(1)/7_1_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
+	  $$(wildcard flow/$(1)/eco.tcl))
+
+$(BUILD)/$(1)/7_2_eco.odb: $(BUILD)/$(1)/.stamps/7_2_eco
+	$$(call openroad_stage,$(1),flow/eco.tcl,7_2_eco,ECO_PASS=2)
+	@cat $(BUILD)/$(1)/reports/7_2_eco.summary.txt
+
+$(BUILD)/$(1)/.stamps/7_eco: FORCE $(BUILD)/$(1)/7_2_eco.odb
+	$$(call stamp,$(BUILD)/$(1)/7_2_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
+	  $$(wildcard flow/$(1)/eco.tcl))
+
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/.stamps/7_eco
-	$$(call openroad_stage,$(1),flow/eco.tcl,7_eco)
+	$$(call openroad_stage,$(1),flow/eco.tcl,7_eco,ECO_PASS=3)
 	@cat $(BUILD)/$(1)/reports/7_eco.summary.txt
 
 $(BUILD)/$(1)/.stamps/final: FORCE $(BUILD)/$(1)/7_eco.odb
@@ -247,3 +263,9 @@ ci:
 # Each project check on its bad input, which it must fail
 check-bad-inputs:
 	bash scripts/ci.sh bad_inputs
+
+# Release: both levels from a clean checkout to GDS, the sign-off command on each and the project's
+# checks; the summary is build/signoff/summary.txt
+.PHONY: signoff
+signoff:
+	bash scripts/ci.sh release

@@ -16,8 +16,15 @@ open_stage $out_dir/7_eco.odb {SS FF}
 set_propagated_clock [all_clocks]
 run_hook finish open
 
-# Fill every row; the taps stay.
-filler_placement $fill_cells
+# Fill every row; the taps stay. Each Vt in use gets its own fillers, since a gap between
+# SLVT cells needs an SLVT filler to carry their implant.
+set fill_masters {}
+foreach vt $vt_tags {
+  foreach cell $fill_cells {
+    lappend fill_masters [regsub {_L$} $cell _$vt]
+  }
+}
+filler_placement $fill_masters
 check_placement -verbose
 global_connect
 run_hook finish done
@@ -27,7 +34,12 @@ write_stage final
 write_def $out_dir/final.def
 write_verilog $out_dir/final.v
 
+# Timing is read back from the written parasitics: straight after extraction in the session that
+# routed, slack read 75 ps better than a fresh session reading the same SPEF.
 extract_routed $out_dir/final.spef
+foreach corner {SS FF} {
+  read_spef -corner $corner $out_dir/final.spef
+}
 set ::free_test_pins 0
 read_sdc $sdc_file
 report_stage final

@@ -126,6 +126,7 @@ if {$before_tree} {
   estimate_parasitics -placement
 } else {
   extract_routed $out_dir/views/$level.$view.spef
+  read_spef $out_dir/views/$level.$view.spef
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
 }

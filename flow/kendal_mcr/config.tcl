@@ -3,21 +3,22 @@
 # Synthesis
 set synth_blackboxes {mcr_slice}
 
-# Hardened slices and their views
-# SLICE_VIEW_DIR reads another set of views, such as a saved copy of the placed slice's.
+# Hardened slices: views, layout, netlist and parasitics
+# SLICE_BUILD reads them from another copy of the slice's build folder.
 set hard_macros {mcr_slice}
-set slice_views [expr {[info exists ::env(SLICE_VIEW_DIR)] ? $::env(SLICE_VIEW_DIR) : "build/mcr_slice/views"}]
+set slice_build [expr {[info exists ::env(SLICE_BUILD)] ? $::env(SLICE_BUILD) : "build/mcr_slice"}]
+set slice_views $slice_build/views
 set extra_lefs [list $slice_views/mcr_slice.lef]
 foreach corner {SS TT FF} {
   set extra_liberty($corner) [list $slice_views/mcr_slice.$corner.lib]
 }
-set extra_gds [list build/mcr_slice/final.gds]
+set extra_gds [list $slice_build/final.gds]
 
 # Floorplan (um)
 # The west margin takes the slice 0 and 4 spine pins and the top's west ports side by side.
-set west_margin 10.0
+set west_margin 12.0
 set east_margin 2.0
-set slice_channel 10.0
+set slice_channel 11.0
 set south_strip 5.0
 set spine 26.0
 set north_strip 5.0
@@ -47,6 +48,7 @@ set place_routability 0
 
 # Scan: the top's own chains, one a clock
 set scan_chains {clk {32} apb_pclk {33}}
+set scan_group_by_clock 1
 # Each slice chain gets a flop of the top at both of its west-edge ports, because the slices'
 # own scan pins use the whole 40% budget and the far column lies 500 um from the edge.
 set scan_retimed_blocks {mcr_slice}

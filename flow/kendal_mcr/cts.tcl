@@ -33,6 +33,66 @@ if {$::hook_step in {open after_tree}} {
   set_false_path -from [get_ports {scan_en test_mode}]
 }
 
+# Hold is repaired here with 10 ps more margin. After global routing every repair round routes
+# the whole top again, and the thousand scan-chain hold misses that the tree's skew leaves took
+# over half an hour there.
+if {$::hook_step eq "open"} {
+  set hold_margin [expr {$hold_margin + 10}]
+}
+
+# Spine repeaters
+# Each output of the far row crosses the near row on 135 um of M7 to its port buffer, where
+# placement can put no repeater. Without one the slice pin drove the whole wire (400 ps and
+# 480 ps of slew on desc_oif), so every such wire gets a strong buffer in the spine beside
+# its driver: desc_* of slices 0 to 3 and req_ready of slices 4 to 7.
+if {$::hook_step eq "open"} {
+  set block [ord::get_db_block]
+  set dbu [$block getDbUnitsPerMicron]
+  set repeater BUFx12f_ASAP7_75t_L
+  set repeaters 0
+  foreach slice_inst [$block getInsts] {
+    if {[[$slice_inst getMaster] getName] ne "mcr_slice"} {
+      continue
+    }
+    regexp {\[([0-7])\\?\]} [$slice_inst getName] -> index
+    set far_pattern [expr {$index < 4 ? "desc_*" : "req_ready"}]
+    set box [$slice_inst getBBox]
+    foreach iterm [$slice_inst getITerms] {
+      if {![$iterm isOutputSignal] || ![string match $far_pattern [[$iterm getMTerm] getName]]} {
+        continue
+      }
+      # The crossing net: from the pin, or from the port gate it feeds, to the port buffer
+      set net [$iterm getNet]
+      for {set depth 0} {$depth < 3} {incr depth} {
+        set loads [lmap load [$net getITerms] {expr {[$load isInputSignal] ? $load : [continue]}}]
+        if {[llength $loads] != 1 || [regexp {^BUF} [[[[lindex $loads 0] getInst] getMaster] getName]]} {
+          break
+        }
+        foreach pin [[[lindex $loads 0] getInst] getITerms] {
+          if {[$pin isOutputSignal]} {
+            set net [$pin getNet]
+          }
+        }
+      }
+      set driver ""
+      foreach pin [$net getITerms] {
+        if {[$pin isOutputSignal]} {
+          set driver $pin
+        }
+      }
+      lassign [$driver getAvgXY] - x y
+      # Just outside the slice edge that the pin is on
+      set y [expr {$index < 4 ? [$box yMax] + round(1.5 * $dbu) : [$box yMin] - round(1.5 * $dbu)}]
+      set name [string map {[ _ ] {}} [[$iterm getMTerm] getName]]
+      insert_buffer -net [sta::find_net [string map {\\ {}} [$net getName]]] -buffer_cell $repeater \
+        -location [list [expr {double($x) / $dbu}] [expr {double($y) / $dbu}]] \
+        -buffer_name spine_repeater_${index}_$name -net_name spine_repeater_${index}_${name}_net
+      incr repeaters
+    }
+  }
+  puts "spine repeaters on the far rows' outputs: $repeaters"
+}
+
 if {$::hook_step eq "before_tree"} {
   # Slices and their local flops off the clock net until the own tree exists
   set block [ord::get_db_block]
@@ -242,6 +302,14 @@ if {$::hook_step eq "after_tree"} {
   puts "own clock buffers: [llength $::own_clock_buffers], delay branch [llength $branch]"
 }
 
+# A second hold pass: the first stops short on a few port and scan paths (RSZ-0064), which a
+# fresh one repairs with a few dozen buffers.
 if {$::hook_step eq "done"} {
+  repair_timing -hold -hold_margin $hold_margin -max_buffer_percent $hold_buffer_percent
+  detailed_placement
+  check_placement -verbose
+  global_connect
+  estimate_parasitics -placement
+  report_worst_slack -min
   report_clock_taps $out_dir/reports/5_cts.clock_taps.txt
 }

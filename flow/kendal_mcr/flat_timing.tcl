@@ -1,15 +1,16 @@
-# Timing of the routed kendal_mcr in sta at one corner a session (CORNER=SS or FF): the top with
-# the slice's timing model (VIEW=top), or flat with the slice's own netlist and parasitics in each
-# copy (VIEW=flat)
+# Timing of the routed kendal_mcr at one corner and mode a session (CORNER=SS or FF, MODE=func or
+# shift): the top with the slice's timing model (VIEW=top), or flat with the slice's own netlist
+# and parasitics in each copy (VIEW=flat)
 
 set ::env(LEVEL) kendal_mcr
 source flow/tech.tcl
 source flow/config.tcl
 set corner $::env(CORNER)
 set view $::env(VIEW)
+set mode [expr {[info exists ::env(MODE)] ? $::env(MODE) : "func"}]
 set top build/kendal_mcr
-set slice build/mcr_slice
-set report $top/reports/timing_$view.$corner.txt
+set slice $slice_build
+set report $top/reports/timing_$view.$mode.$corner.txt
 
 foreach file $liberty($corner) {
   read_liberty $file
@@ -38,7 +39,7 @@ if {$view eq "flat"} {
 }
 
 set ::clock_tree_built 1
-read_sdc constraints/kendal_mcr.func.sdc
+read_sdc constraints/kendal_mcr.$mode.sdc
 if {$view eq "flat"} {
   # The slice's constraints derate its SRAMs, which have a typical view only, by 10%; a flat
   # run reads no slice constraints.
@@ -48,7 +49,7 @@ if {$view eq "flat"} {
 set_propagated_clock [all_clocks]
 
 set channel [open $report w]
-puts $channel [format "%s timing at %s: worst setup %.1f ps, worst hold %.1f ps" $view $corner \
+puts $channel [format "%s timing in %s at %s: worst setup %.1f ps, worst hold %.1f ps" $view $mode $corner \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
 close $channel
 

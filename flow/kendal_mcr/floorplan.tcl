@@ -41,7 +41,11 @@ for {set i 0} {$i < 8} {incr i} {
   if {$inst eq "NULL" || [[$inst getMaster] getName] ne "mcr_slice"} {
     error "slice $i not found"
   }
-  place_macro -macro_name [$inst getName] -location [list $x $y] -orientation R0
+  # Set directly: place_macro refuses the slice's two-track edge pins, which lie on the slice's
+  # own tracks and so on the top's once the origin is on the 0.192 um grid.
+  $inst setOrient R0
+  $inst setLocation [expr {round($x * $dbu)}] [expr {round($y * $dbu)}]
+  $inst setPlacementStatus FIRM
 }
 
 # Channels and the west margin beside the slices carry only routing and repeaters. Hard
@@ -59,6 +63,17 @@ foreach {low high} $row_spans {
     create_blockage -region [list $east $low $west $high]
   }
   create_blockage -region [list [lindex $columns end] $low [expr {$die_width - $core_margin_um}] $high]
+}
+
+# Channel mouths
+# Where the west margin and each channel meet the spine, the wires to the slices' west pins turn
+# out of the spine, and the spine logic there is held to 30% density so that they find tracks.
+set spine_low [expr {$south_y + $slice_height}]
+set spine_high $north_y
+set mouth 3.0
+create_blockage -region [list $core_margin_um $spine_low [expr {[lindex $columns 0] + $mouth}] $spine_high] -max_density 30
+foreach {east west} [lrange $columns 1 end-1] {
+  create_blockage -region [list [expr {$east - $mouth}] $spine_low [expr {$west + $mouth}] $spine_high] -max_density 30
 }
 
 set sizing [open $out_dir/reports/outline.txt w]

@@ -1,14 +1,37 @@
 # kendal_mcr routing steps
 
-# Scan enable and test mode untimed for repair, as in placement
 if {$::hook_step eq "open"} {
+  # Scan enable and test mode untimed for repair, as in placement
   set_false_path -from [get_ports {scan_en test_mode}]
+
+  # FastRoute closes the top routing layer over a macro that obstructs the layer below it, so
+  # with M7 on top no wire could cross a slice and every request and descriptor of the far row
+  # overflowed. M8 is named as a nominal top layer with no capacity, which leaves M7 open over
+  # the slices; the check after global routing holds M8 empty, and detailed routing stops at M7.
+  if {$step eq "global"} {
+    set_routing_layers -signal $signal_layers_min-M8 -clock $clock_layers_min-M8
+    set_global_routing_layer_adjustment M8 1.0
+  }
 }
 
-# Congestion maps of the global route: the die, and the spine at a larger scale
 if {$::hook_step eq "after_global"} {
-  set ::env(QT_QPA_PLATFORM) offscreen
+  # No guide above the top routing layer
   set block [ord::get_db_block]
+  set above 0
+  foreach net [$block getNets] {
+    foreach guide [$net getGuides] {
+      if {[[$guide getLayer] getName] eq "M8"} {
+        incr above
+        break
+      }
+    }
+  }
+  if {$above > 0} {
+    error "$above nets have global routes on M8, above the top routing layer $top_routing_layer"
+  }
+
+  # Congestion maps: the die, and the spine at a larger scale
+  set ::env(QT_QPA_PLATFORM) offscreen
   set dbu [$block getDbUnitsPerMicron]
   set die [$block getDieArea]
   set low [[[$block findInst "g_slice\\\[0\\\].u_slice"] getBBox] yMax]
@@ -17,13 +40,10 @@ if {$::hook_step eq "after_global"} {
   set view {}
   foreach {option value} {
     {Heat Maps/Routing Congestion} true
-    {Nets/Power} false
-    {Nets/Ground} false
-    {Nets/Signal} false
-    {Nets/Clock} false
-    {Instances/StdCells} false
-    {Tracks/Pref} false
-    {Tracks/Non Pref} false
+    Nets/Power false
+    Nets/Ground false
+    Nets/Signal false
+    Nets/Clock false
   } {
     lappend view -display_option [list $option $value]
   }
