@@ -1,22 +1,31 @@
 #!/usr/bin/env bash
-# CI steps; with step names as arguments, only those run (bash scripts/ci.sh bad_inputs)
+# CI steps; with step names as arguments, only those run (bash scripts/ci.sh bad_inputs).
+# 'release' runs the whole build to GDS, the sign-off command on both levels and every project check.
 set -u
 cd "$(dirname "$0")/.."
 
 export TMPDIR=/tmp
-export NUM_THREADS=4
 threads=4
+out=build/ci
+if [ "${1:-}" = release ]; then
+  threads=8
+  out=build/signoff
+  set -- build signoff_slice signoff_top flat_timing four_state scan_slice scan_top vt withdrawn_shape \
+    floorplan_slice floorplan_top channels ir_sum
+fi
+export NUM_THREADS=$threads
 platform_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
 
 # The build folder is a link into the machine's cache, which a new machine lacks
 if [ -L build ] && [ ! -d build/ ]; then
   mkdir -p "$(readlink -f build)"
 fi
-out=build/ci
 mkdir -p "$out"
 
 passed=0
 failed=0
+results=()
+rm -f "$out/steps.txt.new"
 
 step() {
   local name=$1 limit=$2
@@ -28,12 +37,16 @@ step() {
   fi
   if "${run[@]}" "$@" >"$log" 2>&1; then
     passed=$((passed + 1))
-    echo "PASS $name ($((SECONDS - start)) s)"
+    results+=("PASS $name ($((SECONDS - start)) s)")
+    echo "${results[-1]}"
   else
     failed=$((failed + 1))
-    echo "FAIL $name ($((SECONDS - start)) s), the end of $log:"
+    results+=("FAIL $name ($((SECONDS - start)) s)")
+    echo "${results[-1]}, the end of $log:"
     tail -n 40 "$log" | sed 's/^/    /'
   fi
+  echo "${results[-1]}" >>"$out/steps.txt.new"
+  grep -E "^(PASS|FAIL) |^SIGNOFF (PASS|FAIL|OPEN)" "$log" | sed 's/^/    /' >>"$out/steps.txt.new"
 }
 
 # A project check must exit non-zero and print a FAIL line on its bad input
@@ -82,6 +95,11 @@ EOF
   fails_on channels "channels/south: 20.00 um" \
     python3 scripts/check_channels.py $cases/bad_channels/kendal_mcr.def --lef $cases/bad_channels/mcr_slice.lef || status=1
 
+  fails_on ir_sum "ir/VDD: 3.571 %" \
+    python3 scripts/check_ir_sum.py --top $cases/bad_ir/top --block $cases/bad_ir/block || status=1
+
+  fails_on flat_timing "flat/func/FF: setup 40.1 ps, hold -6.4 ps" python3 scripts/check_flat_timing.py --reports $cases/bad_flat_timing || status=1
+
   rm -rf "$scratch"
   return $status
 }
@@ -109,5 +127,39 @@ runs floorplan && step floorplan 5m python3 scripts/check_floorplan.py mcr_slice
 runs withdrawn_shape && step withdrawn_shape 5m python3 scripts/check_withdrawn_shape.py
 runs bad_inputs && step bad_inputs 5m bad_inputs
 
-echo "$passed passed, $failed failed" | tee "$out/summary.txt"
+# Release: every level to GDS and its views, the sign-off command on each, the slice first
+runs build && step build 300m make slice-gds slice-views top-gds
+runs signoff_slice && step signoff_slice 120m signoff run signoff/mcr_slice.toml --record -j $threads
+runs signoff_top && step signoff_top 180m signoff run signoff/kendal_mcr.toml --record -j $threads
+
+# Flat timing across the hierarchy, and the top on the slice's views, at SS and FF
+flat_timing() {
+  local run view mode corner log status=0
+  for run in flat.func.SS flat.func.FF flat.shift.SS flat.shift.FF top.func.SS top.func.FF; do
+    IFS=. read -r view mode corner <<<"$run"
+    log=$out/flat_timing.$run.log
+    VIEW=$view MODE=$mode CORNER=$corner openroad -no_init -no_splash -threads $threads -exit \
+      flow/kendal_mcr/flat_timing.tcl >"$log" 2>&1 || { tail -5 "$log"; status=1; }
+  done
+  python3 scripts/check_flat_timing.py --reports build/kendal_mcr/reports || status=1
+  return $status
+}
+runs flat_timing && step flat_timing 60m flat_timing
+
+# Project checks on the routed levels
+runs four_state && step four_state 10m python3 scripts/sim_four_state.py
+runs scan_slice && step scan_slice 20m python3 scripts/sim_scan_shift.py mcr_slice --stage final
+runs scan_top && step scan_top 30m python3 scripts/sim_scan_shift.py kendal_mcr --stage final
+runs vt && step vt 10m python3 scripts/check_vt.py
+runs floorplan_slice && step floorplan_slice 5m python3 scripts/check_floorplan.py mcr_slice build/mcr_slice/final.odb
+runs floorplan_top && step floorplan_top 5m python3 scripts/check_floorplan.py kendal_mcr build/kendal_mcr/final.odb
+runs channels && step channels 5m python3 scripts/check_channels.py build/kendal_mcr/final.odb
+runs ir_sum && step ir_sum 5m python3 scripts/check_ir_sum.py
+
+{
+  cat "$out/steps.txt.new" 2>/dev/null
+  echo "$passed passed, $failed failed"
+} >"$out/summary.txt"
+rm -f "$out/steps.txt.new"
+echo "$passed passed, $failed failed"
 [ "$failed" -eq 0 ]

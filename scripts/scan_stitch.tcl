@@ -64,6 +64,7 @@ foreach inst [$block getInsts] {
   }
   lassign [$inst getLocation] x y
   lappend flops($domain) [list $x $y $inst]
+  set flop_clock([$inst getName]) [[[$inst findITerm CLK] getNet] getName]
 }
 
 set report [open $out_dir/reports/scan_chains.txt w]
@@ -94,6 +95,35 @@ dict for {domain chains} $scan_chains {
       lappend ordered [list $band [expr {$band % 2 ? -$x : $x}] $inst]
     }
     set members [lsort -integer -index 0 [lsort -integer -index 1 $ordered]]
+
+    # A level that sets scan_group_by_clock keeps the flops of each clock net (each clock gate's
+    # and the ungated one) together, so that scan hops between subtrees of the clock tree, whose
+    # skew costs hold buffers, come only at the groups' ends. The groups run east along the
+    # strip's lower half and back west along its upper half.
+    if {[info exists scan_group_by_clock] && $scan_group_by_clock} {
+      set groups {}
+      foreach member $members {
+        dict lappend groups $flop_clock([[lindex $member 2] getName]) $member
+      }
+      set middle [expr {($low + $high) / 2.0}]
+      set ranked {}
+      dict for {net group} $groups {
+        set sum_x 0.0
+        set sum_y 0.0
+        foreach member $group {
+          lassign [[lindex $member 2] getLocation] x y
+          set sum_x [expr {$sum_x + $x}]
+          set sum_y [expr {$sum_y + $y}]
+        }
+        set mean_x [expr {$sum_x / [llength $group]}]
+        set upper [expr {$sum_y / [llength $group] > $middle}]
+        lappend ranked [list $upper [expr {$upper ? -$mean_x : $mean_x}] $group]
+      }
+      set members {}
+      foreach entry [lsort -integer -index 0 [lsort -real -index 1 $ranked]] {
+        lappend members {*}[lindex $entry 2]
+      }
+    }
 
     lassign [port_net "scan_in\[$chain\]"] scan_in input_net
     set previous $input_net
