@@ -12,6 +12,11 @@ set setup_margin 3
 set hold_margin 8
 set hold_buffer_percent 20
 set detail_route_args {}
+# A trial of a congested level can stop after the first passes of detailed routing and still
+# write its database (DETAIL_ROUTE_END_ITER=N)
+if {[info exists ::env(DETAIL_ROUTE_END_ITER)]} {
+  lappend detail_route_args -droute_end_iter $::env(DETAIL_ROUTE_END_ITER)
+}
 
 set ::clock_tree_built 1
 set source_db [expr {$step eq "global" ? "5_cts" : "6_1_global"}]
