@@ -195,7 +195,7 @@ $(BUILD)/$(1)/final.gds: $(BUILD)/$(1)/.stamps/gds
 endef
 
 $(eval $(call back_end,mcr_slice,$(SLICE_SDC)))
-$(eval $(call back_end,kendal_mcr,$(TOP_SDC),$(SLICE_VIEWS)))
+$(eval $(call back_end,kendal_mcr,$(TOP_SDC),$(SLICE_VIEWS) flow/kendal_mcr/clock_taps.tcl))
 
 # CI: the slice through placement with its gate, and the top's synthesis
 ci-flow: slice-ci top-synth
@@ -237,7 +237,7 @@ $(TOP)/3_pdn.odb: $(TOP)/.stamps/3_pdn
 # Top placement and scan stitching
 $(TOP)/.stamps/4_place: FORCE $(TOP)/3_pdn.odb
 	$(call stamp,$(TOP)/3_pdn.odb $(SLICE_VIEWS) $(TOP_SDC) $(STAGE) $(TOP_FLOW) flow/place.tcl \
-	  scripts/scan_stitch.tcl flow/shapes.tcl flow/image.py)
+	  flow/kendal_mcr/place.tcl scripts/scan_stitch.tcl flow/shapes.tcl flow/image.py)
 
 $(TOP)/4_place.odb: $(TOP)/.stamps/4_place
 	$(call openroad_stage,kendal_mcr,flow/place.tcl,4_place)

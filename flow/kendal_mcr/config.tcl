@@ -45,6 +45,11 @@ set strap_m9_width 1.6
 # Over the slices only M7 is free, so the router's estimate counts nearly every tile there
 # as overflow. The top is placed for timing alone.
 set place_routability 0
+# At the common 0.62 the timing-driven placer packed the spine's logic into solid clusters in
+# its western third and left the east nearly empty; detailed routing of those clusters had
+# 17,984 violations at 60% of its first pass and was still rising. The spine and strips have
+# about 22,000 um2 for about 4,000 um2 of cells, so the target density is lowered to spread them.
+set place_density 0.40
 
 # Scan: the top's own chains, one a clock
 set scan_chains {clk {32} apb_pclk {33}}

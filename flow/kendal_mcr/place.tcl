@@ -40,11 +40,32 @@ if {$::hook_step eq "open"} {
     }
   }
 
+  # Width of the widest drive of a cell's family (SDFHx1 to SDFHx4 and so on), since repair may
+  # still resize a fixed flop: one placed with only its own width beside a tap cell overlapped
+  # it once repair had upsized it, and legalization then failed its check (DPL-0033).
+  proc family_width {master} {
+    set name [$master getName]
+    if {![regexp {^(.*x)[0-9p]+(_ASAP7_.*)$} $name -> stem suffix]} {
+      return [$master getWidth]
+    }
+    set width [$master getWidth]
+    foreach library [[ord::get_db] getLibs] {
+      foreach other [$library getMasters] {
+        set other_name [$other getName]
+        set drive [string range $other_name [string length $stem] end-[string length $suffix]]
+        if {[string match "${stem}*${suffix}" $other_name] && [regexp {^[0-9p]+$} $drive]} {
+          set width [expr {max($width, [$other getWidth])}]
+        }
+      }
+    }
+    return $width
+  }
+
   # The free site nearest a point, searched outward along the rows nearest it
   proc fix_near {inst x y} {
     upvar rows rows taken taken
     set master [$inst getMaster]
-    set width [$master getWidth]
+    set width [family_width $master]
     set site [[lindex [lindex $rows 0] 4] getSite]
     set step [$site getWidth]
     set best ""
