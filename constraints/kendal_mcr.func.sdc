@@ -88,7 +88,7 @@ if {[info exists ::free_test_pins] && $::free_test_pins} {
 
 # Asynchronous resets
 # Both resets assert asynchronously and are released through synchronizers in
-# their own domains, so we bound the raw port to one core period and cut hold.
+# their own domains, so the raw port is bound to one core period and hold is cut.
 set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 

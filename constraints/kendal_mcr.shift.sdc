@@ -55,7 +55,7 @@ set_output_delay {*}$apb_at -min 0 $apb_out
 
 # Asynchronous resets
 # In test mode the reset ports drive the reset pipelines directly, and they
-# still change at any time, so we bound them to one shift period and cut hold.
+# still change at any time, so they are bound to one shift period and hold is cut.
 set_max_delay $period -ignore_clock_latency -from [get_ports {rst_n apb_presetn}]
 set_false_path -hold -from [get_ports {rst_n apb_presetn}]
 

@@ -530,7 +530,7 @@ Core reset alone
 The core reset is captured asynchronously and then synchronized to ``clk``, in
 its assertion as well as its release. It takes effect at the second or third
 rising edge of ``clk`` after ``rst_n`` falls (the third when the fall comes too
-close to an edge for the first synchronizer stage); we call that edge the reset
+close to an edge for the first synchronizer stage); that edge is called the reset
 edge. A transfer at the reset edge still completes, and none completes after it.
 The reset is held inside for at least 16 cycles, however short the pulse at ``rst_n``, and
 then spread to the slices over a register pipeline of the same depth to every

@@ -99,8 +99,13 @@ foreach net [dict keys $slow_clocks] {
     lappend ranked [list [expr {abs($sx - $dx) + abs($sy - $dy)}] $sink $sx $sy]
   }
   set far [lrange [lsort -real -index 0 $ranked] [expr {[llength $ranked] / 2}] end]
-  set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split]
-  set branch [odb::dbNet_create $block [$net getName]_split]
+  # Names carry the pass: a driver split in one pass can still be too slow in the next, and
+  # a second copy of the same name fails to be created (NULL).
+  set clone [odb::dbInst_create $block [$inst getMaster] [$inst getName]_split$pass]
+  set branch [odb::dbNet_create $block [$net getName]_split$pass]
+  if {$clone eq "NULL" || $branch eq "NULL"} {
+    error "cannot create the split of [$net getName]: [$inst getName]_split$pass or its net exists"
+  }
   $branch setSigType CLOCK
   foreach iterm [$inst getITerms] {
     set name [[$iterm getMTerm] getName]

@@ -7,21 +7,41 @@ FF with 8 ps uncertainty. Before the clock tree, clocks are ideal. Overflow is
 the global router's total; DRC is the detailed router's count. Area is the
 standard-cell area without macros and taps.
 
-==== ============ ============ ========= =========== ======== ========== ===== ============= ==========================
-run  level        stage        WNS (ps)  TNS (ps)    hold     overflow   DRC   area (um2)    record
-==== ============ ============ ========= =========== ======== ========== ===== ============= ==========================
-S1   mcr_slice    synthesis    \-        \-          \-       \-         \-    7,569 [#]_    sizing.rst
-P1   mcr_slice    placement    -29.4     -399.8      +4.0     \-         \-    3,084         slice_place.rst
-P2   kendal_mcr   placement    -3,101.8  -4,752,628  +13.6    \-         \-    4,008         top_place.rst
-P3   mcr_slice    placement    +1.1      0           +9.7     0          \-    3,633         slice_place.rst
-P4   kendal_mcr   placement    -274.0    -4,571      +7.8     60,420     \-    4,056         top_place.rst
-C1   mcr_slice    clock tree   +4.4      0           +0.9     \-         \-    3,876         slice_route.rst
-G1   mcr_slice    global route -6.8      -29.4       +1.4     0          \-    3,937         slice_route.rst
-D1   mcr_slice    detail route \-        \-          \-       0          4,583 \-            slice_route.rst
-==== ============ ============ ========= =========== ======== ========== ===== ============= ==========================
+=== ========== ============ ======== ========== ===== ======== ====== ========== ===============
+run level      stage        WNS (ps) TNS (ps)   hold  overflow DRC    area (um2) record
+=== ========== ============ ======== ========== ===== ======== ====== ========== ===============
+S1  mcr_slice  synthesis    \-       \-         \-    \-       \-     7,569 [#]_ sizing.rst
+P1  mcr_slice  placement    -29.4    -399.8     +4.0  \-       \-     3,084      slice_place.rst
+P2  kendal_mcr placement    -3,101.8 -4,752,628 +13.6 \-       \-     4,008      top_place.rst
+P3  mcr_slice  placement    +1.1     0          +9.7  0        \-     3,633      slice_place.rst
+P4  kendal_mcr placement    -274.0   -4,571     +7.8  60,420   \-     4,056      top_place.rst
+C1  mcr_slice  clock tree   +4.4     0          +0.9  \-       \-     3,876      slice_route.rst
+G1  mcr_slice  global route -6.8     -29.4      +1.4  0        \-     3,937      slice_route.rst
+D1  mcr_slice  detail route \-       \-         \-    0        4,583  \-         slice_route.rst
+C2  kendal_mcr clock tree   \-       \-         \-    \-       \-     \-         top_route.rst
+G2  kendal_mcr global route -5.8     -6.3       +7.9  0        \-     \-         top_route.rst
+D2  kendal_mcr detail route \-       \-         \-    0        17,984 \-         top_route.rst
+P5  kendal_mcr placement    +16.5    0          +1.1  \-       \-     4,032      top_route.rst
+C3  kendal_mcr clock tree   -29.5    -446.5     +6.4  \-       \-     4,764      top_route.rst
+G3  kendal_mcr global route -41.9    -1,519.2   -11.2 0        \-     4,886      top_route.rst
+D4  kendal_mcr detail route \-       \-         \-    0        13,463 \-         top_route.rst
+P6  mcr_slice  placement    -1.1     -1.1       +3.5  \-       \-     3,589      slice_route.rst
+D3  mcr_slice  detail route -45.9    \-         -5.9  0        0      3,937      slice_route.rst
+P7  kendal_mcr placement    +0.3     0          -18.7 \-       \-     4,040      top_route.rst
+C4  kendal_mcr clock tree   -2.5     -6.9       +16.0 \-       \-     4,670      top_route.rst
+G4  kendal_mcr global route -49.6    -288.1     -2.7  0        \-     4,797      top_route.rst
+=== ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
 
 P1 had 16 range entries, P3 and P4 had 22. The release has 21
-(sizing.rst), which C1, G1 and D1 use. D1 was still running when this table
-was written: its count is the detailed router's at 80% of its first pass.
+(sizing.rst), which every later slice run uses. D1 was stopped with its count
+at 80% of its first pass. D2 and D4 were stopped in their first pass, and their
+DRC column is the router's count at 60% and 50% of it. C2 and G2 were read
+before the build folder was lost and have only the figures quoted in
+top_route.rst. P5 to D4 of the top read slice views written from the slice's
+clock-tree database, a trial only. P6 reran the slice from synthesis; its clock
+tree and global route came out exactly as C1 and G1. D3's timing is read by a
+fresh session from the routed database's SPEF, as the ECO stage reads it. P7
+onward read the routed slice's views (``SLICE_VIEWS_FROM=6_route``). Placement's
+hold is with ideal clocks.

@@ -45,3 +45,43 @@ moved and the detailed route restarted; at the time of this record it had
 come, so nothing is concluded yet. What is still open: the end of detailed
 routing, the ECO stage, fill, GDS, the final views, and the slice's sign-off
 run.
+
+D3: the slice routed clean
+--------------------------
+
+The slice was rebuilt from synthesis (P6); its clock tree and global route came
+out exactly as C1 and G1. D3, its detailed route at eight threads, took 52
+minutes and ended with no violation. The router's count after each pass::
+
+    12226  2548  2181  113  12  3  2  2  1  1  1  0
+
+The routing session's own report, straight after extraction, read +29.1 ps of
+setup and -31.3 ps of hold. The ECO stage, which reads the same SPEF in a fresh
+session for SS and FF, read::
+
+    6_route: setup -45.9 ps at SS, hold -5.9 ps at FF, 6 pins over slew or load limits, 8 clock nets too slow
+
+The fresh session's figure is the one the table keeps, as the ECO stage's
+comment gives the reason: the same-session reading was 5 to 75 ps off before.
+The worst hold paths at FF are the write data of the (S,G) key macros
+(``u_sg_way0.u_key.u_macro/wd_in[*]``), whose 50 ps hold the ECO repairs.
+
+E1 and E2: the ECO passes
+-------------------------
+
+The first ECO pass split the eight slow gated clock nets of the range entries
+(each a driver copy taking the far half of the sinks), repaired slew, setup and
+hold, and routed 935 nets again around 419 changed or neighbouring cells. It
+left ``7_1_eco: setup -8.4 ps at SS, hold -5.1 ps at FF, 0 pins over slew or
+load limits, 2 clock nets too slow``.
+
+The second pass then stopped::
+
+    Error: eco.tcl, 125 invalid command name "NULL"
+
+One of the two slow clock nets was the remaining half of a net that the first
+pass had split: its driver already had a copy named ``<driver>_split``, so the
+second copy of the same name was not created and the script went on with
+``NULL``. Fix: a copy's name carries the pass (``_split1``, ``_split2``) and the
+script stops with the names if either cannot be created. The passes were run
+again from the routed database with the fixed script.

@@ -7,8 +7,8 @@ P2: first placement
 The first top placement read the slice's timing model written from the placed
 slice, and came out at -3.1 ns WNS. The model carried the clock-tree arcs of
 the unbuilt slice tree, so the top's timer took the clock gates' 171 ps off
-every slice output and saw the slice's register outputs far too late. We
-checked the arc against ``report_dcalc``. Fix: the views stage drops the
+every slice output and saw the slice's register outputs far too late, as
+``report_dcalc`` on the arc showed. Fix: the views stage drops the
 clock-tree-path arcs of a slice written before its tree exists.
 
 P4: second placement

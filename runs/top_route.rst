@@ -1,0 +1,110 @@
+Top clock tree and routing
+==========================
+
+These runs take the top from placement through its own clock tree to routing.
+Every figure names its run in ``runs/runs.rst``. Setup is at SS, hold at FF,
+with the top's SDC and the slice's timing views; the slice views that each run
+read are named, since they moved between runs.
+
+C2, G2 and D2: the first top tree and route, at placement density 0.62
+---------------------------------------------------------------------
+
+C2 built the tree on the slice views of an earlier slice ECO database. The
+slice taps came out within 2.9 ps of each other at SS and 2.7 ps at FF, and the
+top's registers spread over 95.0 ps at SS and 58.8 ps at FF. G2 then routed
+globally with no overflow, at -5.8 ps setup (TNS -6.3 ps) and +7.9 ps hold.
+
+D2, the detailed route of G2 at six threads, was stopped at 60% of its first
+pass after 34 minutes, with the router's own count at 17,984 violations::
+
+    Completing 60% with 17984 violations.
+
+The placement picture of that run shows why it was so slow: the timing-driven
+placer, at the common target density of 0.62, had packed the spine's logic into
+solid clusters in its western third (APB slave, registers, broadcast and the
+counters of columns 0 and 1) and left the eastern third nearly empty. The count
+of a first pass only accumulates, so it does not by itself show that the route
+diverges; what it showed was a first pass that would take well over an hour in
+those clusters.
+
+Fix: the top's target density goes to 0.40 (``flow/kendal_mcr/config.tcl``).
+The spine and strips offer about 17,600 um2 of free area to about 4,100 um2 of
+cells, so the placer now spreads the logic over three quarters of the spine.
+
+P5, C3, G3 and D4: a trial on the slice's clock-tree views
+-----------------------------------------------------------
+
+To learn how the lower density routes while the slice was still being routed,
+a trial of the top read slice views written from the slice's clock-tree
+database with estimated parasitics (a trial set-up outside the repository;
+no figure of it stands for the release).
+
+The first placement at 0.40 stopped in legalization::
+
+    [WARNING DPL-0005] Overlap check failed (1).
+     g_reset_slice\[4\].u_slice_stage/data_out_reg (SDFHx4_ASAP7_75t_L) overlaps PHY_EDGE_ROW_556_1_Right_5728 (TAPCELL_ASAP7_75t_L)
+    [ERROR DPL-0033] detailed placement checks failed.
+
+The local reset flop of slice 4 is fixed beside the slice's ``rst_n`` pin
+before global placement, on a free site found with its own width; repair then
+upsized it from SDFHx1 to SDFHx4, and its wider outline ran into the tap cell
+at the end of the row. Fix: the free site is found for the widest drive of the
+cell's family (``family_width`` in ``flow/kendal_mcr/place.tcl``). The
+placement and clock-tree stamps now also hash the hook scripts that those
+stages source, which they had left out.
+
+========================= ============ ============ ============
+figure                    P5 (placed)  C3 (tree)    G3 (global)
+========================= ============ ============ ============
+cells (no taps, macros)   29,711       36,253       37,210
+cell area (um2)           4,032        4,764        4,886
+setup WNS at SS           +16.5 ps     -29.5 ps     -41.9 ps
+setup TNS at SS           0            -446.5 ps    -1,519 ps
+hold WNS at FF            +1.1 ps      +6.4 ps      -11.2 ps
+overflow                  \-           \-           0
+========================= ============ ============ ============
+
+Spreading the logic lengthened the tree: the top's registers spread over
+187.4 ps at SS and 137.7 ps at FF in C3, against 95.0 and 58.8 ps in C2. The
+slice taps stayed within 3.6 ps. D4, its detailed route at five threads on a
+machine shared with two other runs, reached 50% of its first pass in 44
+minutes with 13,463 violations and was stopped to free the cores for the
+release run below.
+
+P7, C4 and G4: the release top on the routed slice's views
+-----------------------------------------------------------
+
+This run reads the slice views written from the routed slice (``6_route``,
+``SLICE_VIEWS_FROM=6_route``), so that the top could be placed and routed
+while the slice went through its ECO passes. The slice's final views, which
+sign-off reads, differ from these only by what the slice's ECO changed inside
+the slice; its outline, pins and obstructions are the same.
+
+========================= ============ ============ ============
+figure                    P7 (placed)  C4 (tree)    G4 (global)
+========================= ============ ============ ============
+cells (no taps, macros)   29,805       34,990       36,231
+cell area (um2)           4,040        4,670        4,797
+setup WNS at SS           +0.3 ps      -2.5 ps      -49.6 ps
+setup TNS at SS           0            -6.9 ps      -288.1 ps
+hold WNS at FF            -18.7 ps     +16.0 ps     -2.7 ps
+overflow                  \-           \-           0
+========================= ============ ============ ============
+
+Placement's hold figure is with ideal clocks, before the tree. The slice taps
+plus the slice's internal insertion came out within 3.0 ps at SS and 2.7 ps at
+FF. The top's 5,188 registers spread over 125.8 ps at SS and 81.9 ps at FF
+(R10 asks for 15 ps): their mean lies 8.6 ps from the slices' at SS, but the
+tree builder's tree over the spine's 450 um of logic is not balanced to that
+figure. This stays a listed miss.
+
+The repair rounds at global route did not settle: each round's repair reached
++3 ps on its own estimates, and the next global route read -24.8, -12.0 and
+-33.6 ps. The worst paths are the north row's requests and the south row's
+``desc_credit``, which cross the other row on 135 um of M7 where no repeater
+can stand, so the route that the global router picks for them moves their
+slack by tens of picoseconds::
+
+    g_slice\[7\].u_slice/req_source[21]     (round 1, before repair: -51.5 ps)
+    g_slice\[4\].u_slice/req_handle[1]      (round 3, before repair: -12.0 ps)
+    g_slice\[0\].u_slice/desc_credit        (round 3, after repair: -4.7 ps)
