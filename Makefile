@@ -46,6 +46,9 @@ define eco_copy
 	  > $(BUILD)/$(1)/reports/$(3).summary.txt
 endef
 
+# A level's detailed routing can stop after its first passes (ROUTE_END_ITER_<level>=N, the
+# last pass, counted from 0) and still write its database; the stamp records the bound.
+
 # Stamp: the hash of the named files and settings, rewritten only when it changes
 define stamp
 	@mkdir -p $(@D)
@@ -160,10 +163,11 @@ $(BUILD)/$(1)/6_1_global.odb: $(BUILD)/$(1)/.stamps/6_1_global
 
 $(BUILD)/$(1)/.stamps/6_route: FORCE $(BUILD)/$(1)/6_1_global.odb
 	$$(call stamp,$(BUILD)/$(1)/6_1_global.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/route.tcl \
-	  flow/shapes.tcl flow/image.py $$(wildcard flow/$(1)/route.tcl))
+	  flow/shapes.tcl flow/image.py $$(wildcard flow/$(1)/route.tcl),$$(if $$(ROUTE_END_ITER_$(1)),end_iter $$(ROUTE_END_ITER_$(1))))
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/.stamps/6_route
-	$$(call openroad_stage,$(1),flow/route.tcl,6_route,ROUTE_STEP=detail)
+	$$(call openroad_stage,$(1),flow/route.tcl,6_route,ROUTE_STEP=detail \
+	  $$(if $$(ROUTE_END_ITER_$(1)),DETAIL_ROUTE_END_ITER=$$(ROUTE_END_ITER_$(1))))
 	@grep "Total number of violations" $(BUILD)/$(1)/logs/6_route.log | tail -1
 	@cat $(BUILD)/$(1)/reports/6_route.summary.txt
 

@@ -108,3 +108,53 @@ slack by tens of picoseconds::
     g_slice\[7\].u_slice/req_source[21]     (round 1, before repair: -51.5 ps)
     g_slice\[4\].u_slice/req_handle[1]      (round 3, before repair: -12.0 ps)
     g_slice\[0\].u_slice/desc_credit        (round 3, after repair: -4.7 ps)
+
+D5: the release top's detailed route
+------------------------------------
+
+D5 routed G4 at eight threads beside the slice's ECO passes. Its first pass
+took 55 minutes and left 24,871 violations, which the router itemised::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0    275      0    239      0     35      0   1274      0
+    EOL                  0   1023      0    140      0    134      0     23      0      8      0    702
+    Metal Spacing       31    371      0    707      0    668      0    250      0     37      0    754
+    Recheck              1   1615      0   1034      0    478      0    243      0     78      0      4
+    Rect Only            0      0      0      0      0      0      0      0      0      8      0      0
+    Short                0   1728     67    375     13    629     40    268     29   3209      7    173
+    eolKeepOut           0   4728      0    539      0    595      0    100      0    121      0   2118
+
+The second pass had brought the count only to 22,773 at 10%, at about six
+minutes for each tenth. At that rate the route would not have ended in this
+session, so D5 was stopped.
+
+Diagnosis, as far as it was read:
+
+- All of the slices' 4,152 pin access points were found (``macroNoAp = 0``),
+  and pin access reported no failure, so the slice abstract's pin windows are
+  not the cause.
+- The first pass gathered violations evenly over the die's height: 3,393 in
+  the south tenth (the request port strip), about 3,000 a tenth across the
+  south row and its channels, and most in the spine. In D4 it was the same.
+- 324 of the 5,080 slice signal pins lie under or within 80 nm of one of the
+  top's M7 straps, where no via can come down from M7 onto the pin; 25 of the
+  3,120 west-edge pins lie on a top M6 strap at the slice edge.
+- The global route, with a capacity adjustment of 0.10 on M2 to M7 (set for
+  the slice, where the kit's 0.25 made the router detour), read the spine's
+  tiles as nearly full but not over (``kendal_mcr.spine_congestion.png``).
+  The detailed router's M2, M6 and M7 counts suggest that the spine and the
+  channel mouths hold more than its tracks can take once vias, straps and pin
+  access are paid for: the spine is the likely cause, as review finding R11
+  feared, and not the density of the placement.
+
+What was not done for lack of time: a global route of the top at the kit's
+0.25 adjustment to see where it overflows, and a wider spine. Both are the
+next steps for the top.
+
+D6: the release top, routed for one pass
+-----------------------------------------
+
+To have a routed top with a GDS and a whole sign-off run in this session, D6
+routes G4 for its first pass only (``ROUTE_END_ITER_kendal_mcr=0``, which the
+route stamp records) and runs no ECO pass (``ECO_PASSES=0``). Its database is
+knowingly dirty; its figures follow in the table.
