@@ -130,9 +130,9 @@ session, so D5 was stopped.
 
 Diagnosis, as far as it was read:
 
-- All of the slices' 4,152 pin access points were found (``macroNoAp = 0``),
-  and pin access reported no failure, so the slice abstract's pin windows are
-  not the cause.
+- Pin access generated 4,152 access points on the slices' pins and reported
+  no macro pin without one (``macroNoAp = 0``), so the slice abstract's pin
+  windows do not leave pins unreachable.
 - The first pass gathered violations evenly over the die's height: 3,393 in
   the south tenth (the request port strip), about 3,000 a tenth across the
   south row and its channels, and most in the spine. In D4 it was the same.

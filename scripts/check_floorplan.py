@@ -147,10 +147,14 @@ def check_utilization(report, level, block):
     units = block.getDbUnitsPerMicron()
     core = block.getCoreArea()
     core_area = core.dx() * core.dy() / units ** 2
-    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight() for inst in block.getInsts()) / units ** 2
+    # Filler and decap cells, which finishing adds to every empty site, are not utilization.
+    def is_fill(master):
+        return master.getType() == "CORE_SPACER" or master.getName().startswith(("FILLER", "DECAP"))
+    used = sum(inst.getMaster().getWidth() * inst.getMaster().getHeight()
+               for inst in block.getInsts() if not is_fill(inst.getMaster())) / units ** 2
     share = 100.0 * used / core_area if core_area else 0.0
     passed = abs(share - target) <= UTILIZATION_BAND_PCT
-    report.item("utilization", passed, f"{share:.1f}% of the core (cells, taps and macros; target {target:g}% within {UTILIZATION_BAND_PCT:g} points)")
+    report.item("utilization", passed, f"{share:.1f}% of the core (cells, taps and macros, no fill; target {target:g}% within {UTILIZATION_BAND_PCT:g} points)")
 
 
 def pin_side(box, macro_box):

@@ -62,10 +62,18 @@ command on the RTL and testbench (`lock`, `design`, `bench`, `coverage`,
 sign-off of both levels, and the project's floorplan and withdrawn-shape
 checks, and closes with a line `N passed, M failed`.
 
-`make all` builds both levels through placement. The later stages (clock
-tree, routing, ECO, finish and views) have their scripts in `flow/`; a
-`make signoff` target that rebuilds both levels to GDS and runs the sign-off
-command and the project's own scripts on each is not written yet.
+`make all` builds both levels through placement. `make slice-gds
+slice-views` takes the slice to GDS and writes its hand-off views (abstract
+LEF, netlist, and a Liberty and SPEF for each corner, each corner in an
+OpenROAD session of its own, from the SDC without its driving cell);
+`make top-gds` then builds the top on those views. Each stage reruns when the
+content of its inputs changes. Three settings shorten a run and are recorded
+in the stamps of the stages they touch: `SLICE_VIEWS_FROM=<stage>` gives the
+top the slice's views from an earlier slice stage, `ROUTE_END_ITER_<level>=N`
+stops a level's detailed routing after pass N, and `ECO_PASSES=N` runs only
+the first N of the three ECO passes. `make signoff` rebuilds both levels to
+GDS from a clean checkout, runs the sign-off command on each (the slice
+first) and the project's own checks, and writes `build/signoff/summary.txt`.
 
 ## Tools
 
