@@ -16,6 +16,24 @@ open_stage $out_dir/7_eco.odb {SS FF}
 set_propagated_clock [all_clocks]
 run_hook finish open
 
+# A net of the same name as an instance is renamed: Verilog takes both into one scope, and the
+# top's own clock buffers and their nets once shared names (clk_trunk_0 and so on), which made
+# the final netlist unreadable by Icarus and mismatched the SPEF's pins in OpenSTA.
+set block [ord::get_db_block]
+set renamed 0
+foreach net [$block getNets] {
+  set name [$net getName]
+  if {[$block findInst $name] ne "NULL"} {
+    set new_name ${name}_net
+    for {set k 1} {[$block findNet $new_name] ne "NULL"} {incr k} {
+      set new_name ${name}_net$k
+    }
+    $net rename $new_name
+    incr renamed
+  }
+}
+puts "nets renamed apart from instances of the same name: $renamed"
+
 # Fill every row; the taps stay. Each Vt in use gets its own fillers, since a gap between
 # SLVT cells needs an SLVT filler to carry their implant.
 set fill_masters {}

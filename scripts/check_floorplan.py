@@ -375,10 +375,12 @@ def synchronizer_stages(plain_flops):
     for inst in plain_flops:
         if any(kind == "flop" and one.getId() in first for kind, one in sources(inst.findITerm("D"), 3)):
             stages.add(inst.getId())
-    # The reset synchronizer's two assertion stages follow its cleared flops in the same clock
+    # The reset synchronizer's two assertion stages follow its cleared flops in the same clock,
+    # through the hold and repair buffers that the back end may put between them (five cells
+    # deep on the final top)
     for _ in range(2):
         for inst in plain_flops:
-            if any(kind == "flop" and one.getId() in stages for kind, one in sources(inst.findITerm("D"), 1)):
+            if any(kind == "flop" and one.getId() in stages for kind, one in sources(inst.findITerm("D"), 8)):
                 stages.add(inst.getId())
     return stages | first
 

@@ -138,7 +138,8 @@ flat_timing() {
   for run in flat.func.SS flat.func.FF flat.shift.SS flat.shift.FF top.func.SS top.func.FF; do
     IFS=. read -r view mode corner <<<"$run"
     log=$out/flat_timing.$run.log
-    VIEW=$view MODE=$mode CORNER=$corner openroad -no_init -no_splash -threads $threads -exit \
+    # OpenSTA alone: OpenROAD's read_verilog wants a technology LEF first (ORD-2010).
+    VIEW=$view MODE=$mode CORNER=$corner sta -no_init -no_splash -threads $threads -exit \
       flow/kendal_mcr/flat_timing.tcl >"$log" 2>&1 || { tail -5 "$log"; status=1; }
   done
   python3 scripts/check_flat_timing.py --reports build/kendal_mcr/reports || status=1

@@ -86,6 +86,9 @@ def read_chains(path):
                 chains[current] = []
         elif current is not None and len(fields) == 1:
             chains[current].append(fields[0].replace("\\", ""))
+        elif current is not None and len(fields) == 3 and re.fullmatch(r"scan_in\[\d+\]", fields[1]):
+            # A hardened block's chain between two retiming flops of this level
+            chains[current].append(("block", fields[0].replace("\\", ""), int(re.search(r"\d+", fields[1]).group(0))))
         else:
             raise CheckError(f"{path}:{number}: unexpected line '{line.strip()}'")
     return chains
@@ -145,8 +148,19 @@ def load_level(level, build, stage, out, loaded):
     expected = {}
     for chain in range(count):
         if chain in listed:
-            members = listed[chain]
-            expected[chain] = (len(members), inverting_count(netlist, members, f"{level} chain {chain}"), "")
+            members = [member for member in listed[chain] if isinstance(member, str)]
+            length = len(members)
+            inverting = inverting_count(netlist, members, f"{level} chain {chain}")
+            through = ""
+            for _, instance, block_chain in [member for member in listed[chain] if not isinstance(member, str)]:
+                block = netlist.masters.get(instance)
+                if block not in loaded:
+                    raise CheckError(f"{description}: chain {chain} passes {instance}, which is no loaded block")
+                block_length, block_inverting, _ = loaded[block][1][block_chain]
+                length += block_length
+                inverting += block_inverting
+                through += f" through {instance} chain {block_chain}"
+            expected[chain] = (length, inverting, through)
             continue
         entry = block_entry(netlist, chain, blocks)
         if entry is None:

@@ -14,7 +14,8 @@ proc clock_buffer {name input x y} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $clock_tree_buffer]
   set inst [odb::dbInst_create $block $master $name]
-  set net [odb::dbNet_create $block $name]
+  # The net is named apart from the buffer: Verilog takes both names into one scope.
+  set net [odb::dbNet_create $block ${name}_net]
   $net setSigType CLOCK
   [$inst findITerm A] connect $input
   [$inst findITerm Y] connect $net
