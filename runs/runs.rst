@@ -30,6 +30,12 @@ D3  mcr_slice  detail route -45.9    \-         -5.9  0        0      3,937     
 P7  kendal_mcr placement    +0.3     0          -18.7 \-       \-     4,040      top_route.rst
 C4  kendal_mcr clock tree   -2.5     -6.9       +16.0 \-       \-     4,670      top_route.rst
 G4  kendal_mcr global route -49.6    -288.1     -2.7  0        \-     4,797      top_route.rst
+E3  mcr_slice  ECO pass 1   -8.4     -30.7      -5.1  \-       \-     \-         slice_route.rst
+E4  mcr_slice  ECO pass 2   +0.6     0          +2.4  \-       0      3,966      slice_route.rst
+F1  mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      signoff_mcr_slice.txt
+D6  kendal_mcr detail route +77.4    0          -40.0 0        24,871 4,797      top_route.rst
+F2  kendal_mcr final        -84.6    -1,548.1   -10.3 \-       24,871 4,797      top_route.rst
+T2  kendal_mcr sign-off     -9.7     \-         -10.3 \-       \-     \-         top_route.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -44,4 +50,11 @@ clock-tree database, a trial only. P6 reran the slice from synthesis; its clock
 tree and global route came out exactly as C1 and G1. D3's timing is read by a
 fresh session from the routed database's SPEF, as the ECO stage reads it. P7
 onward read the routed slice's views (``SLICE_VIEWS_FROM=6_route``). Placement's
-hold is with ideal clocks.
+hold is with ideal clocks. E3 and E4 are the slice's ECO passes as the ECO
+stage read them in a fresh session; the third pass was not run
+(``ECO_PASSES=2``). F1 is the slice's sign-off run (SIGNOFF PASS). D6 routed the
+top for one pass (``ROUTE_END_ITER_kendal_mcr=0``); its DRC column is the
+router's count, and its timing is the routing session's own reading, which the
+final's fresh reading (F2) does not confirm. T2 is the top's sign-off run on
+F2: setup is its internal worst, hold its worst at FF; its output setup on the
+south-row descriptors is -83.2 ps.

@@ -158,3 +158,40 @@ To have a routed top with a GDS and a whole sign-off run in this session, D6
 routes G4 for its first pass only (``ROUTE_END_ITER_kendal_mcr=0``, which the
 route stamp records) and runs no ECO pass (``ECO_PASSES=0``). Its database is
 knowingly dirty; its figures follow in the table.
+
+D6 ended with the first pass's 24,871 violations and the routing session's
+own reading of +77.4 ps setup and -40.0 ps hold; the final stage (F2), which
+reads the written SPEF afresh, read -84.6 ps setup (TNS -1,548.1 ps) and
+-10.3 ps hold. The routed picture is ``runs/img/top_routed.png``.
+
+T1 and T2: the top's sign-off runs
+----------------------------------
+
+T1, the first ``signoff run signoff/kendal_mcr.toml --record`` on the routed
+top, could not read the final netlist::
+
+    ERROR: Cannot add cell `\clk_htree_column_0' because a signal with the same name was already created
+
+The top's own clock buffers and their nets had been given the same names
+(``clk_trunk_0`` and so on), which Verilog takes into one scope; the same
+clash lost 105 clock nets' parasitics in OpenSTA. Fix: the tree names each net
+apart from its buffer, and the finish stage renames any net that still shares
+an instance's name (105 on this top). F2 is the final rebuilt with that
+finish stage from the same routed database, and T2 is the sign-off run on it.
+
+What T2 read, besides routing, DRC and LVS, which follow from the one-pass
+route (their T1 figures are in ``signoff/pending``):
+
+- output setup -83.2 ps at SS on the south-row ``desc_oif`` ports (45 of
+  1,213 port endpoints), the path that review finding R10 budgets at about
+  40 ps of margin; -30.1 ps at TT;
+- internal setup -9.7 ps at SS and hold -10.3 ps at FF, three endpoints each;
+- 119 pins over the slew limit at SS, worst 0.496 ns at descriptor port
+  buffers;
+- a crossing fault in the APB bridge's not-ready report synchronizer, and the
+  slices' ``scan_in`` pins reported as changed from the synthesized netlist,
+  since the retiming flops that now feed them are not named under
+  ``[[inserted]]``.
+
+The top's sign-off figures are those of a top routed for one pass with no
+ECO; they are listed, not judged final.

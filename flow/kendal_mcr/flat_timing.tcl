@@ -39,6 +39,9 @@ if {$view eq "flat"} {
 }
 
 set ::clock_tree_built 1
+# The flow's settings free the test pins for repair; sign-off's modes hold them, and so does this
+# run (free, the scan-enable tree read -6.2 ns at SS on the counters' SE pins).
+set ::free_test_pins 0
 read_sdc constraints/kendal_mcr.$mode.sdc
 if {$view eq "flat"} {
   # The slice's constraints derate its SRAMs, which have a typical view only, by 10%; a flat

@@ -12,39 +12,53 @@ the per-slice counters. The memory release withdraws the 256x128 SRAM, so every
 table sits in `fakeram_256x64` macros: seven a slice, 56 in the block, at the
 same six-cycle lookup latency.
 
-![placed slice](runs/img/slice_place_r22.png)
+![routed slice](runs/img/slice_routed.png)
 
-The picture is the slice after placement, with 22 range entries (run P3 in `runs/runs.rst`): the
-(S,G), (*,G) and OIF macros in grey, cells coloured by unit.
+The picture is the final slice (run F1 in `runs/runs.rst`): the (S,G), (*,G)
+and OIF macros in grey, cells coloured by unit, the M5 and M6 straps in tan.
+The top's routed picture is `runs/img/top_routed.png`.
 
 ## Status
 
-**Not signed off.** The specification, RTL, testbench, constraints, and both
-levels through placement are done. The slice has its clock tree and global
-route; its detailed routing, the top's clock tree and routing, the GDS of both
-levels and their whole sign-off runs are still open. `signoff/pending` lists
-every open item with its figure.
+**The slice is signed off; the block is not.** `signoff run
+signoff/mcr_slice.toml --record` gave SIGNOFF PASS on the final slice (run F1,
+excerpt in `runs/signoff_mcr_slice.txt`). The top has a routed database and a
+GDS, but its detailed routing ran one pass only (run D6: 24,871 router
+violations left), so its sign-off run fails on routing, DRC, LVS shorts, hold,
+slew and clock skew. The likely cause is the spine's routing capacity (see
+`runs/top_route.rst`). `signoff/pending` lists every open item with its
+figure and run.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +1.1 ps placed, +4.4 ps after the tree, -6.8 ps at global route | P3, C1, G1 |
-| core clock, top at SS | 943 ps, WNS >= 0 | -274 ps placed; the cause is fixed in the RTL, not yet rerun | P4 |
-| hold at FF, slice | >= 0 | +1.4 ps at global route | G1 |
+| core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +0.58 ps (sign-off) | F1 |
+| hold, slice, all corners | >= 0 | +2.44 ps (sign-off) | F1 |
+| core clock, top at SS | 943 ps, WNS >= 0 | -84.6 ps final, one routing pass, no ECO | D6, F2 |
+| hold at FF, top | >= 0 | -10.3 ps final (flow's report); sign-off figures in `signoff/pending` | F2, T2 |
 | lookups per cycle, slowest slice | 1.0 | 1.0 | bench workload |
 | blocks per cycle, slowest slice | 1.0 | 1.0 | bench workload |
 | latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run | bench, every run |
-| withdrawn 256x128 shape | no instance at any level | none found | `scripts/check_withdrawn_shape.py` |
-| slice cells | about 25,000 (range entries 8 to 24) | 24,868 synthesized at 21 entries | S1, runs/sizing.rst |
-| top cells | about 14,000 | 25,325 synthesized | P4 |
-| slice outline and utilization | 1.3:1 at 53% | 1.298:1, 52.6% placed | P3 |
-| block outline | about 2.4:1 | 2.39:1 | P4 |
-| channels between slices | at most 12 um | 10.2 um | P4 |
-| SLVT share | at most 25% | 0.2% slice, 0.9% top | P3, P4 |
-| static IR drop | 3% per rail (1% slice, 2% top) | not yet measured | |
-| slice clock taps and top registers | within 15 ps at SS and FF | not yet built | |
-| coverage, lines and branches | 90% | 99.4% and 98.4% | signoff coverage, top |
+| withdrawn 256x128 shape | no instance at any level | none found in any netlist, DEF or database | `scripts/check_withdrawn_shape.py`, after F2 |
+| slice cells | about 25,000 (range entries 8 to 24) | 24,868 synthesized at 21 entries, 29,858 final without fill | S1, F1 |
+| top cells | about 14,000 | 25,407 synthesized, 36,231 routed | P7, D6 |
+| slice outline and utilization | 1.3:1 at 53% | 1.301:1, 55.0% final (fill left out) | F1 |
+| block outline | about 2.4:1 | 2.423:1 (639.90 x 264.06 um) | F2 |
+| channels between slices | at most 12 um | 10.94 um | F2 |
+| SLVT share | at most 25% | 1.9% slice, 1.1% top | F1, F2 |
+| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.65%; top in `signoff/pending` | F1, T2 |
+| slice clock taps | within 15 ps at SS and FF | 3.0 ps SS, 2.7 ps FF | C4 |
+| top registers with the taps | within 15 ps at SS and FF | 125.8 ps SS, 81.9 ps FF (missed) | C4 |
+| power, slice, bench workload at TT | | 47.3 mW (estimate: typical-only SRAM views) | F1 |
+| coverage, lines and branches | 90% | 99.4% and 98.4%; in CI | signoff coverage, top |
 | mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | signoff mutants |
 | mutants caught, slice | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants |
+
+RTL freeze is **not declared**. The RTL last changed at commit b97e487. The
+top's sign-off run T2 misses the south-row descriptor outputs by 83 ps at SS
+(review finding R10), on a top routed for one pass with no ECO; if a fully
+routed top still misses, the review's fallback (one spine register on every
+descriptor path, latency 7) is an RTL change, so the freeze waits for that
+route.
 
 Run names refer to `runs/runs.rst`. Known mutant survivors: a counter bit above
 2^17 that no short run reaches, the APB direction register's hold path (the core
