@@ -35,14 +35,17 @@ SLICE_HANDOFF := $(SLICE_VIEWS) $(foreach corner,SS TT FF,$(SLICE)/views/mcr_sli
 
 # ECO passes that run (0 to 3); a pass above the bound passes its source database on unchanged,
 # and its stamp says so, so that it runs once the bound lets it.
+# ECO_PASSES_<level> bounds one level: the slice's sign-off (run F1) came after two passes.
 ECO_PASSES ?= 3
-eco_skipped = $(shell [ $(1) -gt $(ECO_PASSES) ] && echo skipped)
+ECO_PASSES_mcr_slice ?= 2
+eco_bound = $(or $(ECO_PASSES_$(1)),$(ECO_PASSES))
+eco_skipped = $(shell [ $(2) -gt $(call eco_bound,$(1)) ] && echo skipped)
 
 # ECO pass passed on unchanged: level, source stage, target stage
 define eco_copy
 	cp $(BUILD)/$(1)/$(2).odb $(BUILD)/$(1)/$(3).odb
 	cp $(BUILD)/$(1)/$(2).spef $(BUILD)/$(1)/$(3).spef
-	{ echo "ECO pass not run (ECO_PASSES=$(ECO_PASSES)): $(3) is $(2) unchanged"; cat $(BUILD)/$(1)/reports/$(2).summary.txt; } \
+	{ echo "ECO pass not run (ECO passes for $(1): $(call eco_bound,$(1))): $(3) is $(2) unchanged"; cat $(BUILD)/$(1)/reports/$(2).summary.txt; } \
 	  > $(BUILD)/$(1)/reports/$(3).summary.txt
 endef
 
@@ -173,26 +176,26 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/.stamps/6_route
 
 $(BUILD)/$(1)/.stamps/7_1_eco: FORCE $(BUILD)/$(1)/6_route.odb
 	$$(call stamp,$(BUILD)/$(1)/6_route.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
-	  $$(wildcard flow/$(1)/eco.tcl),$$(call eco_skipped,1))
+	  $$(wildcard flow/$(1)/eco.tcl),$$(call eco_skipped,$(1),1))
 
 $(BUILD)/$(1)/7_1_eco.odb: $(BUILD)/$(1)/.stamps/7_1_eco
-	$$(if $$(call eco_skipped,1),$$(call eco_copy,$(1),6_route,7_1_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_1_eco,ECO_PASS=1))
+	$$(if $$(call eco_skipped,$(1),1),$$(call eco_copy,$(1),6_route,7_1_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_1_eco,ECO_PASS=1))
 	@cat $(BUILD)/$(1)/reports/7_1_eco.summary.txt
 
 $(BUILD)/$(1)/.stamps/7_2_eco: FORCE $(BUILD)/$(1)/7_1_eco.odb
 	$$(call stamp,$(BUILD)/$(1)/7_1_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
-	  $$(wildcard flow/$(1)/eco.tcl),$$(call eco_skipped,2))
+	  $$(wildcard flow/$(1)/eco.tcl),$$(call eco_skipped,$(1),2))
 
 $(BUILD)/$(1)/7_2_eco.odb: $(BUILD)/$(1)/.stamps/7_2_eco
-	$$(if $$(call eco_skipped,2),$$(call eco_copy,$(1),7_1_eco,7_2_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_2_eco,ECO_PASS=2))
+	$$(if $$(call eco_skipped,$(1),2),$$(call eco_copy,$(1),7_1_eco,7_2_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_2_eco,ECO_PASS=2))
 	@cat $(BUILD)/$(1)/reports/7_2_eco.summary.txt
 
 $(BUILD)/$(1)/.stamps/7_eco: FORCE $(BUILD)/$(1)/7_2_eco.odb
 	$$(call stamp,$(BUILD)/$(1)/7_2_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
-	  $$(wildcard flow/$(1)/eco.tcl),$$(call eco_skipped,3))
+	  $$(wildcard flow/$(1)/eco.tcl),$$(call eco_skipped,$(1),3))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/.stamps/7_eco
-	$$(if $$(call eco_skipped,3),$$(call eco_copy,$(1),7_2_eco,7_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_eco,ECO_PASS=3))
+	$$(if $$(call eco_skipped,$(1),3),$$(call eco_copy,$(1),7_2_eco,7_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_eco,ECO_PASS=3))
 	@cat $(BUILD)/$(1)/reports/7_eco.summary.txt
 
 $(BUILD)/$(1)/.stamps/final: FORCE $(BUILD)/$(1)/7_eco.odb

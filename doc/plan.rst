@@ -381,12 +381,12 @@ directly. The east edge of column 3 is the block's east edge.
 ======================= ==================================================================
 item                    figure
 ======================= ==================================================================
-height                  strip 4.86 (18 rows) + slice 109.66 + spine 25.92 (96 rows) +
-                        slice 109.66 + strip 4.86 = 254.97 um
+height                  strip 4.86 (18 rows) + slice 109.66 + spine 34.02 (126 rows) +
+                        slice 109.66 + strip 4.86 = 263.07 um
 width                   west margin 12.0 + 4 slices of 142.72 + 3 channels of 10.0 =
-                        612.89 um, an outline of 2.40:1
+                        612.89 um, an outline of 2.33:1
 slice origins           x = 12.00, 164.72, 317.44 and 470.17 um, y = 4.86 (south row) and
-                        140.44 um (north row)
+                        148.54 um (north row)
 channels                10 um, routing and repeaters only (12 um at most)
 die area                0.156 mm2
 top cells               14,000 at about 0.13 um2, 1,820 um2, mainly in the spine
@@ -397,16 +397,19 @@ size from its abstract, so the width and height follow it, and only the strips,
 spine, channels and margin are fixed here.
 
 The spine's width is set by its horizontal tracks, not by its cells, which take
-about an eighth of it. M2, M4 and M6 run horizontally.
+about an eighth of it. M2, M4 and M6 run horizontally. The first routed tops had
+a 26 um spine, which the global router filled at the kit's derating and the
+detailed router could not finish, so the spine is 34 um. That keeps the
+outline within 5% of 2.4:1.
 
 ============================================== =========
-spine tracks in 25.92 um                       tracks
+spine tracks in 34.02 um                       tracks
 ============================================== =========
-M2 at 0.036 um, less one in 7.5 for the rails  624
-M4 at 0.048 um                                 540
-M6 at 0.064 um, less 10% for supply straps     364
-global-route derating of 25%                   \-382
-available                                      about 1,150
+M2 at 0.036 um, less one in 7.5 for the rails  819
+M4 at 0.048 um                                 708
+M6 at 0.064 um, less 10% for supply straps     478
+global-route derating of 25%                   \-501
+available                                      about 1,500
 ============================================== =========
 
 The busiest cut is at the west end of the spine, beside column 0.
@@ -426,10 +429,10 @@ clock trunk and reset                              6
 total                                              588
 ================================================== ========
 
-That is about half of the tracks, which leaves the rest for the top's cells
+That is about two fifths of the tracks, which leaves the rest for the top's cells
 and the M7 drop-downs of the supply. Eight separate punt buses to one arbiter at
-the west end would add 7 x 98 = 686 tracks, or 1,274 in all, more than the spine
-holds, which is why each column has its own arbiter.
+the west end would add 7 x 98 = 686 tracks, or 1,274 in all, most of what even
+the wider spine holds, which is why each column has its own arbiter.
 
 Requests for the north row cross the south row and the spine, and descriptors of
 the south row cross the north row, on M7 over the slices with a repeater in the

@@ -204,6 +204,15 @@ module kendal_mcr (
     logic [1:0] evt_punt_drop;
     logic       evt_list_cut;
     logic       evt_credit_excess;
+    logic [3:0] scan_in_stage;
+
+    // Scan entry stage
+    // The far column lies 500 um from the west scan ports and the slice's own scan pins take its
+    // whole port budget, so each slice chain enters through a flop of the top. The layout flow
+    // gives it the scan enable and adds the matching exit flop on scan_out, which stays tied low here.
+    always_ff @(posedge clk) begin
+      scan_in_stage <= scan_in[i*4 +: 4];
+    end
 
     mcr_slice u_slice (
       .clk               (clk),
@@ -254,7 +263,7 @@ module kendal_mcr (
       .evt_credit_excess (evt_credit_excess),
       .scan_en           (scan_en),
       .test_mode         (test_mode),
-      .scan_in           (scan_in[i*4 +: 4]),
+      .scan_in           (scan_in_stage),
       .scan_out          (scan_out[i*4 +: 4])
     );
 

@@ -195,3 +195,35 @@ route (their T1 figures are in ``signoff/pending``):
 
 The top's sign-off figures are those of a top routed for one pass with no
 ECO; they are listed, not judged final.
+
+G5: a wider spine at the kit's global-route adjustment
+------------------------------------------------------
+
+The build folder was lost between sessions, so the slice was rebuilt from
+synthesis (its placement, tree and global route came out exactly as before:
+G1 again read -29.4 ps TNS and +1.4 ps hold). To learn whether the spine is
+what D5 and D6 ran out of, G5 placed and routed the top globally on a wider
+spine while the slice was still being routed. It read slice views written from
+the placed slice, so its timing is not comparable with the other runs and only
+its congestion counts.
+
+Two changes went in together, since both follow from D5's diagnosis. The
+spine grows from 26 to 34 um (``flow/kendal_mcr/config.tcl``), which moves the
+outline from 2.423:1 to 2.35:1 (639.90 x 272.16 um), still within 5% of the
+specification's 2.4:1. The top's global route uses the kit's adjustment of
+0.25 on M2 to M7 in place of the slice's 0.10 (``flow/kendal_mcr/route.tcl``),
+so that its tiles keep room for the vias, straps and pin access that the
+detailed router needs. At 0.25 on the 26 um spine the global router had left
+35 overflows. On the 34 um spine it left none::
+
+    Layer         Resource        Demand        Usage (%)    Max H / Max V / Total Overflow
+    M2             1095075        237450           21.68%             0 /  0 /  0
+    M3             1349171        329744           24.44%             0 /  0 /  0
+    M4             1048135        259746           24.78%             0 /  0 /  0
+    M5              989636        183022           18.49%             0 /  0 /  0
+    M6              654612        132588           20.25%             0 /  0 /  0
+    M7             1673291        270945           16.19%             0 /  0 /  0
+    Total          6809920       1413495           20.76%             0 /  0 /  0
+
+G5 was stopped in its first repair round, once the congestion figure was
+read, to free the cores for the release run.

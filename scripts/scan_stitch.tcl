@@ -53,9 +53,50 @@ proc port_net {name} {
   return [list $bterm $net]
 }
 
+# Loads of a net, through buffers that placement may have put on it
+proc buffered_loads {net} {
+  set found {}
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} {
+      continue
+    }
+    set inst [$iterm getInst]
+    if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
+      lappend found {*}[buffered_loads [[$inst findITerm Y] getNet]]
+    } else {
+      lappend found [list pin $iterm]
+    }
+  }
+  foreach bterm [$net getBTerms] {
+    if {[$bterm getIoType] eq "OUTPUT"} {
+      lappend found [list port $bterm]
+    }
+  }
+  return $found
+}
+
+# Entry stages of hardened blocks' chains
+# The RTL puts a flop between each scan_in port and the block's scan_in pin. It joins no chain of
+# this level: its SI takes the port as D does, so it shifts the same in either mode.
+set entry_stages {}
+if {[info exists scan_retimed_blocks]} {
+  foreach bterm [$block getBTerms] {
+    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain] || [$bterm getNet] eq "NULL"} {
+      continue
+    }
+    foreach {kind load} [concat {*}[buffered_loads [$bterm getNet]]] {
+      if {$kind eq "pin" && [string match SDFH* [[[$load getInst] getMaster] getName]] \
+        && [[$load getMTerm] getName] eq "D"} {
+        dict set entry_stages $chain [$load getInst]
+      }
+    }
+  }
+}
+set entry_names [lmap inst [dict values $entry_stages] {$inst getName}]
+
 # Scan flops by domain
 foreach inst [$block getInsts] {
-  if {![string match SDFH* [[$inst getMaster] getName]]} {
+  if {![string match SDFH* [[$inst getMaster] getName]] || [lsearch -exact $entry_names [$inst getName]] >= 0} {
     continue
   }
   set domain [clock_source [$inst findITerm CLK]]
@@ -164,70 +205,51 @@ dict for {domain chains} $scan_chains {
 }
 
 # Chains through hardened blocks
-# A level that lists blocks in scan_retimed_blocks puts a scan flop of its own between each of
-# their scan pins and the level's scan port, at the port, so that a block's chain never meets
-# the port budget across the die. The chain grows by these two flops; both keep the block's
-# clock and take the chain on D as well as SI, so they shift the same in either mode.
+# A level that lists blocks in scan_retimed_blocks passes each of their chains through a scan
+# flop of its own at both scan ports, so that a block's chain never meets the port budget across
+# the die. The entry flop is the RTL's, moved to its port; the exit flop is added here. Both keep
+# the block's clock and take the chain on D as well as SI, so they shift the same in either mode.
 if {[info exists scan_retimed_blocks]} {
   set enable_net [[$block findBTerm scan_en] getNet]
   set stage_x [expr {[[$block getCoreArea] xMin] + 2 * $dbu}]
 
-  # Scan flop at a port, on the chain's net, driving the given net or a new one
-  proc stage_flop {name clock_net enable_net data_net port x {output ""}} {
-    set block [ord::get_db_block]
-    set master [[ord::get_db] findMaster [format $::scan_flop_format 1 L]]
-    set inst [odb::dbInst_create $block $master $name]
-    foreach pin {D SI} {
-      [$inst findITerm $pin] connect $data_net
-    }
-    [$inst findITerm CLK] connect $clock_net
-    [$inst findITerm SE] connect $enable_net
-    if {$output eq ""} {
-      set output [odb::dbNet_create $block ${name}_qn]
-    }
-    [$inst findITerm QN] connect $output
+  # Flop beside its port
+  proc place_at_port {inst port x} {
     set box [[lindex [$port getBPins] 0] getBBox]
-    $inst setLocation $x [expr {([$box yMin] + [$box yMax] - [$master getHeight]) / 2}]
+    $inst setLocation $x [expr {([$box yMin] + [$box yMax] - [[$inst getMaster] getHeight]) / 2}]
     $inst setPlacementStatus PLACED
-    return $output
   }
 
-  # Loads of a net, through buffers that placement may have put on it
-  proc buffered_loads {net} {
-    set found {}
-    foreach iterm [$net getITerms] {
-      if {![$iterm isInputSignal]} {
-        continue
+  # Block pin that a net reaches through buffers and inverters
+  proc block_pin {net blocks} {
+    for {set depth 0} {$depth < 16} {incr depth} {
+      set next ""
+      foreach iterm [$net getITerms] {
+        if {![$iterm isInputSignal]} {
+          continue
+        }
+        set master [[[$iterm getInst] getMaster] getName]
+        if {[lsearch -exact $blocks $master] >= 0} {
+          return $iterm
+        }
+        if {[regexp {^(BUF|HB|INV)} $master]} {
+          set next [[[$iterm getInst] findITerm Y] getNet]
+        }
       }
-      set inst [$iterm getInst]
-      if {[regexp {^(BUF|HB)} [[$inst getMaster] getName]]} {
-        lappend found {*}[buffered_loads [[$inst findITerm Y] getNet]]
-      } else {
-        lappend found [list pin $iterm]
+      if {$next eq ""} {
+        return ""
       }
+      set net $next
     }
-    foreach bterm [$net getBTerms] {
-      if {[$bterm getIoType] eq "OUTPUT"} {
-        lappend found [list port $bterm]
-      }
-    }
-    return $found
+    return ""
   }
 
   set retimed 0
-  foreach bterm [$block getBTerms] {
-    if {![regexp {^scan_in\[([0-9]+)\]$} [$bterm getName] -> chain]} {
-      continue
-    }
-    set port_net [$bterm getNet]
-    set entry ""
-    foreach {kind load} [concat {*}[buffered_loads $port_net]] {
-      if {$kind eq "pin" && [lsearch -exact $scan_retimed_blocks [[[$load getInst] getMaster] getName]] >= 0} {
-        set entry $load
-      }
-    }
+  dict for {chain stage} $entry_stages {
+    set bterm [$block findBTerm "scan_in\[$chain\]"]
+    set entry [block_pin [[$stage findITerm QN] getNet] $scan_retimed_blocks]
     if {$entry eq ""} {
-      continue
+      error "scan entry flop [$stage getName] of scan_in\[$chain\] reaches no hardened block"
     }
     set inst [$entry getInst]
     if {![regexp {^scan_in(\[[0-9]+\])$} [[$entry getMTerm] getName] -> bit]} {
@@ -241,16 +263,10 @@ if {[info exists scan_retimed_blocks]} {
     set domain [clock_source [$inst findITerm clk]]
     set clock_net [[$block findBTerm $domain] getNet]
 
-    # Entry flop between the port and all that its net fed
-    set loads {}
-    foreach iterm [$port_net getITerms] {
-      lappend loads $iterm
-    }
-    set entry_net [stage_flop scan_in_stage_$chain $clock_net $enable_net $port_net $bterm $stage_x]
-    foreach iterm $loads {
-      $iterm disconnect
-      $iterm connect $entry_net
-    }
+    # Entry flop: the port on SI as on D
+    [$stage findITerm SI] connect [[$stage findITerm D] getNet]
+    [$stage findITerm SE] connect $enable_net
+    place_at_port $stage $bterm $stage_x
 
     # Exit flop between the net that reached the port and the port, which keeps its net
     set port_net [$out_port getNet]
@@ -261,11 +277,19 @@ if {[info exists scan_retimed_blocks]} {
         $iterm connect $exit_net
       }
     }
-    stage_flop scan_out_stage_$chain $clock_net $enable_net $exit_net $out_port $stage_x $port_net
+    set master [[ord::get_db] findMaster [format $::scan_flop_format 1 L]]
+    set exit_stage [odb::dbInst_create $block $master scan_out_stage_$chain]
+    foreach pin {D SI} {
+      [$exit_stage findITerm $pin] connect $exit_net
+    }
+    [$exit_stage findITerm CLK] connect $clock_net
+    [$exit_stage findITerm SE] connect $enable_net
+    [$exit_stage findITerm QN] connect $port_net
+    place_at_port $exit_stage $out_port $stage_x
 
     set name [string map {\\ {}} [$inst getName]]
     puts $order "chain $chain scan_in\[$chain\]"
-    puts $order "  scan_in_stage_$chain"
+    puts $order "  [string map {\\ {}} [$stage getName]]"
     puts $order "  $name scan_in$bit scan_out$bit"
     puts $order "  scan_out_stage_$chain"
     puts $order "chain $chain scan_out\[$chain\]"

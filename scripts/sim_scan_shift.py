@@ -105,6 +105,23 @@ def inverting_count(netlist, members, where):
     return inverting
 
 
+def path_inversions(netlist, net, target, where):
+    """Inverters between a net and an instance pin that it reaches through buffers and inverters."""
+    inversions = 0
+    for _ in range(64):
+        step = None
+        for instance, pin in netlist.nets.get(net, []):
+            if (instance, pin) == target:
+                return inversions
+            if re.match(r"(BUF|HB|INV)", netlist.masters[instance]) and pin == "A":
+                step = instance
+        if step is None:
+            break
+        inversions += netlist.masters[step].startswith("INV")
+        net = netlist.pins[step]["Y"]
+    raise CheckError(f"{where}: {target[0]}/{target[1]} is not reached from net {net}")
+
+
 def block_entry(netlist, chain, blocks):
     """Follows scan_in[chain] through buffers to the scan_in pin of a hardened block."""
     net = f"scan_in[{chain}]"
@@ -152,7 +169,10 @@ def load_level(level, build, stage, out, loaded):
             length = len(members)
             inverting = inverting_count(netlist, members, f"{level} chain {chain}")
             through = ""
-            for _, instance, block_chain in [member for member in listed[chain] if not isinstance(member, str)]:
+            for position, member in enumerate(listed[chain]):
+                if isinstance(member, str):
+                    continue
+                _, instance, block_chain = member
                 block = netlist.masters.get(instance)
                 if block not in loaded:
                     raise CheckError(f"{description}: chain {chain} passes {instance}, which is no loaded block")
@@ -160,6 +180,14 @@ def load_level(level, build, stage, out, loaded):
                 length += block_length
                 inverting += block_inverting
                 through += f" through {instance} chain {block_chain}"
+                # Inverters on the way in from the flop before and out to the flop after
+                where = f"{level} chain {chain}"
+                if 0 < position < len(listed[chain]) - 1:
+                    before, after = listed[chain][position - 1], listed[chain][position + 1]
+                    inverting += path_inversions(netlist, netlist.pins[before]["QN"],
+                                                 (instance, f"scan_in[{block_chain}]"), where)
+                    inverting += path_inversions(netlist, netlist.pins[instance][f"scan_out[{block_chain}]"],
+                                                 (after, "SI"), where)
             expected[chain] = (length, inverting, through)
             continue
         entry = block_entry(netlist, chain, blocks)

@@ -77,8 +77,8 @@ reason = "the hold counter and the output flop clear with the port, so that the 
 scheme = "synchroniser"
 from = ["u_apb_bridge.request*", "u_apb_bridge.acknowledge*", "core_ready*", "u_apb_bridge.not_ready_report*"]
 to = ["*_sync.stage1*"]
-gated_by = ["u_core_reset.held_n*"]
-reason = "the request, acknowledge, core-ready and not-ready report flags are levels of a four-phase handshake, each into an mcr_sync, and the two on clk also clear with the core reset"
+gated_by = ["u_core_reset.held_n*", "u_core_reset.assert_second*"]
+reason = "the request, acknowledge, core-ready and not-ready report flags are levels of a four-phase handshake, each into an mcr_sync, and the two on clk also clear with the core reset, which leaves the reset synchronizer's assertion stage on clk"
 
 [[crossing]]
 scheme = "qualified"

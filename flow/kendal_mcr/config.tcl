@@ -20,7 +20,9 @@ set west_margin 12.0
 set east_margin 2.0
 set slice_channel 11.0
 set south_strip 5.0
-set spine 26.0
+# The first routed tops, on a 26 um spine, left 24,871 violations after the first pass of detailed
+# routing, most of them in the spine, and at the kit's global-route adjustment the spine overflowed.
+set spine 34.0
 set north_strip 5.0
 set macro_halo 1.08
 set top_routing_layer M7

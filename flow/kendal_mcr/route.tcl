@@ -1,6 +1,10 @@
 # kendal_mcr routing steps
 
 if {$::hook_step eq "open"} {
+  # The kit's adjustment, not the slice's 0.10: at 0.10 the global router filled the spine to the
+  # last track, and detailed routing found no room there for vias, straps and pin access.
+  set_global_routing_layer_adjustment $signal_layers_min-$top_routing_layer 0.25
+
   # Scan enable and test mode untimed for repair, as in placement
   set_false_path -from [get_ports {scan_en test_mode}]
 
