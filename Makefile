@@ -50,7 +50,8 @@ define eco_copy
 endef
 
 # A level's detailed routing can stop after its first passes (ROUTE_END_ITER_<level>=N, the
-# last pass, counted from 0) and still write its database; the stamp records the bound.
+# last pass, counted from 0) and still write its database, and can run on more threads than
+# the other stages (ROUTE_THREADS_<level>=N); the stamp records both.
 
 # Stamp: the hash of the named files and settings, rewritten only when it changes
 define stamp
@@ -59,11 +60,12 @@ define stamp
 	@if cmp -s $@.new $@; then rm -f $@.new; else mv $@.new $@; fi
 endef
 
-# OpenROAD stage: level, script, log name, more settings
+# OpenROAD stage: level, script, log name, more settings, threads if not NUM_THREADS
 define openroad_stage
 	@mkdir -p $(BUILD)/$(1)/logs
-	$(4) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(if $(filter mcr_slice,$(1)),$(SLICE_SDC),$(TOP_SDC)) \
-	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit $(2) \
+	$(4) NUM_THREADS=$(or $(5),$(NUM_THREADS)) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) \
+	  SDC_FILE=$(if $(filter mcr_slice,$(1)),$(SLICE_SDC),$(TOP_SDC)) \
+	  $(OPENROAD) -no_init -no_splash -threads $(or $(5),$(NUM_THREADS)) -exit $(2) \
 	  > $(BUILD)/$(1)/logs/$(3).log 2>&1 || { tail -20 $(BUILD)/$(1)/logs/$(3).log; exit 1; }
 endef
 
@@ -166,11 +168,12 @@ $(BUILD)/$(1)/6_1_global.odb: $(BUILD)/$(1)/.stamps/6_1_global
 
 $(BUILD)/$(1)/.stamps/6_route: FORCE $(BUILD)/$(1)/6_1_global.odb
 	$$(call stamp,$(BUILD)/$(1)/6_1_global.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/route.tcl \
-	  flow/shapes.tcl flow/image.py $$(wildcard flow/$(1)/route.tcl),$$(if $$(ROUTE_END_ITER_$(1)),end_iter $$(ROUTE_END_ITER_$(1))))
+	  flow/shapes.tcl flow/image.py $$(wildcard flow/$(1)/route.tcl),$$(strip $$(if $$(ROUTE_END_ITER_$(1)),end_iter \
+	  $$(ROUTE_END_ITER_$(1))) $$(if $$(ROUTE_THREADS_$(1)),route_threads $$(ROUTE_THREADS_$(1)))))
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/.stamps/6_route
 	$$(call openroad_stage,$(1),flow/route.tcl,6_route,ROUTE_STEP=detail \
-	  $$(if $$(ROUTE_END_ITER_$(1)),DETAIL_ROUTE_END_ITER=$$(ROUTE_END_ITER_$(1))))
+	  $$(if $$(ROUTE_END_ITER_$(1)),DETAIL_ROUTE_END_ITER=$$(ROUTE_END_ITER_$(1))),$$(ROUTE_THREADS_$(1)))
 	@grep "Total number of violations" $(BUILD)/$(1)/logs/6_route.log | tail -1
 	@cat $(BUILD)/$(1)/reports/6_route.summary.txt
 

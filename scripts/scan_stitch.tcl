@@ -263,8 +263,35 @@ if {[info exists scan_retimed_blocks]} {
     set domain [clock_source [$inst findITerm clk]]
     set clock_net [[$block findBTerm $domain] getNet]
 
-    # Entry flop: the port on SI as on D
-    [$stage findITerm SI] connect [[$stage findITerm D] getNet]
+    # Entry flop: the port on SI as on D, beside the port
+    # Timing-driven global placement buffered its input toward where it first stood, up to 450 um
+    # east of the port (-92 ps on the port path after the tree). Those buffers go, and repair
+    # buffers the net again from the port.
+    set port_net [$bterm getNet]
+    set net [[$stage findITerm D] getNet]
+    set buffers {}
+    while {$net ne $port_net} {
+      set driver ""
+      foreach iterm [$net getITerms] {
+        if {[$iterm isOutputSignal]} {
+          set driver [$iterm getInst]
+        }
+      }
+      if {$driver eq "" || ![regexp {^(BUF|HB)} [[$driver getMaster] getName]]} {
+        error "scan entry flop [$stage getName] is not fed from scan_in\[$chain\] through buffers"
+      }
+      lappend buffers $driver
+      set net [[$driver findITerm A] getNet]
+    }
+    foreach pin {D SI} {
+      [$stage findITerm $pin] disconnect
+      [$stage findITerm $pin] connect $port_net
+    }
+    foreach buffer $buffers {
+      set output [[$buffer findITerm Y] getNet]
+      odb::dbInst_destroy $buffer
+      odb::dbNet_destroy $output
+    }
     [$stage findITerm SE] connect $enable_net
     place_at_port $stage $bterm $stage_x
 
