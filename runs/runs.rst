@@ -36,6 +36,9 @@ F1  mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966     
 D6  kendal_mcr detail route +77.4    0          -40.0 0        24,871 4,797      top_route.rst
 F2  kendal_mcr final        -84.6    -1,548.1   -10.3 \-       24,871 4,797      top_route.rst
 T2  kendal_mcr sign-off     -9.7     \-         -10.3 \-       \-     \-         top_route.rst
+G5  kendal_mcr global route \-       \-         \-    0        \-     \-         top_route.rst
+P8  kendal_mcr placement    +8.2     0          -19.2 \-       \-     4,245      top_route.rst
+C5  kendal_mcr clock tree   -21.8    -383.9     +11.4 \-       \-     4,854      top_route.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -58,3 +61,10 @@ router's count, and its timing is the routing session's own reading, which the
 final's fresh reading (F2) does not confirm. T2 is the top's sign-off run on
 F2: setup is its internal worst, hold its worst at FF; its output setup on the
 south-row descriptors is -83.2 ps.
+
+The build folder was lost after T2 and the slice was rebuilt from the same
+commit's scripts at the same thread count: placement, tree, global route,
+detailed route and the first ECO pass read exactly as P6, C1, G1, D3 and E3.
+G5 read views of the placed slice and counts only for congestion. P8 onward
+is the top with the 34 um spine, the kit's global-route adjustment and the
+RTL's scan entry flops, on the routed slice's views (``SLICE_VIEWS_FROM=6_route``).

@@ -227,3 +227,81 @@ detailed router needs. At 0.25 on the 26 um spine the global router had left
 
 G5 was stopped in its first repair round, once the congestion figure was
 read, to free the cores for the release run.
+
+P8 and C5: the release top on the wider spine
+---------------------------------------------
+
+P8 and C5 place the top and build its tree with the wider spine, the kit's
+global-route adjustment and the RTL's scan entry flops (one per slice chain,
+which the equiv check of T2 asked for), on the routed slice's views.
+
+The first try of this run read -64.4 ps (TNS -5,757 ps) after the tree. Its
+worst path was a scan entry flop's input::
+
+    scan_in[28] (in)                         1259.5
+    wire6958/Y      (at x =  86 um)           1296.1
+    place10574/Y    (at x = 239 um)           1401.3
+    place10573/Y    (at x = 381 um)           1494.0
+    ...
+    g_slice[7].scan_in_stage[0]_reg/D        1697.8   slack -91.6
+
+Timing-driven global placement had buffered the flop's input toward the
+place where it first stood, beside slice 7, and the scan stitching then moved
+the flop to its port, 3 um from the west edge, leaving the buffers behind. The
+stitching now removes those buffers and feeds the flop straight from its port,
+and repair buffers the net again. C5 then read -21.8 ps (TNS -383.9 ps).
+
+========================= ============ ============
+figure                    P8           C5
+========================= ============ ============
+setup at SS               +8.2 ps      -21.8 ps
+TNS at SS                 0            -383.9 ps
+hold at FF                -19.2 ps     +11.4 ps
+cell area                 4,245 um2    4,854 um2
+========================= ============ ============
+
+The slice taps came out within 3.1 ps of each other at SS and 2.8 ps at FF.
+The top's 5,188 registers spread over 159.9 ps at SS and 113.4 ps at FF
+against review finding R10's 15 ps, with their mean 3.9 ps from the taps plus
+the slice's insertion delay (246.7 ps at SS). The south-row descriptor outputs
+met their budget on placement parasitics, +12.1 ps on ``desc_valid[0]`` and
++35.7 ps on ``desc_oif[81]``, whose path reads::
+
+    g_slice[0].u_slice/clk                    546.5
+    g_slice[0].u_slice/desc_oif[81]           901.6   (slice arc 355.1 ps)
+    spine_repeater_0_desc_oif_8112573/Y       923.5
+    wire2062/Y                               1065.8
+    desc_oif[81] (out)                       1101.1   slack +35.7
+
+G6 trials: how the global router lays the descriptor crossings
+--------------------------------------------------------------
+
+The first global route of C5, at the kit's 0.25 on every layer, read -261.7 ps
+of setup before repair (TNS -36,781 ps), against -21.8 ps after the tree. The
+worst paths were the south-row descriptor outputs, whose repeater now drove
+54.5 fF with 280 ps of wire delay::
+
+    spine_repeater_0_desc_oif_1412499/Y    54.5 fF           874.8
+    wire2136/A                             slew 841.7  280.2 1155.1
+    desc_oif[14] (out)                                 1330.4   slack -268.3
+
+The repeater stands at y = 120 um and the next buffer at y = 270 um, straight
+north. The route's guides showed why: the net went east along the north strip
+on M2 and M4, down the channel between slices 5 and 6 on M5, and back west
+along the spine, about twice the straight length and mostly on the thin
+layers. Sessions of their own routed C5's database globally with the
+alternatives, each read at SS before any repair:
+
+=============================================== ==============================
+global route                                    worst setup before repair
+=============================================== ==============================
+0.25 on M2 to M7                                -268.3 ps (``desc_oif[14]``)
+0.25 on M2 to M6, 0.10 on M7                    -145.2 ps (``desc_oif[44]``)
+0.25 on M2 to M7, layers by resistance          -62.9 ps (``desc_oif[146]``)
+0.25 on M2 to M6, 0.10 on M7, by resistance     -15.1 ps (``desc_handle[34]``)
+=============================================== ==============================
+
+With both changes the crossing that had detoured runs straight up M7 from the
+repeater to the strip buffer (its guides from y = 119.7 to 270.2 um at
+x = 266 um). The top's route hook now sets both; M7, which carries the
+crossings over the slices, keeps the slice's 0.10.

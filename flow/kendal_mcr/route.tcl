@@ -1,9 +1,21 @@
 # kendal_mcr routing steps
 
 if {$::hook_step eq "open"} {
-  # The kit's adjustment, not the slice's 0.10: at 0.10 the global router filled the spine to the
-  # last track, and detailed routing found no room there for vias, straps and pin access.
-  set_global_routing_layer_adjustment $signal_layers_min-$top_routing_layer 0.25
+  # The kit's adjustment below M7, not the slice's 0.10: at 0.10 the global router filled the
+  # spine to the last track, and detailed routing found no room there for vias, straps and pin
+  # access. M7 keeps 0.10, since at 0.25 the router sent descriptor crossings round through the
+  # channels on M2 to M5 (about 300 um of wire for 150, -268 ps at SS).
+  set_global_routing_layer_adjustment $signal_layers_min-M6 0.25
+  set_global_routing_layer_adjustment M7 0.10
+
+  # Layers by resistance: with M7 at 0.10 alone the crossings still read -145 ps before repair,
+  # and -15 ps with this option. The stage's own global_route calls take it here.
+  if {[info commands global_route_stock] eq ""} {
+    rename global_route global_route_stock
+    proc global_route {args} {
+      global_route_stock -resistance_aware {*}$args
+    }
+  }
 
   # Scan enable and test mode untimed for repair, as in placement
   set_false_path -from [get_ports {scan_en test_mode}]
