@@ -39,6 +39,10 @@ T2  kendal_mcr sign-off     -9.7     \-         -10.3 \-       \-     \-        
 G5  kendal_mcr global route \-       \-         \-    0        \-     \-         top_route.rst
 P8  kendal_mcr placement    +8.2     0          -19.2 \-       \-     4,245      top_route.rst
 C5  kendal_mcr clock tree   -21.8    -383.9     +11.4 \-       \-     4,854      top_route.rst
+F3  mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      signoff_mcr_slice.txt
+G6  kendal_mcr global route -5.7     -5.7       +7.1  0        \-     4,887      top_route.rst
+D7  kendal_mcr detail route +67.6    0          -26.2 0        7,362  4,887      top_route.rst
+F4  kendal_mcr final        -4.0     -5.2       -3.2  \-       7,362  4,887      top_route.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -64,7 +68,11 @@ south-row descriptors is -83.2 ps.
 
 The build folder was lost after T2 and the slice was rebuilt from the same
 commit's scripts at the same thread count: placement, tree, global route,
-detailed route and the first ECO pass read exactly as P6, C1, G1, D3 and E3.
+detailed route and both ECO passes read exactly as P6, C1, G1, D3, E3 and E4,
+and its sign-off run F3 gave SIGNOFF PASS with the same figures as F1.
 G5 read views of the placed slice and counts only for congestion. P8 onward
 is the top with the 34 um spine, the kit's global-route adjustment and the
-RTL's scan entry flops, on the routed slice's views (``SLICE_VIEWS_FROM=6_route``).
+RTL's scan entry flops, on the routed slice's views (``SLICE_VIEWS_FROM=6_route``). D7 ran three passes of detailed routing on 14
+threads (``ROUTE_END_ITER_kendal_mcr=2``, ``ROUTE_THREADS_kendal_mcr=14``); its
+timing is the routing session's own reading, and F4's is the final stage's
+fresh one.

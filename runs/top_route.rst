@@ -305,3 +305,56 @@ With both changes the crossing that had detoured runs straight up M7 from the
 repeater to the strip buffer (its guides from y = 119.7 to 270.2 um at
 x = 266 um). The top's route hook now sets both; M7, which carries the
 crossings over the slices, keeps the slice's 0.10.
+
+G6, D7 and F4: the release top routed for three passes
+-----------------------------------------------------
+
+G6, the global route of C5 with the route hook above, had no overflow on any
+layer, and its repair rounds read -14.6, -8.5 and -0.6 ps; the stage's fresh
+reading was -5.7 ps (TNS -5.7 ps) and +7.1 ps hold. Its congestion maps are
+``runs/img/top_congestion.png`` and ``runs/img/top_spine_congestion.png``: the
+spine's western three quarters run warm and the channel mouths hottest, with
+no tile over capacity (review finding R11).
+
+D7 routed G6 in detail on 14 threads (``ROUTE_THREADS_kendal_mcr=14``), bounded
+to three passes (``ROUTE_END_ITER_kendal_mcr=2``) so that a final top and its
+sign-off run fitted the session. No ECO pass ran (``ECO_PASSES=0``). The
+router's count fell from 19,655 after the first pass to 8,005 after the second
+and 7,362 after the third, against 24,871 after D5's first pass on the 26 um
+spine. After the second pass it itemised::
+
+    Viol/Layer          M1     M2     V2     M3     V3     M4     V4     M5     V5     M6     V6     M7
+    CutSpcTbl            0      0      0      0     24      0     33      0     14      0    904      0
+    EOL                  0    187      0     12      0     18      0      4      0      5      0    263
+    Metal Spacing       14     31      0    196      0     29      0    206      0     52      0    316
+    Short                0    104      1     49      1     22      0      7      0   3123     14    250
+    eolKeepOut           0    831      0     38      0     70      0     15      0      5      0    999
+
+The M6 shorts, the V6 cut spacing and the M7 end-of-line keep-outs hardly
+moved between passes, and they are nearly D5's counts, so the wider spine did
+not touch them. Sorting the final report's 7,515 markers by where they lie
+put 6,222 within 1 um of a slice edge, 1,262 in the spine and 31 elsewhere. Of
+the slice-edge markers, 3,116 M6 shorts, 1,038 M7 keep-outs and 925 V6
+cut-spacing markers are on the slices' west edges, where each slice has 390
+M6 pins, 0.2 um long and 0.032 um wide at a pitch of 0.192 to 0.256 um. That
+is about one M6 short a west pin (8 x 390 = 3,120)::
+
+    Short
+        srcs: inst:g_slice\[0\].u_slice net:net10279
+        bbox = (12.0960, 7.5190) - (12.2670, 7.5210) on Layer M6
+
+The slice stands at x = 12.0 um, so the net's M6 reaches 0.267 um into it,
+just past the pin's end at 0.2 um plus the 0.064 um window that the abstract
+cuts round each pin. The router reaches these pins from M7 with a via whose
+M6 enclosure overhangs the window, and the neighbouring vias at that pitch
+break V6 spacing and M7's line ends. The cause is read as the slice
+abstract's west pin access, not the spine's capacity. The spine's own 1,262
+markers are M2 and M3 spacing in the densest logic at its west end, which the
+passes were still reducing. What was not tried for lack of time: a wider pin
+window, or pin access on M6 from the channel, in the slice's views, and a full
+detailed route to the router's own end.
+
+F4, the final stage on D7, read its SPEF afresh at -4.0 ps setup (TNS
+-5.2 ps) and -3.2 ps hold, against D6 and F2's -84.6 and -10.3 ps. The routing
+session's own reading after extraction had been +67.6 ps and -26.2 ps. The
+routed picture is ``runs/img/top_routed.png``.

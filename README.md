@@ -81,11 +81,15 @@ slice-views` takes the slice to GDS and writes its hand-off views (abstract
 LEF, netlist, and a Liberty and SPEF for each corner, each corner in an
 OpenROAD session of its own, from the SDC without its driving cell);
 `make top-gds` then builds the top on those views. Each stage reruns when the
-content of its inputs changes. Three settings shorten a run and are recorded
-in the stamps of the stages they touch: `SLICE_VIEWS_FROM=<stage>` gives the
-top the slice's views from an earlier slice stage, `ROUTE_END_ITER_<level>=N`
-stops a level's detailed routing after pass N, and `ECO_PASSES=N` runs only
-the first N of the three ECO passes. `make signoff` rebuilds both levels to
+content of its inputs changes, and every stage runs on `NUM_THREADS` (8)
+threads, since a run repeats exactly only at a fixed count. These settings
+shorten a run and are recorded in the stamps of the stages they touch:
+`SLICE_VIEWS_FROM=<stage>` gives the top the slice's views from an earlier
+slice stage, `ROUTE_END_ITER_<level>=N` stops a level's detailed routing after
+pass N, `ROUTE_THREADS_<level>=N` runs its detailed routing on N threads, and
+`ECO_PASSES=N` runs only the first N of the three ECO passes
+(`ECO_PASSES_mcr_slice` defaults to 2, the passes that the signed-off slice
+had). `make signoff` rebuilds both levels to
 GDS from a clean checkout, runs the sign-off command on each (the slice
 first) and the project's own checks, and writes `build/signoff/summary.txt`.
 
