@@ -358,3 +358,34 @@ F4, the final stage on D7, read its SPEF afresh at -4.0 ps setup (TNS
 -5.2 ps) and -3.2 ps hold, against D6 and F2's -84.6 and -10.3 ps. The routing
 session's own reading after extraction had been +67.6 ps and -26.2 ps. The
 routed picture is ``runs/img/top_routed.png``.
+
+T3: the top's sign-off run on F4
+--------------------------------
+
+T3 is ``signoff run signoff/kendal_mcr.toml --record`` on F4, with the slice's
+views written from its final database and the slice's own run F3 beside it
+(excerpt in ``runs/signoff_kendal_mcr.txt``). It passed 20 checks, among them
+equiv and crossings, which T2 had failed: the scan entry flops now stand in
+the RTL, and the crossing entry names the core reset's assertion stage. Its
+failures against T2's:
+
+========================== ================================ ================================
+check                      T2 (one routing pass, 26 um)     T3 (three passes, 34 um)
+========================== ================================ ================================
+setup at SS                -9.7 ps, 3 endpoints             -4.0 ps, 1 endpoint
+descriptor outputs at SS   -83.2 ps, 45 endpoints           -0.4 ps, 1 endpoint
+hold at FF                 -10.3 ps, 3 endpoints            -3.2 ps, 4 endpoints
+slew at SS                 119 pins, worst 0.496 ns         28 pins, worst 0.452 ns
+port skew at SS            146.9 ps (T1)                    57.0 ps, 2 of 253 registers
+LVS shorts                 1,177 (T1)                       232
+DRC rules failing          21 (T1)                          15
+IR drop, VDD and VSS       not read                         3.15% and 2.48% (2% allowed)
+========================== ================================ ================================
+
+The IR drop is worst inside the slices' footprints, where the top's M7 straps,
+10.8 um apart, feed the slices' M6 supply pins; the grid was not changed in
+this run. The project's own checks on F4: flat timing fails (setup -5.8 ps at
+SS, hold -10.7 ps at FF, flat), scan shift passes through all 34 chains of the
+top and the 4 of the slice, and the four-state, Vt, channel, floorplan and
+withdrawn-shape checks pass. The summed IR drop could not be formed, since
+the top's voltage report lists no slice pin (``signoff/pending``).

@@ -14,59 +14,71 @@ same six-cycle lookup latency.
 
 ![routed slice](runs/img/slice_routed.png)
 
-The picture is the final slice (run F1 in `runs/runs.rst`): the (S,G), (*,G)
-and OIF macros in grey, cells coloured by unit, the M5 and M6 straps in tan.
-The top's routed picture is `runs/img/top_routed.png`.
+The picture is the final slice (runs F1 and F3 in `runs/runs.rst`): the (S,G),
+(*,G) and OIF macros in grey, cells coloured by unit, the M5 and M6 straps in
+tan. The top's routed picture is `runs/img/top_routed.png` and its global-route
+congestion map `runs/img/top_spine_congestion.png`.
 
 ## Status
 
 **The slice is signed off; the block is not.** `signoff run
 signoff/mcr_slice.toml --record` gave SIGNOFF PASS on the final slice (run F1,
-excerpt in `runs/signoff_mcr_slice.txt`). The top has a routed database and a
-GDS, but its detailed routing ran one pass only (run D6: 24,871 router
-violations left), so its sign-off run fails on routing, DRC, LVS shorts, hold,
-slew and clock skew. The likely cause is the spine's routing capacity (see
-`runs/top_route.rst`). `signoff/pending` lists every open item with its
-figure and run.
+and again as run F3 on the slice rebuilt from the same scripts, with the same
+figures; excerpt in `runs/signoff_mcr_slice.txt`). The top has a routed
+database and a GDS (run F4), but its detailed routing was bounded to three
+passes, which left 7,362 router violations. Most of them (6,222) lie at the
+slices' west-edge M6 pins, about one short a pin, and not in the spine, whose
+widening to 34 um did not change them (`runs/top_route.rst`, D7). The top's
+sign-off run T3 therefore fails on routing, DRC (15 deck rules) and LVS (232
+shorts). Its timing is close: setup -4.0 ps and hold -3.2 ps, each on a few
+endpoints, with no ECO pass run. It also misses the top's IR drop limit (3.15%
+against 2%) and port skew (57 ps against 47 ps). `signoff/pending` lists every
+open item with its figure and run. Equivalence and crossings now pass at the
+top (T3).
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +0.58 ps (sign-off) | F1 |
-| hold, slice, all corners | >= 0 | +2.44 ps (sign-off) | F1 |
-| core clock, top at SS | 943 ps, WNS >= 0 | -84.6 ps final, one routing pass, no ECO | D6, F2 |
-| hold at FF, top | >= 0 | -10.3 ps final (flow's report); sign-off figures in `signoff/pending` | F2, T2 |
+| core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +0.58 ps (sign-off) | F1, F3 |
+| hold, slice, all corners | >= 0 | +2.44 ps (sign-off) | F1, F3 |
+| core clock, top at SS | 943 ps, WNS >= 0 | -4.0 ps (sign-off, 1 endpoint); three routing passes, no ECO | T3 |
+| south-row descriptor outputs at SS (R10) | 613 ps outside, WNS >= 0 | -0.4 ps (sign-off, 1 of 1,213 port endpoints) | T3 |
+| hold, top | >= 0 | -3.2 ps at FF, -2.4 ps at TT (sign-off) | T3 |
+| flat timing across the hierarchy, SS and FF | WNS >= 0 | setup -5.8 ps at SS, hold -10.7 ps at FF (missed) | F4, project check |
 | lookups per cycle, slowest slice | 1.0 | 1.0 | bench workload |
 | blocks per cycle, slowest slice | 1.0 | 1.0 | bench workload |
 | latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run | bench, every run |
-| withdrawn 256x128 shape | no instance at any level | none found in any netlist, DEF or database | `scripts/check_withdrawn_shape.py`, after F2 |
-| slice cells | about 25,000 (range entries 8 to 24) | 24,868 synthesized at 21 entries, 29,858 final without fill | S1, F1 |
-| top cells | about 14,000 | 25,407 synthesized, 36,231 routed | P7, D6 |
-| slice outline and utilization | 1.3:1 at 53% | 1.301:1, 55.0% final (fill left out) | F1 |
-| block outline | about 2.4:1 | 2.423:1 (639.90 x 264.06 um) | F2 |
-| channels between slices | at most 12 um | 10.94 um | F2 |
-| SLVT share | at most 25% | 1.9% slice, 1.1% top | F1, F2 |
-| static IR drop | 3% per rail (1% slice, 2% top) | slice 0.65%; top in `signoff/pending` | F1, T2 |
-| slice clock taps | within 15 ps at SS and FF | 3.0 ps SS, 2.7 ps FF | C4 |
-| top registers with the taps | within 15 ps at SS and FF | 125.8 ps SS, 81.9 ps FF (missed) | C4 |
-| power, slice, bench workload at TT | | 47.3 mW (estimate: typical-only SRAM views) | F1 |
-| coverage, lines and branches | 90% | 99.4% and 98.4%; in CI | signoff coverage, top |
-| mutants caught, top | 26 of 30, 14 of 20 control | 26 of 30, 19 of 20 | signoff mutants |
-| mutants caught, slice | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | signoff mutants |
+| withdrawn 256x128 shape | no instance at any level | none found in any netlist, DEF or database | `scripts/check_withdrawn_shape.py`, after F4 |
+| slice cells | about 25,000 (range entries 8 to 24) | 24,861 synthesized at 21 entries, 29,858 final without fill | F3 |
+| top cells | about 14,000 | 25,459 synthesized, 35,871 routed without fill | T3, D7 |
+| slice outline and utilization | 1.3:1 at 53% | 1.301:1, 55.0% final (fill left out) | F3 |
+| block outline | about 2.4:1 | 2.351:1 (639.90 x 272.16 um), 34 um spine | F4 |
+| channels between slices | at most 12 um | 10.94 um | F4 |
+| SLVT share | at most 25% | 1.9% slice, 2.3% top | F3, F4 |
+| static IR drop, each level | 1% slice, 2% top | slice 0.65%; top 3.15% VDD, 2.48% VSS (missed) | F3, T3 |
+| static IR drop, levels summed | 3% per rail | not summed: the project check finds no slice pin in the top's report (see `signoff/pending`) | T3 |
+| slice clock taps | within 15 ps at SS and FF | 3.1 ps SS, 2.8 ps FF | C5 |
+| top registers with the taps | within 15 ps at SS and FF | 159.9 ps SS, 113.4 ps FF (missed) | C5 |
+| power, bench workload at TT | | slice 47.3 mW, block 387 mW (estimates: typical-only SRAM views) | F3, T3 |
+| coverage, lines and branches | 90% | 99.4% and 98.4%; in CI | T3 |
+| mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | T3 |
+| mutants caught, slice | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | F3 |
 
-RTL freeze is **not declared**. The RTL last changed at commit b97e487. The
-top's sign-off run T2 misses the south-row descriptor outputs by 83 ps at SS
-(review finding R10), on a top routed for one pass with no ECO; if a fully
-routed top still misses, the review's fallback (one spine register on every
-descriptor path, latency 7) is an RTL change, so the freeze waits for that
+RTL freeze is **not declared**. The RTL last changed at commit 2841324, which
+added the scan entry flops that the top's equiv check asked for. The south-row
+descriptor outputs (review finding R10) met their budget at the clock tree and
+at global route once the crossings ran straight up M7 (C5, G6); whether they
+hold on a fully routed top decides the review's fallback (one spine register on
+every descriptor path, latency 7), an RTL change, so the freeze waits for that
 route.
 
-Run names refer to `runs/runs.rst`. Known mutant survivors: a counter bit above
-2^17 that no short run reaches, the APB direction register's hold path (the core
-samples it within three core cycles, before an APB edge can change it), the
-slice-reset term of the punt port gate (the slices and the spine leave reset in
-the same cycle, so it changes nothing that a port shows), two pairwise length
-compares of the range select, and two walker terms. Each is a weakness of the
-tests, listed here and not yet answered by a better test.
+Run names refer to `runs/runs.rst`. Known mutant survivors, each a weakness of
+the tests not yet answered by a better test: in the top's run, a counter bit
+above 2^17 that no short run reaches, the APB direction register's hold path
+(the core samples it within three core cycles, before an APB edge can change
+it), the slice-reset term of the punt port gate (the slices and the spine leave
+reset in the same cycle), the range-table term of a slice's flop-read select,
+and the compare stage's term of the fence's stage-old flag; in the slice's
+run, two pairwise length compares of the range select and two walker terms.
 
 ## Building and testing
 
