@@ -66,8 +66,8 @@ top (T3).
 RTL freeze is **not declared**. The RTL last changed at commit 2841324, which
 added the scan entry flops that the top's equiv check asked for. The south-row
 descriptor outputs (review finding R10) met their budget after the clock tree
-and at global route once the crossings ran straight up M7 (C5, G6), and
-sign-off read -0.4 ps on one of 1,213 port endpoints (T3) on a route bounded to
+(C5), read -15.1 ps before repair at global route once the crossings ran
+straight up M7 (G6 trials), and sign-off read -0.4 ps on one of 1,213 port endpoints (T3) on a route bounded to
 three passes with no ECO. Whether they hold on a fully routed top decides the
 review's fallback (one spine register on every descriptor path, latency 7),
 an RTL change, so the freeze waits for that route.
