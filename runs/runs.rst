@@ -44,6 +44,8 @@ G6  kendal_mcr global route -5.7     -5.7       +7.1  0        \-     4,887     
 D7  kendal_mcr detail route +67.6    0          -26.2 0        7,362  4,887      top_route.rst
 F4  kendal_mcr final        -4.0     -5.2       -3.2  \-       7,362  4,887      top_route.rst
 T3  kendal_mcr sign-off     -4.0     \-         -3.2  \-       \-     \-         signoff_kendal_mcr.txt
+B1  kendal_mcr mutants      \-       \-         \-    \-       \-     \-         runs.rst
+B2  mcr_slice  mutants      \-       \-         \-    \-       \-     \-         runs.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -77,3 +79,15 @@ RTL's scan entry flops, on the routed slice's views (``SLICE_VIEWS_FROM=6_route`
 threads (``ROUTE_END_ITER_kendal_mcr=2``, ``ROUTE_THREADS_kendal_mcr=14``); its
 timing is the routing session's own reading, and F4's is the final stage's
 fresh one.
+
+B1 and B2 are ``signoff run signoff/kendal_mcr.toml --only bench,coverage,mutants``
+and the slice's, each with an output folder of its own, after the bench gained
+the checks that answer T3's and F3's survivors (README, survivors): the APB
+register run now counts 2^17 + 256 lookups on every slice and reads the range
+images back slice by slice, the fence run adds a fence in continuous traffic,
+and the RPF run adds a range-order check over all 21 entries on one VRF. B1
+caught 28 of 30 drawn over all modules and 20 of 20 in control logic (T3: 27 and
+18), B2 30 of 30 and 18 of 20 (F3: 28 and 18); coverage stayed at 99.42% of lines
+and 98.42% of branches at the top and 100% of both in the slice, and the twelve
+bench runs took 18.1 s together (the limit is 40 s). The sign-off command's
+gate-level simulation passed 24 of 24 runs with this bench on F4's netlists.

@@ -185,7 +185,8 @@ module kendal_mcr_tb;
     forever begin
       busy = 0;
       for (int s = 0; s < slice_total; s++)
-        if (offering[s] || gen_queue[s].size() > 0 || open_lists[s].size() > 0 || cycle < last_accept[s] + 40)
+        if (offering[s] || gen_queue[s].size() > 0 || gen_repeat_left[s] > 0 || open_lists[s].size() > 0
+            || cycle < last_accept[s] + 40)
           busy = 1;
       if (cycle < last_punt_cycle + 64)
         busy = 1;
@@ -219,9 +220,14 @@ module kendal_mcr_tb;
     $finish;
   endtask
 
+  // A run that is long by design raises its own limit before the default one passes
+  realtime run_limit_ns = 150000;
+
   initial begin : watchdog
     #150000;
-    error("watchdog: the run did not finish in 150 us");
+    while ($realtime < run_limit_ns)
+      #(run_limit_ns - $realtime);
+    error($sformatf("watchdog: the run did not finish in %0.0f us", run_limit_ns / 1000.0));
     finish_run();
   end
 

@@ -17,6 +17,8 @@ item_t  offer [8];
 logic [23:0] offer_handle [8];
 longint last_accept [8];
 int     handle_next [8];
+request_t gen_repeat_req [8];
+longint gen_repeat_left [8];
 
 // Scoreboard
 ListExp open_lists [8][$];
@@ -136,6 +138,8 @@ function automatic void init_state();
     gen_pos[s] = 0;
     gen_period[s] = 1;
     gen_left[s] = 0;
+    gen_repeat_req[s] = '0;
+    gen_repeat_left[s] = 0;
     offering[s] = 0;
     offer[s] = '0;
     offer_handle[s] = '0;
@@ -252,6 +256,7 @@ function automatic void gen_stop();
   for (int s = 0; s < slice_total; s++) begin
     gen_stream[s] = -1;
     gen_queue[s].delete();
+    gen_repeat_left[s] = 0;
   end
 endfunction
 
@@ -741,6 +746,13 @@ always @(negedge clk) begin : core_cycle
         gen_pos[s] = (gen_pos[s] + 1) % gen_count[s];
         if (gen_left[s] > 0)
           gen_left[s]--;
+        offering[s] = 1;
+      end else if (gen_repeat_left[s] > 0) begin
+        offer[s].req = gen_repeat_req[s];
+        offer[s].expected_line = '1;
+        offer[s].stream = 8'hFF;
+        offer[s].not_before = '0;
+        gen_repeat_left[s]--;
         offering[s] = 1;
       end
       if (offering[s]) begin

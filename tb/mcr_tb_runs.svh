@@ -199,6 +199,7 @@ task automatic run_rpf();
     drain();
   end
   check_range_lengths();
+  check_range_order();
   check_counters();
   print_latency();
 endtask
@@ -687,8 +688,97 @@ task automatic run_fence();
     for (int k = 0; k < 24; k++)
       gen_push(s, STREAM_FENCE_REUSED, k % 3 == 0 ? 0 : k % 3 == 1 ? 2 : 3, cycle + 3 * k);
   drain();
+  fence_in_traffic();
   check_counters();
   print_latency();
+endtask
+
+// A fence in continuous traffic: every slice is offered a lookup every cycle, one in four a
+// single-block forward and the others drops. Lookups accepted after the fence never delay it, so each
+// slice must report done within 16 cycles of the end of the last job from before the fence.
+task automatic fence_in_traffic();
+  ListExp      sure [8][$];
+  ListExp      possible [8][$];
+  logic [31:0] status;
+  bit          failed;
+  bit          aborted;
+  bit          all_done;
+  bit          sure_done;
+  bit          possible_done;
+  longint      sure_end;
+  longint      possible_end;
+  longint      fence_end;
+  request_t    q;
+  outcome_t    o;
+  q = '0;
+  q.vrf = 8'h5D;
+  q.source = 32'h0C5D0001;
+  q.group = 32'hEF5D0001;
+  q.iif = 12'h05D;
+  o = model_lookup(q, -1, 0, '0);
+  if (o.hit || !o.drop)
+    error("bench: the filler lookup of the fence in traffic must drop with no winner");
+  for (int s = 0; s < slice_total; s++)
+    for (int k = 0; k < 800; k++)
+      if (k % 4 == 0)
+        gen_push(s, STREAM_FENCE_REUSED, k % 8 == 0 ? 2 : 3, cycle + k);
+      else
+        gen_push_request(s, q, cycle + k);
+  wait_cycles(100);
+
+  // Jobs open before the write are surely marked; those open when it ends may be
+  for (int s = 0; s < slice_total; s++)
+    foreach (open_lists[s][k])
+      sure[s].push_back(open_lists[s][k]);
+  reg_write(REG_FENCE, 1);
+  fence_end = apb_end_cycle;
+  for (int s = 0; s < slice_total; s++)
+    foreach (open_lists[s][k])
+      possible[s].push_back(open_lists[s][k]);
+
+  all_done = 0;
+  for (int poll = 0; poll < 40 && !all_done; poll++) begin
+    apb_transfer(0, REG_STATUS, '0, status, failed, aborted);
+    if (failed)
+      error("STATUS read failed");
+    all_done = 1;
+    for (int s = 0; s < slice_total; s++) begin
+      sure_done = 1;
+      sure_end = 0;
+      foreach (sure[s][k]) begin
+        if (!sure[s][k].done)
+          sure_done = 0;
+        else if (sure[s][k].issues[sure[s][k].issues.size() - 1] + 2 > sure_end)
+          sure_end = sure[s][k].issues[sure[s][k].issues.size() - 1] + 2;
+      end
+      possible_done = 1;
+      possible_end = 0;
+      foreach (possible[s][k]) begin
+        if (!possible[s][k].done)
+          possible_done = 0;
+        else if (possible[s][k].issues[possible[s][k].issues.size() - 1] + 2 > possible_end)
+          possible_end = possible[s][k].issues[possible[s][k].issues.size() - 1] + 2;
+      end
+      if (status[8 + s]) begin
+        if (!sure_done || sure_end > apb_end_cycle)
+          error($sformatf("slice %0d reported the fence in traffic done before a job from before it had ended", s));
+      end else begin
+        all_done = 0;
+        if (possible_done && apb_start_cycle >= possible_end + 16)
+          error($sformatf("slice %0d: fence still pending %0d cycles after the last job from before it ended, with a lookup every cycle",
+                          s, apb_start_cycle - possible_end));
+      end
+    end
+  end
+  if (!all_done)
+    error("the fence in traffic never completed");
+  else
+    $display("NOTE fence in traffic: every slice reported done by the STATUS read of cycle %0d, the FENCE write ended in %0d",
+             apb_start_cycle, fence_end);
+  for (int s = 0; s < slice_total; s++)
+    if (gen_queue[s].size() == 0)
+      error($sformatf("bench: the lookups of slice %0d ran out before the fence in traffic was done", s));
+  drain();
 endtask
 
 // One APB access checked against a core reset pulse that may land in it (R9)
@@ -1211,6 +1301,7 @@ task automatic run_apb_regs();
   reg_write(counter_address(5, 3), 32'hFFFFFFFF);
   reg_expect(counter_address(5, 3), 0, "REGISTERS of slice 5 after a write");
   reg_expect(counter_address(5, 0), 10, "LOOKUPS of slice 5 after a write to REGISTERS");
+  exp_count[5][3] = 0;
 
   // A fence with no traffic is done at once
   reg_write(REG_FENCE, 32'h0);
@@ -1219,7 +1310,54 @@ task automatic run_apb_regs();
   if (status[1] || status[15:8] != 8'hFF || !status[0])
     error($sformatf("STATUS %08h after a fence with no jobs: want ready, not pending, every slice done", status));
   check_range_images();
+  check_long_count();
   print_latency();
+endtask
+
+// Counters are 32 bits wide. Every slice looks up every cycle for 2^17 + 256 cycles, so that LOOKUPS
+// and DROPS read back above bit 17. No preset exists and a write clears, so the count is reached by
+// events alone, about 124 us of the core clock.
+task automatic check_long_count();
+  longint      target;
+  logic [31:0] got;
+  request_t    q;
+  outcome_t    o;
+  target = 64'd1 << 17;
+  run_limit_ns = $realtime + 150000.0;
+  q = '0;
+  q.vrf = 8'hC9;
+  q.source = 32'h0C0A0B0D;
+  q.group = 32'hEF6B0001;
+  q.iif = 12'h0C9;
+  o = model_lookup(q, -1, 0, '0);
+  if (o.hit || !o.drop)
+    error("bench: the counting lookup must drop with no winner");
+  for (int s = 0; s < slice_total; s++) begin
+    gen_repeat_req[s] = q;
+    gen_repeat_left[s] = target + 256 - exp_count[s][0];
+  end
+  for (int k = 0; k < 200; k++) begin
+    bit left;
+    left = 0;
+    for (int s = 0; s < slice_total; s++)
+      if (gen_repeat_left[s] > 0)
+        left = 1;
+    if (!left)
+      break;
+    wait_cycles(1000);
+  end
+  drain();
+  for (int s = 0; s < slice_total; s++) begin
+    if (exp_count[s][0] <= target || exp_count[s][4] <= target)
+      error($sformatf("bench: slice %0d looked up %0d times, not past 2^17", s, exp_count[s][0]));
+    reg_read(counter_address(s, 0), got);
+    if (got != 32'(exp_count[s][0]))
+      error($sformatf("slice %0d LOOKUPS reads %0d after a long count, want %0d", s, got, exp_count[s][0]));
+    reg_read(counter_address(s, 4), got);
+    if (got != 32'(exp_count[s][4]))
+      error($sformatf("slice %0d DROPS reads %0d after a long count, want %0d", s, got, exp_count[s][4]));
+  end
+  $display("NOTE long count: LOOKUPS of slice 0 at %0d", exp_count[0][0]);
 endtask
 
 // A new list issued into a running list's slot at both phases has the latency of an idle one
@@ -1300,8 +1438,9 @@ task automatic check_range_images();
       end
       table_write(4, n, image[n]);
     end
-    for (int n = 0; n < range_entries; n++)
-      for (int s = 0; s < slice_total; s++)
+    // Slice by slice, so that each read follows one of another image
+    for (int s = 0; s < slice_total; s++)
+      for (int n = 0; n < range_entries; n++)
         table_expect(4, n, s, {59'b0, image[n][68:0]}, $sformatf("random range image, pass %0d", pass));
   end
   for (int n = 0; n < range_entries; n++)
@@ -1423,6 +1562,92 @@ task automatic check_range_lengths();
     end
     $display("NOTE range length round %0d: %0d lookups a slice", round, probes.size());
   end
+endtask
+
+// Every range entry against every other. All entries share one VRF and one prefix, so a group that
+// keeps the prefix matches them all. The entries start at one length, and entry after entry is then
+// cut shorter, so that each entry in turn is the lowest of the longest: it must win against every
+// entry below it with a shorter prefix and every entry above it with an equal one. The first sweep ties
+// at 20 over cuts to 13 to 19, the second at raw lengths 32 to 63, which all act as 32, over cuts to 25
+// to 31. Each step also looks up a group that only the entries cut to the latest length or shorter
+// match. Interfaces have six of their twelve bits set, so two winners never read as one.
+task automatic check_range_order();
+  logic [31:0]  prefix;
+  logic [11:0]  iif [RANGE_SPACE];
+  logic [68:0]  entry;
+  logic [127:0] image;
+  logic [31:0]  want;
+  request_t     probes [$];
+  request_t     q;
+  outcome_t     o;
+  int           cut;
+  bit           distinct;
+  prefix = $urandom();
+  for (int n = 0; n < range_entries; n++)
+    do begin
+      iif[n] = 12'($urandom());
+      distinct = $countones(iif[n]) == 6;
+      for (int k = 0; k < n; k++)
+        if (iif[k] == iif[n])
+          distinct = 0;
+    end while (!distinct);
+
+  for (int sweep = 0; sweep < 2; sweep++) begin
+    reg_write(REG_DATA0, 32'hFFFFFFFF);
+    data_known = 0;
+    for (int s = 0; s < slice_total; s++) begin
+      reg_write(REG_COMMAND, command_word(5, 2, 24, s));
+      for (int b = 768; b < 800; b++)
+        exp_hits[s][b] = 0;
+    end
+
+    entry = '0;
+    entry[0] = 1;
+    entry[8:1] = 8'h7A;
+    entry[40:9] = prefix;
+    entry[68:61] = 8'd100;
+    for (int n = 0; n < range_entries; n++) begin
+      entry[46:41] = sweep == 0 ? 6'd20 : 6'(32 + $urandom_range(31));
+      entry[58:47] = iif[n];
+      table_write(4, n, {59'b0, entry});
+    end
+
+    for (int step = 0; step < range_entries; step++) begin
+      if (step > 0) begin
+        entry = sh_range[step - 1];
+        entry[46:41] = 6'((sweep == 0 ? 19 : 31) - (step - 1) % 7);
+        table_write(4, step - 1, {59'b0, entry});
+      end
+      probes.delete();
+      cut = step > 0 ? range_length(sh_range[step - 1]) : 0;
+      for (int k = 0; k < 2; k++) begin
+        q = '0;
+        q.vrf = 8'h7A;
+        q.source = $urandom();
+        q.group = k == 0 ? prefix : prefix ^ (32'b1 << (31 - cut));
+        q.traffic_class = 2'($urandom_range(3));
+        o = model_lookup(q, -1, 0, '0);
+        if (k == 0 && o.hit_bit != 10'(768 + step))
+          error($sformatf("bench: range entry %0d must win step %0d of the order sweep", step, step));
+        if (o.hit && o.hit_bit >= 768)
+          q.iif = iif[int'(o.hit_bit) - 768];
+        probes.push_back(q);
+      end
+      for (int s = 0; s < slice_total; s++)
+        foreach (probes[k])
+          gen_push_request(s, probes[k], cycle + 4 + 2 * k + (s % 2));
+      drain();
+    end
+
+    for (int s = 0; s < slice_total; s++) begin
+      table_read(5, 24, s, image);
+      for (int b = 0; b < group_bits; b++)
+        want[b] = exp_hits[s][768 + b];
+      if (image[31:0] !== want)
+        error($sformatf("slice %0d range hit group after order sweep %0d reads %08h, want %08h", s, sweep, image[31:0], want));
+    end
+  end
+  $display("NOTE range order: two sweeps of %0d steps", range_entries);
 endtask
 
 // One (S,G) entry in every set of both ways and one (*,G) entry at every index, each won by a

@@ -60,8 +60,8 @@ top (T3).
 | top registers with the taps | within 15 ps at SS and FF | 159.9 ps SS, 113.4 ps FF (missed) | C5 |
 | power, bench workload at TT | | slice 47.3 mW, block 387 mW (estimates: typical-only SRAM views) | F3, T3 |
 | coverage, lines and branches | 90% | 99.4% and 98.4%; in CI | T3 |
-| mutants caught, top | 26 of 30, 14 of 20 control | 27 of 30, 18 of 20 | T3 |
-| mutants caught, slice | 26 of 30, 14 of 20 control | 28 of 30, 18 of 20 | F3 |
+| mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | B1 |
+| mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | B2 |
 
 RTL freeze is **not declared**. The RTL last changed at commit 2841324, which
 added the scan entry flops that the top's equiv check asked for. The south-row
@@ -73,13 +73,21 @@ review's fallback (one spine register on every descriptor path, latency 7),
 an RTL change, so the freeze waits for that route.
 
 Run names refer to `runs/runs.rst`. Known mutant survivors, each a weakness of
-the tests not yet answered by a better test: in the top's run, a counter bit
-above 2^17 that no short run reaches, the APB direction register's hold path
-(the core samples it within three core cycles, before an APB edge can change
-it), the slice-reset term of the punt port gate (the slices and the spine leave
-reset in the same cycle), the range-table term of a slice's flop-read select,
-and the compare stage's term of the fence's stage-old flag; in the slice's
-run, two pairwise length compares of the range select and two walker terms.
+the tests not yet answered by a better test (runs B1 and B2): in the top's run,
+the APB direction register's hold path (the core samples it within three core
+cycles, 2.83 ns, before the next APB edge at 5 ns can change it, so only a
+clock ratio outside the specification would show it) and the slice-reset term
+of the punt port gate (it opens the port three cycles early, while the slices'
+punt queues are held empty); in the slice's run, the OIF command accept term
+during the clear after reset (no table command can arrive then) and the
+walker's reset term of the list-cut event (the counters are already held in
+reset for that cycle). The survivors of T3 and F3 that runs B1 and B2 catch:
+a counter bit above 2^17 (the APB register run now counts 2^17 + 256 lookups on
+every slice), the range-table term of a slice's flop-read select (range images
+are read back slice by slice), the compare stage's term of the fence's
+stage-old flag (a fence in continuous traffic must complete), and the two
+pairwise length compares of the range select (a range-order check over all 21
+entries on one VRF).
 
 ## Building and testing
 
