@@ -51,11 +51,22 @@ if {$view eq "abstract"} {
   write_verilog $out_dir/views/$level.v
 
   # Access to the pins from above
-  # The bloated abstract covers each routing layer whole. A window around every signal pin
-  # is cut from the routing layers up to the pin layer, so that a router above can drop a via
-  # onto each pin.
-  set pin_window_um 0.064
-  set clearance [expr {round($pin_window_um * $dbu)}]
+  # The bloated abstract covers each routing layer whole. A window around every signal pin is
+  # cut from the pin layer only, so that the router above can drop a via onto the pin; the
+  # layers below stay covered, since the slice's own wiring runs there right behind the pins.
+  # The window reaches 0.064 um past the pin's ends, room for a via's enclosure, but only one
+  # spacing (0.032 um) past its sides: a window one track wide there let the router run the
+  # neighbouring track flush against the obstruction, about one short a west pin (run D7,
+  # runs/top_route.rst).
+  set tech [ord::get_db_tech]
+  set pin_tech_layer [$tech findLayer $pin_layer]
+  set along [expr {round(0.064 * $dbu)}]
+  set across [expr {round([$pin_tech_layer getSpacing] * 1.0)}]
+  if {[$pin_tech_layer getDirection] eq "HORIZONTAL"} {
+    lassign [list $along $across] clear_x clear_y
+  } else {
+    lassign [list $across $along] clear_x clear_y
+  }
   set windows {}
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
@@ -63,12 +74,11 @@ if {$view eq "abstract"} {
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend windows [list [expr {[$box xMin] - $clearance}] [expr {[$box yMin] - $clearance}] \
-          [expr {[$box xMax] + $clearance}] [expr {[$box yMax] + $clearance}]]
+        lappend windows [list [expr {[$box xMin] - $clear_x}] [expr {[$box yMin] - $clear_y}] \
+          [expr {[$box xMax] + $clear_x}] [expr {[$box yMax] + $clear_y}]]
       }
     }
   }
-  set pin_level [[[ord::get_db_tech] findLayer $pin_layer] getRoutingLevel]
 
   set input [open $lef_file.full r]
   set lines [split [read $input] \n]
@@ -84,8 +94,7 @@ if {$view eq "abstract"} {
       set in_obs 0
     }
     if {$in_obs && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
-      set tech_layer [[ord::get_db_tech] findLayer $layer]
-      set cut [expr {[$tech_layer getType] eq "ROUTING" && [$tech_layer getRoutingLevel] <= $pin_level}]
+      set cut [expr {$layer eq $pin_layer}]
     }
     if {$in_obs && $cut && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
       set box {}
@@ -109,7 +118,8 @@ if {$view eq "abstract"} {
   if {$windowed == 0} {
     error "the abstract has no obstruction on the routing layers to cut pin windows from"
   }
-  puts "pin windows: [llength $windows] on $windowed obstruction layers"
+  puts "pin windows: [llength $windows] on $windowed obstruction rectangles of $pin_layer,\
+    [expr {double($clear_x) / $dbu}] um beside the pins in x and [expr {double($clear_y) / $dbu}] um in y"
   exit
 }
 

@@ -389,3 +389,39 @@ SS, hold -10.7 ps at FF, flat), scan shift passes through all 34 chains of the
 top and the 4 of the slice, and the four-state, Vt, channel, floorplan and
 withdrawn-shape checks pass. The summed IR drop could not be formed, since
 the top's voltage report lists no slice pin (``signoff/pending``).
+
+The slices' pin access and a denser M7 grid over the slices (G7a, P9, C6, G7)
+------------------------------------------------------------------------------
+
+The slice's final layout behind its west pins, read from its database: each
+pin's own M6 wire starts at x = 0.144 um and runs east, and M5 wires of the pin
+nets run north and south at x = 0.144 to 0.36 um, with M4, M3 and M2 behind
+them, within 0.4 um of the edge. The abstract of D7 cut its 0.064 um windows
+round each pin from every layer up to M6, so the top's router could land on
+M5 where the slice has wires of its own, and on M6 a window one track wide
+each side let it run the neighbouring track flush with the obstruction: the
+D7 short quoted above is such a wire, from the slice edge to a via at
+x = 0.144 um, its top edge at the window's edge. The abstract now cuts its
+windows from M6 alone, 0.064 um past the pins' ends and one M6 spacing
+(0.032 um) past their sides (``flow/views.tcl``).
+
+A first try also covered M7 over the west pins, so that the router would reach
+them along M6 from the channel. The router's pin access found no access point
+for the slice's clock pin (``[ERROR DRT-0073] No access point for
+g_slice\[0\].u_slice/clk (mcr_slice)``), and a pin-access session on C6's
+database with each abstract showed why: it counts ``#macroValidPlanarAp = 0``
+for every abstract, so a block's pins are reached only by vias, and the cover
+on M7 was dropped. With the final abstract, 2,475 of the 4,152 access points
+that it generates for the slice's 635 signal pins are valid, and no pin is
+without one.
+
+G7a tried a denser M7 grid over the slices against T3's IR drop: each slice got
+a grid of its own with M7 straps at 5.4 um, half the core grid's pitch. Global
+routing then had 10% less M7 (1,682,323 against G6's 1,870,084 tracks), put
+less wire on M7 and more on M2 and M3, and read -59.7 ps at SS before repair
+and -85.3 ps after its first round, against G6's -15 and -14.6 ps. The worst
+paths were the south row's descriptor crossings: desc_oif[368] from slice 3
+left the spine on M2 to M5, round the north row's slice 7 by the east margin,
+with no M7 in its guides (107.8 ps of wire on one net). The denser grid was
+taken out again and G7 reran from the power grid with D7's grid; the IR drop
+stays open.
