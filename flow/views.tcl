@@ -50,32 +50,49 @@ if {$view eq "abstract"} {
   write_abstract_lef -bloat_occupied_layers $lef_file.full
   write_verilog $out_dir/views/$level.v
 
-  # Access to the pins from above
-  # The bloated abstract covers each routing layer whole. A window around every signal pin is
-  # cut from the pin layer only, so that the router above can drop a via onto the pin; the
-  # layers below stay covered, since the slice's own wiring runs there right behind the pins.
-  # The window reaches 0.064 um past the pin's ends, room for a via's enclosure, but only one
-  # spacing (0.032 um) past its sides: a window one track wide there let the router run the
-  # neighbouring track flush against the obstruction, about one short a west pin (run D7,
-  # runs/top_route.rst).
+  # Access to the pins
+  # The bloated abstract covers each routing layer whole. A window round every signal pin is
+  # cut from the pin layer, so that the router can drop a via onto the pin. It reaches 0.064 um
+  # past the pin's ends, room for a via's enclosure, but only one spacing past its sides: a
+  # window one track wide there let the router run the neighbouring track flush against the
+  # obstruction, about one short a west pin (run D7, runs/top_route.rst).
+  # The layer below is cut only at pins on the edges that it runs across (M5 at the north and
+  # south pins), where the slice's only wiring within 0.25 um of the edge is the pin's own via
+  # and wire down. Behind the west pins the slice's M5 to M2 wires of many pin nets run along
+  # the edge, so that layer stays covered there. Without the north and south windows every
+  # descriptor and request pin took an M7 landing in the spine, and the crossings left M7 for
+  # detours round the slices (run G7, -58.5 ps before repair).
   set tech [ord::get_db_tech]
+  set die [$block getDieArea]
   set pin_tech_layer [$tech findLayer $pin_layer]
+  set below_layer [$tech findRoutingLayer [expr {[$pin_tech_layer getRoutingLevel] - 1}]]
   set along [expr {round(0.064 * $dbu)}]
-  set across [expr {round([$pin_tech_layer getSpacing] * 1.0)}]
-  if {[$pin_tech_layer getDirection] eq "HORIZONTAL"} {
-    lassign [list $along $across] clear_x clear_y
-  } else {
-    lassign [list $across $along] clear_x clear_y
+  proc window_clearance {layer along} {
+    set across [$layer getSpacing]
+    if {[$layer getDirection] eq "HORIZONTAL"} {
+      return [list $along $across]
+    }
+    return [list $across $along]
   }
-  set windows {}
+  array set windows [list [$pin_tech_layer getName] {} [$below_layer getName] {}]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        lappend windows [list [expr {[$box xMin] - $clear_x}] [expr {[$box yMin] - $clear_y}] \
-          [expr {[$box xMax] + $clear_x}] [expr {[$box yMax] + $clear_y}]]
+        set layers [list $pin_tech_layer]
+        set on_north_south [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}]
+        set on_west_east [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]}]
+        if {([$below_layer getDirection] eq "VERTICAL" && $on_north_south) ||
+            ([$below_layer getDirection] eq "HORIZONTAL" && $on_west_east)} {
+          lappend layers $below_layer
+        }
+        foreach layer $layers {
+          lassign [window_clearance $layer $along] clear_x clear_y
+          lappend windows([$layer getName]) [list [expr {[$box xMin] - $clear_x}] \
+            [expr {[$box yMin] - $clear_y}] [expr {[$box xMax] + $clear_x}] [expr {[$box yMax] + $clear_y}]]
+        }
       }
     }
   }
@@ -94,14 +111,14 @@ if {$view eq "abstract"} {
       set in_obs 0
     }
     if {$in_obs && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
-      set cut [expr {$layer eq $pin_layer}]
+      set cut [info exists windows($layer)]
     }
     if {$in_obs && $cut && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
       set box {}
       foreach value [list $x0 $y0 $x1 $y1] {
         lappend box [expr {round($value * $dbu)}]
       }
-      foreach rectangle [cover_less $box $windows] {
+      foreach rectangle [cover_less $box $windows($layer)] {
         set values {}
         foreach value $rectangle {
           lappend values [format %.4f [expr {double($value) / $dbu}]]
@@ -118,8 +135,9 @@ if {$view eq "abstract"} {
   if {$windowed == 0} {
     error "the abstract has no obstruction on the routing layers to cut pin windows from"
   }
-  puts "pin windows: [llength $windows] on $windowed obstruction rectangles of $pin_layer,\
-    [expr {double($clear_x) / $dbu}] um beside the pins in x and [expr {double($clear_y) / $dbu}] um in y"
+  foreach layer [array names windows] {
+    puts "pin windows on $layer: [llength $windows($layer)]"
+  }
   exit
 }
 

@@ -425,3 +425,20 @@ left the spine on M2 to M5, round the north row's slice 7 by the east margin,
 with no M7 in its guides (107.8 ps of wire on one net). The denser grid was
 taken out again and G7 reran from the power grid with D7's grid; the IR drop
 stays open.
+
+G7 read -58.5 ps before repair all the same (``desc_oif[55]`` from slice 0),
+and its crossing's guides showed the cause: from the spine repeater at
+(109.8, 120.2) um the net ran east on M2 and M3 along the spine to x = 159 um,
+up the 1.08 um strip inside slice 4's east edge that the slice's M1 to M5
+obstructions leave open, on M5, and back west along the north strip, with no
+M7 at all. With M5 covered at every pin, each of the 245 north and south pins
+(descriptor outputs of the south row, requests of the north row) took an M7
+landing at the spine's edges, where the crossings climb to M7. The slice's
+layout within 0.25 um of its north and south edges holds only the pin nets'
+own M5 wires and vias (131 and 116 shapes) besides a few M2 and M3 wires of
+other nets at the south edge, so M5 is cut there again, at the north and south
+pins only: along M5 0.064 um past the pin, across it one M5 spacing. Global
+routing sessions of their own on G7's placement read, before repair, -26.9 ps
+with that abstract and -26.7 ps with D7's, the worst paths in the punt buckets
+and no descriptor output among the twelve worst, against -58.5 ps without the
+north and south windows. P10 onward is the top on this abstract.
