@@ -44,6 +44,10 @@ G6  kendal_mcr global route -5.7     -5.7       +7.1  0        \-     4,887     
 D7  kendal_mcr detail route +67.6    0          -26.2 0        7,362  4,887      top_route.rst
 F4  kendal_mcr final        -4.0     -5.2       -3.2  \-       7,362  4,887      top_route.rst
 T3  kendal_mcr sign-off     -4.0     \-         -3.2  \-       \-     \-         signoff_kendal_mcr.txt
+P9  kendal_mcr placement    +7.1     0          -21.8 \-       \-     4,245      top_route.rst
+C6  kendal_mcr clock tree   -24.2    -443.0     +15.7 \-       \-     4,886      top_route.rst
+G7a kendal_mcr global route -59.7    \-         +10.6 0        \-     \-         top_route.rst
+G7  kendal_mcr global route -58.5    \-         +10.8 0        \-     \-         top_route.rst
 B1  kendal_mcr mutants      \-       \-         \-    \-       \-     \-         runs.rst
 B2  mcr_slice  mutants      \-       \-         \-    \-       \-     \-         runs.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
@@ -91,3 +95,9 @@ caught 28 of 30 drawn over all modules and 20 of 20 in control logic (T3: 27 and
 and 98.42% of branches at the top and 100% of both in the slice, and the twelve
 bench runs took 18.1 s together (the limit is 40 s). The sign-off command's
 gate-level simulation passed 24 of 24 runs with this bench on F4's netlists.
+
+P9 and C6 are the top on the slice abstract with windows on M6 alone; G7a is
+C6 with M7 straps at half pitch over the slices and G7 with D7's grid, both
+stopped in their first repair round, so their figures are read before repair
+(G7a's first round read -85.3 ps). P10 onward reads the abstract with M5 cut
+again at the north and south pins.
