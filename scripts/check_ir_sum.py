@@ -29,16 +29,6 @@ def read_voltages(path):
     return rows
 
 
-def read_log_worst(path):
-    """The worst IR drop (V) that a sign-off analysis log states."""
-    with open(path) as handle:
-        for line in handle:
-            match = re.match(r"Worstcase IR drop\s*:\s*(\S+)\s*V", line)
-            if match:
-                return float(match.group(1))
-    raise ValueError(f"{path}: no 'Worstcase IR drop' line")
-
-
 def drop(voltage, rail, supply):
     return supply - voltage if RAILS[rail] == "power" else voltage
 
@@ -71,28 +61,19 @@ def main():
                 at_blocks[instance] = max(at_blocks.get(instance, 0.0), value)
             else:
                 own = max(own, value)
-        if at_blocks:
-            worst_instance = max(at_blocks, key=at_blocks.get)
-            at_pins = at_blocks[worst_instance]
-            counted = f"{len(at_blocks)} block instances"
-        else:
-            # The voltage report lists only standard-cell terminals. The top's worst node over
-            # the whole grid, from the analysis log, bounds the drop at every block pin.
-            try:
-                at_pins = read_log_worst(os.path.join(args.top, f"{rail}.log"))
-            except (OSError, ValueError) as error:
-                print(f"FAIL ir/{rail}: no pin of a block instance in the top's report, and {error}")
-                failures += 1
-                continue
-            worst_instance = "a block instance (bound: the top's worst node)"
-            counted = "no block pin in the voltage report, the top's worst node taken for them"
-        summed = at_pins + block_drop
+        if not at_blocks:
+            print(f"FAIL ir/{rail}: no pin of a block instance in the top's report")
+            failures += 1
+            continue
+
+        worst_instance = max(at_blocks, key=at_blocks.get)
+        summed = at_blocks[worst_instance] + block_drop
         worst = max(summed, own)
         percent = 100.0 * worst / args.supply
-        where = f"{worst_instance}: {1e3 * at_pins:.2f} mV at its pins and " \
+        where = f"{worst_instance}: {1e3 * at_blocks[worst_instance]:.2f} mV at its pins and " \
                 f"{1e3 * block_drop:.2f} mV inside" if summed >= own else "a cell of the top"
         text = f"{percent:.3f} % (at most {MOST_PCT}), {1e3 * worst:.2f} mV, {where}; " \
-               f"{counted}, top cells {1e3 * own:.2f} mV"
+               f"{len(at_blocks)} block instances, top cells {1e3 * own:.2f} mV"
         if percent > MOST_PCT:
             print(f"FAIL ir/{rail}: {text}")
             failures += 1

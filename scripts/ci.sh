@@ -97,10 +97,6 @@ EOF
 
   fails_on ir_sum "ir/VDD: 3.571 %" \
     python3 scripts/check_ir_sum.py --top $cases/bad_ir/top --block $cases/bad_ir/block || status=1
-  fails_on ir_sum "ir/VDD: 3.571 %" \
-    python3 scripts/check_ir_sum.py --top $cases/bad_ir_log/top --block $cases/bad_ir/block || status=1
-  fails_on ir_sum "ir/VDD: no pin of a block instance in the top's report, and" \
-    python3 scripts/check_ir_sum.py --top $cases/bad_ir_log/top_without_logs --block $cases/bad_ir/block || status=1
 
   fails_on flat_timing "flat/func/FF: setup 40.1 ps, hold -6.4 ps" python3 scripts/check_flat_timing.py --reports $cases/bad_flat_timing || status=1
 
