@@ -37,7 +37,7 @@ def main():
     parser = argparse.ArgumentParser(description=__doc__)
     parser.add_argument("--top", default="build/signoff/kendal_mcr/ir", help="the top's sign-off ir folder")
     parser.add_argument("--block", default="build/signoff/mcr_slice/ir", help="the slice's sign-off ir folder")
-    parser.add_argument("--instances", default=r"^g_slice\[\d+\]\.u_slice$", help="the block's instances at the top")
+    parser.add_argument("--instances", default=r"^g_slice\\?\[\d+\\?\]\.u_slice$", help="the block's instances at the top")
     parser.add_argument("--supply", type=float, default=0.7, help="the supply of the analysed corner (V)")
     args = parser.parse_args()
     instances = re.compile(args.instances)
