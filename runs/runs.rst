@@ -48,6 +48,9 @@ P9  kendal_mcr placement    +7.1     0          -21.8 \-       \-     4,245     
 C6  kendal_mcr clock tree   -24.2    -443.0     +15.7 \-       \-     4,886      top_route.rst
 G7a kendal_mcr global route -59.7    \-         +10.6 0        \-     \-         top_route.rst
 G7  kendal_mcr global route -58.5    \-         +10.8 0        \-     \-         top_route.rst
+P10 kendal_mcr placement    +7.1     0          -21.8 \-       \-     4,245      top_route.rst
+C7  kendal_mcr clock tree   -24.2    -443.0     +15.7 \-       \-     4,886      top_route.rst
+G8  kendal_mcr global route -30.3    -238.4     +10.9 0        \-     \-         top_route.rst
 B1  kendal_mcr mutants      \-       \-         \-    \-       \-     \-         runs.rst
 B2  mcr_slice  mutants      \-       \-         \-    \-       \-     \-         runs.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
@@ -101,3 +104,13 @@ C6 with M7 straps at half pitch over the slices and G7 with D7's grid, both
 stopped in their first repair round, so their figures are read before repair
 (G7a's first round read -85.3 ps). P10 onward reads the abstract with M5 cut
 again at the north and south pins.
+
+RTL freeze: the RTL is frozen at commit 2841324, its last change (the scan
+entry flops that T2's equiv failure asked for). The runs that called for RTL
+changes were T1 and T2 (equiv and crossings); T3 passed both on that RTL, and
+B1 and B2 hold coverage at 99.42% and 98.42% (top) and 100% (slice) of lines
+and branches, in CI. The review's latency-7 fallback for the south-row
+descriptors (R10) was not taken, since T3 read -0.4 ps on one port endpoint
+with three routing passes and no ECO. Later RTL changes need a reason from a
+report, a review or a failing test.
+

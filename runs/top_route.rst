@@ -442,3 +442,15 @@ routing sessions of their own on G7's placement read, before repair, -26.9 ps
 with that abstract and -26.7 ps with D7's, the worst paths in the punt buckets
 and no descriptor output among the twelve worst, against -58.5 ps without the
 north and south windows. P10 onward is the top on this abstract.
+
+P10, C7 and G8: the top on the final abstract
+----------------------------------------------
+
+P10 and C7 read exactly as P9 and C6 (the obstructions do not enter placement
+or the tree). G8 read -26.9 ps before repair, as the trial had, and its repair
+rounds -44.3, -8.9 and -23.0 ps, each round routed again from scratch; the
+stage's fresh reading is -30.3 ps (TNS -238.4 ps, 44 endpoints) and +10.9 ps
+hold, no overflow on any layer and 855,463 um of wire. Its worst path is the
+south row's descriptor output ``desc_oif[70]`` from slice 0, against G6's
+-5.7 ps on the abstract of D7.
+

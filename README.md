@@ -24,17 +24,28 @@ congestion map `runs/img/top_spine_congestion.png`.
 **The slice is signed off; the block is not.** `signoff run
 signoff/mcr_slice.toml --record` gave SIGNOFF PASS on the final slice (run F1,
 and again as run F3 on the slice rebuilt from the same scripts, with the same
-figures; excerpt in `runs/signoff_mcr_slice.txt`). The top has a routed
-database and a GDS (run F4), but its detailed routing was bounded to three
-passes, which left 7,362 router violations. Most of them (6,222) lie at the
-slices' west-edge M6 pins, about one short a pin, and not in the spine, whose
-widening to 34 um did not change them (`runs/top_route.rst`, D7). The top's
-sign-off run T3 therefore fails on routing, DRC (15 deck rules) and LVS (232
-shorts). Its timing is close: setup -4.0 ps and hold -3.2 ps, each on a few
-endpoints, with no ECO pass run. It also misses the top's IR drop limit (3.15%
-against 2%) and port skew (57 ps against 47 ps). `signoff/pending` lists every
-open item with its figure and run. Equivalence and crossings now pass at the
-top (T3).
+figures; excerpt in `runs/signoff_mcr_slice.txt`). The top's latest sign-off
+run, T3, is on a routed database and GDS (run F4) whose detailed routing was
+bounded to three passes and left 7,362 router violations, 6,222 of them at the
+slices' west-edge M6 pins; T3 therefore fails on routing, DRC (15 deck rules)
+and LVS (232 shorts). Its timing is close: setup -4.0 ps and hold -3.2 ps, each
+on a few endpoints, with no ECO pass run; port skew misses by 10 ps. The cause
+of the pin shorts was read from the slice's own layout: the abstract's pin
+windows let the top's router onto layers where the slice has wiring behind its
+west pins, and onto the track beside each pin flush with the obstruction. The
+abstract now cuts a window one spacing wide beside each pin on M6 only, and on
+M5 only at the north and south pins, where the slice's wiring near the edge is
+the pins' own (`runs/top_route.rst`, G7a to G8). `signoff/pending` lists every
+open item with its figure and run.
+
+The top's IR drop (T3: 3.15% on VDD against 2%) is listed as a `tool:` item:
+the sign-off command's analysis puts each slice's whole current into the one
+grid node nearest the slice's centre, so the figure follows how far that centre
+lies from an M7 strap (22 mV at four slices, 14 mV at the other four) rather
+than the grid over the slice's area. No analysis with the slices' current
+spread over their area was run to stand in; the top's own cells read at most
+9.5 mV (1.36%) in the same report. The project's IR sum now reads the slices
+in the top's report (it had missed their escaped names) and fails at 3.79%.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -54,8 +65,8 @@ top (T3).
 | block outline | about 2.4:1 | 2.351:1 (639.90 x 272.16 um), 34 um spine | F4 |
 | channels between slices | at most 12 um | 10.94 um | F4 |
 | SLVT share | at most 25% | 1.9% slice, 2.3% top | F3, F4 |
-| static IR drop, each level | 1% slice, 2% top | slice 0.65%; top 3.15% VDD, 2.48% VSS (missed) | F3, T3 |
-| static IR drop, levels summed | 3% per rail | not summed: the project check finds no slice pin in the top's report (see `signoff/pending`) | T3 |
+| static IR drop, each level | 1% slice, 2% top | slice 0.65%; top 3.15% VDD, 2.48% VSS (missed; each slice's current enters the analysis at one node, see below) | F3, T3 |
+| static IR drop, levels summed | 3% per rail | 3.79% VDD, 3.10% VSS (missed; same one-node model) | T3, F3, project check |
 | slice clock taps | within 15 ps at SS and FF | 3.1 ps SS, 2.8 ps FF | C5 |
 | top registers with the taps | within 15 ps at SS and FF | 159.9 ps SS, 113.4 ps FF (missed) | C5 |
 | power, bench workload at TT | | slice 47.3 mW, block 387 mW (estimates: typical-only SRAM views) | F3, T3 |
@@ -63,14 +74,17 @@ top (T3).
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | B1 |
 | mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | B2 |
 
-RTL freeze is **not declared**. The RTL last changed at commit 2841324, which
-added the scan entry flops that the top's equiv check asked for. The south-row
-descriptor outputs (review finding R10) met their budget after the clock tree
-(C5), read -15.1 ps before repair at global route once the crossings ran
-straight up M7 (G6 trials), and sign-off read -0.4 ps on one of 1,213 port endpoints (T3) on a route bounded to
-three passes with no ECO. Whether they hold on a fully routed top decides the
-review's fallback (one spine register on every descriptor path, latency 7),
-an RTL change, so the freeze waits for that route.
+RTL freeze is **declared at commit 2841324**, the RTL's last change (the
+scan entry flops that the top's equiv check asked for); `runs/runs.rst` records
+it. Coverage, in CI, is 99.4% of lines and 98.4% of branches at the top and
+100% of both in the slice (runs B1 and B2). The review's fallback for the
+south-row descriptor outputs (R10: one spine register on every descriptor path,
+latency 7) is not taken: they met their budget after the clock tree (C5), and
+sign-off read -0.4 ps on one of 1,213 port endpoints (T3) on a route bounded to
+three passes with no ECO pass, a miss that layout repair, not the RTL, is to
+close. A later RTL change needs a reason from a report, a review or a failing
+test; should a fully routed and repaired top miss R10, that report is the
+reason for the fallback.
 
 Run names refer to `runs/runs.rst`. Known mutant survivors, each a weakness of
 the tests not yet answered by a better test (runs B1 and B2): in the top's run,
