@@ -51,6 +51,7 @@ G7  kendal_mcr global route -58.5    \-         +10.8 0        \-     \-        
 P10 kendal_mcr placement    +7.1     0          -21.8 \-       \-     4,245      top_route.rst
 C7  kendal_mcr clock tree   -24.2    -443.0     +15.7 \-       \-     4,886      top_route.rst
 G8  kendal_mcr global route -30.3    -238.4     +10.9 0        \-     \-         top_route.rst
+I1  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         runs.rst
 B1  kendal_mcr mutants      \-       \-         \-    \-       \-     \-         runs.rst
 B2  mcr_slice  mutants      \-       \-         \-    \-       \-     \-         runs.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
@@ -113,4 +114,24 @@ and branches, in CI. The review's latency-7 fallback for the south-row
 descriptors (R10) was not taken, since T3 read -0.4 ps on one port endpoint
 with three routing passes and no ECO. Later RTL changes need a reason from a
 report, a review or a failing test.
+
+I1 is the project's own static IR analysis (``scripts/ir_spread.py``) of T3's
+database, the sign-off run's layout. The sign-off command's analysis had read
+3.15% on VDD and 2.48% on VSS, with each slice one node of its report on the
+M6 strap nearest the slice's centre: the slice's whole 47.3 mW enters there,
+and the drop follows how far that centre lies from an M7 strap (22 mV on VDD at
+slices 0, 1, 4 and 5, whose centres lie 3.5 to 4.5 um from one; 14 mV at
+slices 2, 3, 6 and 7, 0.7 to 2.2 um). I1 keeps the sign-off run's cell power,
+slice power, bump sources and supply, and spreads each slice's current in
+equal parts over the 2,268 crossings of the top's M7 straps with the slices' M6
+supply straps, through sink instances with a pin on M7::
+
+    PASS ir_spread/VDD: 1.299 % (at most 2.0), 9.09 mV; slices' M7 crossings 6.33 mV over 2268 sinks in 8 slices, top cells 9.09 mV
+    PASS ir_spread/VSS: 1.894 % (at most 2.0), 13.25 mV; slices' M7 crossings 9.83 mV over 2268 sinks in 8 slices, top cells 13.25 mV
+
+With the slice's own drop (F3: 4.52 mV on VDD, 4.40 mV on VSS) the levels sum
+to 1.55% and 2.03%. The same analysis fed from one bump point a rail
+(``tests/cases/bad_ir_spread``) failed at 285.8% on VDD. What I1 leaves out:
+the drop along the slices' M6 straps between the crossings, which the slice's
+own run, fed over its whole pins, does not count either.
 

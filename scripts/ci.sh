@@ -11,7 +11,7 @@ if [ "${1:-}" = release ]; then
   threads=8
   out=build/signoff
   set -- build signoff_slice signoff_top flat_timing four_state scan_slice scan_top vt withdrawn_shape \
-    floorplan_slice floorplan_top channels ir_sum
+    floorplan_slice floorplan_top channels ir_sum ir_spread
 fi
 export NUM_THREADS=$threads
 platform_lef=${FLOW_HOME:-/opt/orfs/flow}/platforms/asap7/lef
@@ -156,6 +156,9 @@ runs floorplan_slice && step floorplan_slice 5m python3 scripts/check_floorplan.
 runs floorplan_top && step floorplan_top 5m python3 scripts/check_floorplan.py kendal_mcr build/kendal_mcr/final.odb
 runs channels && step channels 5m python3 scripts/check_channels.py build/kendal_mcr/final.odb
 runs ir_sum && step ir_sum 5m python3 scripts/check_ir_sum.py
+# The top's drop with each slice's current spread over the M7 crossings above it, where the
+# sign-off analysis puts it at one node (signoff/pending, kendal_mcr:ir)
+runs ir_spread && step ir_spread 60m python3 scripts/ir_spread.py --out $out/ir_spread
 
 {
   cat "$out/steps.txt.new" 2>/dev/null

@@ -42,10 +42,15 @@ The top's IR drop (T3: 3.15% on VDD against 2%) is listed as a `tool:` item:
 the sign-off command's analysis puts each slice's whole current into the one
 grid node nearest the slice's centre, so the figure follows how far that centre
 lies from an M7 strap (22 mV at four slices, 14 mV at the other four) rather
-than the grid over the slice's area. No analysis with the slices' current
-spread over their area was run to stand in; the top's own cells read at most
-9.5 mV (1.36%) in the same report. The project's IR sum now reads the slices
-in the top's report (it had missed their escaped names) and fails at 3.79%.
+than the grid over the slice's area. The project's own analysis stands in
+(`scripts/ir_spread.py`, `bash scripts/ci.sh ir_spread`): on T3's database,
+with each slice's current spread in equal parts over the 2,268 crossings of the
+top's M7 straps with the slices' M6 supply straps, it reads 1.30% on VDD and
+1.89% on VSS, within the top's 2%, and with the slice's own drop the levels sum
+to 1.55% and 2.03%, within 3%. It was seen to fail on a bad input (one bump a
+rail, `tests/cases/bad_ir_spread`). The project's IR sum check, which reads the
+sign-off report as it is, now finds the slices in it (it had missed their
+escaped names) and fails at 3.79%.
 
 | target | specification | measured | run |
 |---|---|---|---|
@@ -65,8 +70,8 @@ in the top's report (it had missed their escaped names) and fails at 3.79%.
 | block outline | about 2.4:1 | 2.351:1 (639.90 x 272.16 um), 34 um spine | F4 |
 | channels between slices | at most 12 um | 10.94 um | F4 |
 | SLVT share | at most 25% | 1.9% slice, 2.3% top | F3, F4 |
-| static IR drop, each level | 1% slice, 2% top | slice 0.65%; top 3.15% VDD, 2.48% VSS (missed; each slice's current enters the analysis at one node, see below) | F3, T3 |
-| static IR drop, levels summed | 3% per rail | 3.79% VDD, 3.10% VSS (missed; same one-node model) | T3, F3, project check |
+| static IR drop, each level | 1% slice, 2% top | slice 0.65%; top 3.15% VDD, 2.48% VSS (missed; each slice's current enters the analysis at one node, see below), 1.30% and 1.89% with it spread | F3, T3, project analysis |
+| static IR drop, levels summed | 3% per rail | 3.79% VDD, 3.10% VSS (missed; same one-node model), 1.55% and 2.03% with the slices' current spread | T3, F3, project checks |
 | slice clock taps | within 15 ps at SS and FF | 3.1 ps SS, 2.8 ps FF | C5 |
 | top registers with the taps | within 15 ps at SS and FF | 159.9 ps SS, 113.4 ps FF (missed) | C5 |
 | power, bench workload at TT | | slice 47.3 mW, block 387 mW (estimates: typical-only SRAM views) | F3, T3 |
