@@ -51,6 +51,8 @@ G7  kendal_mcr global route -58.5    \-         +10.8 0        \-     \-        
 P10 kendal_mcr placement    +7.1     0          -21.8 \-       \-     4,245      top_route.rst
 C7  kendal_mcr clock tree   -24.2    -443.0     +15.7 \-       \-     4,886      top_route.rst
 G8  kendal_mcr global route -30.3    -238.4     +10.9 0        \-     \-         top_route.rst
+D8  kendal_mcr detail route +67.2    0          -24.8 0        6,469  4,930      top_route.rst
+F5  kendal_mcr final        -102.8   -549.2     -11.0 \-       6,469  4,930      top_route.rst
 I1  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         runs.rst
 B1  kendal_mcr mutants      \-       \-         \-    \-       \-     \-         runs.rst
 B2  mcr_slice  mutants      \-       \-         \-    \-       \-     \-         runs.rst
@@ -134,4 +136,8 @@ to 1.55% and 2.03%. The same analysis fed from one bump point a rail
 (``tests/cases/bad_ir_spread``) failed at 285.8% on VDD. What I1 leaves out:
 the drop along the slices' M6 straps between the crossings, which the slice's
 own run, fed over its whole pins, does not count either.
+
+D8 routed G8 in detail on 14 threads for twelve passes
+(``ROUTE_END_ITER_kendal_mcr=11``); no ECO pass ran (``ECO_PASSES=0``). Its
+timing is the routing session's own reading, F5's the final stage's fresh one.
 

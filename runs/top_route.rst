@@ -454,3 +454,33 @@ hold, no overflow on any layer and 855,463 um of wire. Its worst path is the
 south row's descriptor output ``desc_oif[70]`` from slice 0, against G6's
 -5.7 ps on the abstract of D7.
 
+D8 and F5: twelve passes on the final abstract
+----------------------------------------------
+
+D8 routed G8 in detail for twelve passes on 14 threads. The router's count
+went 14,909, 8,336, 7,994 and 6,616 over the first four passes and then held
+at about 6,470 (6,469 after the twelfth), against D7's 7,362 after three. Its
+report puts every marker at a slice edge and none in the spine, the strips or
+the channels (D7: 1,262 in the spine after three passes)::
+
+    west edges   M6 Metal Spacing  6,174    M6 Short  2    M7 Short  1
+    north edges  M5 Metal Spacing    112    M7 Metal Spacing 24    M7 Short 12
+    south edges  M5 Metal Spacing    110    M7 Metal Spacing 19    M7 Short 10   V6 Cut Short 4
+
+About two M6 spacing markers a west pin remain, and the cause is in the
+technology's M6 spacing table: a shape wider than 0.032 um needs 0.072 um, and
+the abstract's obstruction is one wide shape, so the 0.032 um that the window
+now leaves beside each pin is too little for any via landed on the pin. The
+north and south M5 windows, 0.024 um beside the pins, fall short of M5's wide
+rule in the same way. The routed picture is ``runs/img/top_routed_D8.png``.
+
+F5 read D8's SPEF afresh at -102.8 ps setup (TNS -549.2 ps, 93 endpoints) and
+-11.0 ps hold, against F4's -4.0 and -3.2 ps. The worst path is again
+``desc_oif[70]`` from slice 0, G8's worst: its repeater at (118.5, 120.2) um
+in the spine drives 232 um of wire on M2 to M5 to the strip buffer straight
+north at (118.4, 270.3) um, round slice 4 with no M7, and the wire alone takes
+205.5 ps. What is to be tried next, from these reports: windows 0.072 um beside
+the pins on M6 (or the obstructions given a design-rule width of one track),
+and the reason why the global router keeps a few crossings off M7 over the
+north row, which the G6 trials had not shown on D7's abstract.
+
