@@ -35,7 +35,13 @@ windows let the top's router onto layers where the slice has wiring behind its
 west pins, and onto the track beside each pin flush with the obstruction. The
 abstract now cuts a window one spacing wide beside each pin on M6 only, and on
 M5 only at the north and south pins, where the slice's wiring near the edge is
-the pins' own (`runs/top_route.rst`, G7a to G8). `signoff/pending` lists every
+the pins' own (`runs/top_route.rst`, G7a to G8). On that abstract twelve routing
+passes (D8) left 6,469 router markers, every one at a slice edge and none in
+the spine: about two a west pin, where the window's 0.032 um beside the pin is
+less than the 0.072 um that M6 asks next to a wide shape such as the
+obstruction. Its final stage (F5) reads -102.8 ps of setup, on a descriptor
+crossing that detoured round a north-row slice without M7, so F4 and T3, on
+the earlier abstract, stay the top's best timing. `signoff/pending` lists every
 open item with its figure and run.
 
 The top's IR drop (T3: 3.15% on VDD against 2%) is listed as a `tool:` item:
@@ -87,7 +93,8 @@ south-row descriptor outputs (R10: one spine register on every descriptor path,
 latency 7) is not taken: they met their budget after the clock tree (C5), and
 sign-off read -0.4 ps on one of 1,213 port endpoints (T3) on a route bounded to
 three passes with no ECO pass, a miss that layout repair, not the RTL, is to
-close. A later RTL change needs a reason from a report, a review or a failing
+close. F5's -102.8 ps on the same outputs comes from one crossing routed round
+a slice on the thin layers (232 um of wire for 150 um), a routing fault. A later RTL change needs a reason from a report, a review or a failing
 test; should a fully routed and repaired top miss R10, that report is the
 reason for the fallback.
 
