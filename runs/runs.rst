@@ -53,6 +53,7 @@ C7  kendal_mcr clock tree   -24.2    -443.0     +15.7 \-       \-     4,886     
 G8  kendal_mcr global route -30.3    -238.4     +10.9 0        \-     \-         top_route.rst
 D8  kendal_mcr detail route +67.2    0          -24.8 0        6,469  4,930      top_route.rst
 F5  kendal_mcr final        -102.8   -549.2     -11.0 \-       6,469  4,930      top_route.rst
+T4  kendal_mcr sign-off     -104.5   \-         -11.0 \-       \-     \-         signoff_kendal_mcr_T4.txt
 I1  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         runs.rst
 B1  kendal_mcr mutants      \-       \-         \-    \-       \-     \-         runs.rst
 B2  mcr_slice  mutants      \-       \-         \-    \-       \-     \-         runs.rst
@@ -140,4 +141,15 @@ own run, fed over its whole pins, does not count either.
 D8 routed G8 in detail on 14 threads for twelve passes
 (``ROUTE_END_ITER_kendal_mcr=11``); no ECO pass ran (``ECO_PASSES=0``). Its
 timing is the routing session's own reading, F5's the final stage's fresh one.
+
+T4 is the top's sign-off run on F5 (excerpt in ``runs/signoff_kendal_mcr_T4.txt``):
+SIGNOFF OPEN, 22 checks passed, equiv and crossings among them, and every
+failure under a pending row. Its WNS column is the descriptor outputs' setup at
+SS, the worst of the run. Against T3 on F4: LVS shorts 10 (232), judged DRC
+items failing 4 of 7 (15 of 18), no M6 or M5 spacing fault in the merged
+layout where the router had reported 6,175 and 222 against the abstract, and
+the routing check 4 of 11 items (4 of 36); setup on the descriptor outputs
+-104.5 ps (-0.4), hold -11.0 ps (-3.2), both with no ECO pass. The project's
+flat timing, scan, Vt, floorplan and withdrawn-shape checks were not run again
+on F5.
 

@@ -41,7 +41,11 @@ the spine: about two a west pin, where the window's 0.032 um beside the pin is
 less than the 0.072 um that M6 asks next to a wide shape such as the
 obstruction. Its final stage (F5) reads -102.8 ps of setup, on a descriptor
 crossing that detoured round a north-row slice without M7, so F4 and T3, on
-the earlier abstract, stay the top's best timing. `signoff/pending` lists every
+the earlier abstract, stay the top's best timing. The sign-off run on F5 (T4,
+SIGNOFF OPEN, every failure pending) confirms the abstract in the merged
+layout: LVS shorts fell from 232 to 10, the judged DRC items failing from 15 to
+4 (none on M6 or M5 spacing), while its timing misses by 104.5 ps on the
+descriptor outputs and 11.0 ps of hold. `signoff/pending` lists every
 open item with its figure and run.
 
 The top's IR drop (T3: 3.15% on VDD against 2%) is listed as a `tool:` item:
@@ -63,7 +67,7 @@ escaped names) and fails at 3.79%.
 | core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +0.58 ps (sign-off) | F1, F3 |
 | hold, slice, all corners | >= 0 | +2.44 ps (sign-off) | F1, F3 |
 | core clock, top at SS | 943 ps, WNS >= 0 | -4.0 ps (sign-off, 1 endpoint); three routing passes, no ECO | T3 |
-| south-row descriptor outputs at SS (R10) | 613 ps outside, WNS >= 0 | -0.4 ps (sign-off, 1 of 1,213 port endpoints) | T3 |
+| south-row descriptor outputs at SS (R10) | 613 ps outside, WNS >= 0 | -0.4 ps (sign-off, 1 of 1,213 port endpoints); -104.5 ps on the newer abstract, one crossing routed round a slice | T3, T4 |
 | hold, top | >= 0 | -3.2 ps at FF, -2.4 ps at TT (sign-off) | T3 |
 | flat timing across the hierarchy, SS and FF | WNS >= 0 | setup -5.8 ps at SS, hold -10.7 ps at FF (missed) | F4, project check |
 | lookups per cycle, slowest slice | 1.0 | 1.0 | bench workload |
