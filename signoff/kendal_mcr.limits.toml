@@ -95,3 +95,9 @@ max = 8
 figure = "latency_spread_cycles"
 value = "bench_max_latency_cycles - bench_min_latency_cycles"
 max = 0
+
+# Outline at RTL freeze: two rows of four slices, channels and the spine give
+# 639.9 x 272.2 um (174,155 um2, 2.35:1); the outline may not grow past it.
+[[goal]]
+figure = "die_area_um2"
+max = 176000

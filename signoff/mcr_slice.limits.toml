@@ -29,3 +29,9 @@ name = ["clk"]
 modes = ["shift"]
 period_ns = 10.0
 uncertainty_ns = [0.008, 0.028]
+
+# Outline at RTL freeze: 53% utilization of the frozen netlist gives a die of
+# 16,891 um2 (about 148 x 114 um, 1.30:1); the outline may not grow past it.
+[[goal]]
+figure = "die_area_um2"
+max = 17000
