@@ -56,76 +56,100 @@ if {$view eq "abstract"} {
   # past the pin's ends, room for a via's enclosure, but only one spacing past its sides: a
   # window one track wide there let the router run the neighbouring track flush against the
   # obstruction, about one short a west pin (run D7, runs/top_route.rst).
-  # The layer below is cut only at pins on the edges that it runs across (M5 at the north and
-  # south pins), where the slice's only wiring within 0.25 um of the edge is the pin's own via
-  # and wire down. Behind the west pins the slice's M5 to M2 wires of many pin nets run along
-  # the edge, so that layer stays covered there. Without the north and south windows every
-  # descriptor and request pin took an M7 landing in the spine, and the crossings left M7 for
-  # detours round the slices (run G7, -58.5 ps before repair).
+  # Only the pin layer is cut. Windows on M5 at the north and south pins let the router land on
+  # a pin from below, beside the slice's own V5 under it, which the abstract does not show (run
+  # T4: 56 V5 spacing faults at those pins), so every pin now takes its landing from M7, whose
+  # straps the top keeps off the pins' edges and on which the top holds its crossings by rule.
   set tech [ord::get_db_tech]
   set die [$block getDieArea]
   set pin_tech_layer [$tech findLayer $pin_layer]
-  set below_layer [$tech findRoutingLayer [expr {[$pin_tech_layer getRoutingLevel] - 1}]]
   set along [expr {round(0.064 * $dbu)}]
-  proc window_clearance {layer along} {
-    set across [$layer getSpacing]
-    if {[$layer getDirection] eq "HORIZONTAL"} {
-      return [list $along $across]
-    }
-    return [list $across $along]
+  set across [$pin_tech_layer getSpacing]
+  if {[$pin_tech_layer getDirection] eq "HORIZONTAL"} {
+    lassign [list $along $across] clear_x clear_y
+  } else {
+    lassign [list $across $along] clear_x clear_y
   }
-  array set windows [list [$pin_tech_layer getName] {} [$below_layer getName] {}]
+  array set windows [list [$pin_tech_layer getName] {}]
   foreach bterm [$block getBTerms] {
     if {[$bterm getSigType] in {POWER GROUND}} {
       continue
     }
     foreach bpin [$bterm getBPins] {
       foreach box [$bpin getBoxes] {
-        set layers [list $pin_tech_layer]
-        set on_north_south [expr {[$box yMin] == [$die yMin] || [$box yMax] == [$die yMax]}]
-        set on_west_east [expr {[$box xMin] == [$die xMin] || [$box xMax] == [$die xMax]}]
-        if {([$below_layer getDirection] eq "VERTICAL" && $on_north_south) ||
-            ([$below_layer getDirection] eq "HORIZONTAL" && $on_west_east)} {
-          lappend layers $below_layer
-        }
-        foreach layer $layers {
-          lassign [window_clearance $layer $along] clear_x clear_y
-          lappend windows([$layer getName]) [list [expr {[$box xMin] - $clear_x}] \
-            [expr {[$box yMin] - $clear_y}] [expr {[$box xMax] + $clear_x}] [expr {[$box yMax] + $clear_y}]]
-        }
+        lappend windows([$pin_tech_layer getName]) [list [expr {[$box xMin] - $clear_x}] \
+          [expr {[$box yMin] - $clear_y}] [expr {[$box xMax] + $clear_x}] [expr {[$box yMax] + $clear_y}]]
       }
     }
   }
 
+  # The slice's own metal within a wide shape's spacing of its edges must be narrow, since the
+  # obstruction states the layers' minimum width as its design-rule width (below).
+  set wide_reach [expr {round(0.072 * $dbu)}]
+  set wide_near_edge 0
+  foreach net [$block getNets] {
+    foreach swire [$net getSWires] {
+      foreach sbox [$swire getWires] {
+        set layer [$sbox getTechLayer]
+        if {$layer eq "NULL" || [$layer getType] ne "ROUTING" ||
+            [$layer getRoutingLevel] > [$pin_tech_layer getRoutingLevel]} {
+          continue
+        }
+        if {min([$sbox getDX], [$sbox getDY]) <= [$layer getWidth]} {
+          continue
+        }
+        if {[$sbox xMin] < [$die xMin] + $wide_reach || [$sbox yMin] < [$die yMin] + $wide_reach ||
+            [$sbox xMax] > [$die xMax] - $wide_reach || [$sbox yMax] > [$die yMax] - $wide_reach} {
+          puts "wide [$layer getName] shape of [$net getName] within 0.072 um of the edge: [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]"
+          incr wide_near_edge
+        }
+      }
+    }
+  }
+  if {$wide_near_edge > 0} {
+    error "$wide_near_edge wide supply shapes lie within a wide shape's spacing of the slice's edges"
+  }
+
+  # Obstruction on every routing layer up to the pin layer: the whole outline less the windows.
+  # The bloated abstract left a 1.08 um strip inside the east edge open on M1 to M4, and a top
+  # crossing was routed up it on M2 to M5 (run F5). Each layer states its minimum width as the
+  # obstruction's design-rule width: as one wide shape the router held every wire 0.072 um from
+  # it, and every via landing on a west pin broke that rule (run D8, 6,174 markers). The slice's
+  # own metal beside its pins is signal wire of minimum width, which the check above holds.
   set input [open $lef_file.full r]
   set lines [split [read $input] \n]
   close $input
   set output [open $lef_file w]
   set in_obs 0
-  set cut 0
+  set skip 0
   set windowed 0
   foreach line $lines {
     if {[string trim $line] eq "OBS"} {
       set in_obs 1
     } elseif {$in_obs && [string trim $line] eq "END"} {
       set in_obs 0
-    }
-    if {$in_obs && [regexp {^\s*LAYER (\S+) ;} $line -> layer]} {
-      set cut [info exists windows($layer)]
-    }
-    if {$in_obs && $cut && [regexp {^(\s*)RECT\s+(\S+) (\S+) (\S+) (\S+) ;} $line -> indent x0 y0 x1 y1]} {
-      set box {}
-      foreach value [list $x0 $y0 $x1 $y1] {
-        lappend box [expr {round($value * $dbu)}]
-      }
-      foreach rectangle [cover_less $box $windows($layer)] {
-        set values {}
-        foreach value $rectangle {
-          lappend values [format %.4f [expr {double($value) / $dbu}]]
+      set skip 0
+      for {set level 1} {$level <= [$pin_tech_layer getRoutingLevel]} {incr level} {
+        set layer [$tech findRoutingLayer $level]
+        set name [$layer getName]
+        puts $output "    LAYER $name DESIGNRULEWIDTH [format %.3f [expr {double([$layer getWidth]) / $dbu}]] ;"
+        set holes [expr {[info exists windows($name)] ? $windows($name) : {}}]
+        foreach rectangle [cover_less [list [$die xMin] [$die yMin] [$die xMax] [$die yMax]] $holes] {
+          set values {}
+          foreach value $rectangle {
+            lappend values [format %.4f [expr {double($value) / $dbu}]]
+          }
+          puts $output "     RECT  [join $values { }] ;"
+          incr windowed
         }
-        puts $output "${indent}RECT  [join $values { }] ;"
       }
-      incr windowed
+    }
+    if {$in_obs && [regexp {^\s*LAYER (\S+)} $line -> name]} {
+      set layer [$tech findLayer $name]
+      set skip [expr {$layer ne "NULL" && [$layer getType] eq "ROUTING" &&
+        [$layer getRoutingLevel] <= [$pin_tech_layer getRoutingLevel]}]
+    }
+    if {$in_obs && $skip} {
       continue
     }
     puts $output $line
@@ -133,7 +157,7 @@ if {$view eq "abstract"} {
   close $output
   file delete $lef_file.full
   if {$windowed == 0} {
-    error "the abstract has no obstruction on the routing layers to cut pin windows from"
+    error "the abstract has no obstruction section to write the routing layers into"
   }
   foreach layer [array names windows] {
     puts "pin windows on $layer: [llength $windows($layer)]"
