@@ -35,3 +35,78 @@ add_pdn_connect -grid core -layers {M8 M9} -cut_pitch 0.114
 # Slices: the M7 straps join their M6 pins
 define_pdn_grid -name slices -voltage_domains CORE -macro -cells $hard_macros -halo [lrepeat 4 0]
 add_pdn_connect -grid slices -layers {M6 M7} -cut_pitch 0.078
+
+# M7 straps kept off the slices' north and south pins
+# The slices' north and south pins take their landings from M7 directly above them. Where a
+# strap crossed a pin, the router shorted its landing to the strap or bent M7 beside it (run T4:
+# 23 M7 shorts to VDD and VSS, 18 bends, 30 M7 spacing faults, all at those edges), so each strap
+# is cut across a band at each such edge: from the halo's outer edge to 1 um inside the slice.
+# The pieces keep their M8 vias on either side of the band.
+set ::slice_pin_band_inside 1.0
+if {[info commands pdngen_stock] eq ""} {
+  rename pdngen pdngen_stock
+  proc pdngen {args} {
+    global macro_halo
+    pdngen_stock {*}$args
+    set block [ord::get_db_block]
+    set dbu [$block getDbUnitsPerMicron]
+    set inside [expr {round($::slice_pin_band_inside * $dbu)}]
+    set outside [expr {round($macro_halo * $dbu)}]
+    set bands {}
+    foreach inst [$block getInsts] {
+      if {[[$inst getMaster] isBlock]} {
+        set box [$inst getBBox]
+        foreach band [list [list [expr {[$box yMin] - $outside}] [expr {[$box yMin] + $inside}]] \
+                           [list [expr {[$box yMax] - $inside}] [expr {[$box yMax] + $outside}]]] {
+          lappend bands [list [$box xMin] [lindex $band 0] [$box xMax] [lindex $band 1]]
+        }
+      }
+    }
+    set cut 0
+    set removed 0
+    set again 1
+    while {$again} {
+    set again 0
+    foreach name {VDD VSS} {
+      foreach swire [[$block findNet $name] getSWires] {
+        foreach sbox [$swire getWires] {
+          set box [list [$sbox xMin] [$sbox yMin] [$sbox xMax] [$sbox yMax]]
+          foreach band $bands {
+            lassign $band bx0 by0 bx1 by1
+            if {[$sbox xMax] <= $bx0 || [$sbox xMin] >= $bx1 || [$sbox yMax] <= $by0 || [$sbox yMin] >= $by1} {
+              continue
+            }
+            if {[$sbox isVia]} {
+              set via [$sbox getTechVia]
+              if {$via eq "NULL"} {
+                set via [$sbox getBlockVia]
+              }
+              if {"M7" in [list [[$via getTopLayer] getName] [[$via getBottomLayer] getName]]} {
+                odb::dbSBox_destroy $sbox
+                incr removed
+              }
+              break
+            }
+            set layer [$sbox getTechLayer]
+            if {[$layer getName] ne "M7"} {
+              break
+            }
+            lassign $box x0 y0 x1 y1
+            if {$y0 < $by0} {
+              odb::dbSBox_create $swire $layer $x0 $y0 $x1 $by0 STRIPE
+            }
+            if {$y1 > $by1} {
+              odb::dbSBox_create $swire $layer $x0 $by1 $x1 $y1 STRIPE
+            }
+            odb::dbSBox_destroy $sbox
+            incr cut
+            set again 1
+            break
+          }
+        }
+      }
+    }
+    }
+    puts "M7 straps cut at the slices' north and south pins: $cut cuts, $removed vias removed"
+  }
+}
