@@ -159,7 +159,7 @@ $(BUILD)/$(1)/5_cts.odb: $(BUILD)/$(1)/.stamps/5_cts
 
 $(BUILD)/$(1)/.stamps/6_1_global: FORCE $(BUILD)/$(1)/5_cts.odb
 	$$(call stamp,$(BUILD)/$(1)/5_cts.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/route.tcl \
-	  $$(wildcard flow/$(1)/route.tcl))
+	  $$(wildcard flow/$(1)/route.tcl flow/$(1)/crossings.tcl))
 
 $(BUILD)/$(1)/6_1_global.odb: $(BUILD)/$(1)/.stamps/6_1_global
 	$$(call openroad_stage,$(1),flow/route.tcl,6_1_global,ROUTE_STEP=global)
@@ -168,7 +168,7 @@ $(BUILD)/$(1)/6_1_global.odb: $(BUILD)/$(1)/.stamps/6_1_global
 
 $(BUILD)/$(1)/.stamps/6_route: FORCE $(BUILD)/$(1)/6_1_global.odb
 	$$(call stamp,$(BUILD)/$(1)/6_1_global.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/route.tcl \
-	  flow/shapes.tcl flow/image.py $$(wildcard flow/$(1)/route.tcl),$$(strip $$(if $$(ROUTE_END_ITER_$(1)),end_iter \
+	  flow/shapes.tcl flow/image.py $$(wildcard flow/$(1)/route.tcl flow/$(1)/crossings.tcl),$$(strip $$(if $$(ROUTE_END_ITER_$(1)),end_iter \
 	  $$(ROUTE_END_ITER_$(1))) $$(if $$(ROUTE_THREADS_$(1)),route_threads $$(ROUTE_THREADS_$(1)))))
 
 $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/.stamps/6_route
@@ -179,7 +179,7 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/.stamps/6_route
 
 $(BUILD)/$(1)/.stamps/7_1_eco: FORCE $(BUILD)/$(1)/6_route.odb
 	$$(call stamp,$(BUILD)/$(1)/6_route.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
-	  $$(wildcard flow/$(1)/eco.tcl),$$(call eco_skipped,$(1),1))
+	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(call eco_skipped,$(1),1))
 
 $(BUILD)/$(1)/7_1_eco.odb: $(BUILD)/$(1)/.stamps/7_1_eco
 	$$(if $$(call eco_skipped,$(1),1),$$(call eco_copy,$(1),6_route,7_1_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_1_eco,ECO_PASS=1))
@@ -187,7 +187,7 @@ $(BUILD)/$(1)/7_1_eco.odb: $(BUILD)/$(1)/.stamps/7_1_eco
 
 $(BUILD)/$(1)/.stamps/7_2_eco: FORCE $(BUILD)/$(1)/7_1_eco.odb
 	$$(call stamp,$(BUILD)/$(1)/7_1_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
-	  $$(wildcard flow/$(1)/eco.tcl),$$(call eco_skipped,$(1),2))
+	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(call eco_skipped,$(1),2))
 
 $(BUILD)/$(1)/7_2_eco.odb: $(BUILD)/$(1)/.stamps/7_2_eco
 	$$(if $$(call eco_skipped,$(1),2),$$(call eco_copy,$(1),7_1_eco,7_2_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_2_eco,ECO_PASS=2))
@@ -195,7 +195,7 @@ $(BUILD)/$(1)/7_2_eco.odb: $(BUILD)/$(1)/.stamps/7_2_eco
 
 $(BUILD)/$(1)/.stamps/7_eco: FORCE $(BUILD)/$(1)/7_2_eco.odb
 	$$(call stamp,$(BUILD)/$(1)/7_2_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
-	  $$(wildcard flow/$(1)/eco.tcl),$$(call eco_skipped,$(1),3))
+	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(call eco_skipped,$(1),3))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/.stamps/7_eco
 	$$(if $$(call eco_skipped,$(1),3),$$(call eco_copy,$(1),7_2_eco,7_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_eco,ECO_PASS=3))

@@ -8,3 +8,28 @@ if {$::hook_step eq "open"} {
   set_global_routing_layer_adjustment $signal_layers_min-$top_routing_layer 0.25
   set_global_routing_layer_adjustment M8 1.0
 }
+
+# Crossings routed again by the pass keep to M7
+# A crossing whose wires the pass destroyed was routed on the incremental router's guides, which
+# may leave M7. Each that did is routed once more on the rule's guides, and one still below M7
+# stops the pass.
+if {$::hook_step eq "done"} {
+  source flow/kendal_mcr/crossings.tcl
+  set left [report_crossings wires $out_dir/reports/${target_db}_crossings_first.txt]
+  if {[llength $left]} {
+    set block [ord::get_db_block]
+    foreach crossing [crossing_nets] {
+      lassign $crossing net band far near
+      if {[$net getName] in $left} {
+        odb::dbWire_destroy [$net getWire]
+        hold_crossing_on_m7 $net $far $near
+      }
+    }
+    detailed_route -output_drc $out_dir/reports/${target_db}_crossings_drc.rpt -verbose 1
+  }
+  set left [report_crossings wires $out_dir/reports/${target_db}_crossings.txt]
+  if {[llength $left]} {
+    write_db $out_dir/$target_db.failed.odb
+    error "[llength $left] crossings leave M7 over a row after the ECO pass: [lrange $left 0 9]"
+  }
+}

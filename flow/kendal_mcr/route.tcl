@@ -31,6 +31,14 @@ if {$::hook_step eq "open"} {
 }
 
 if {$::hook_step eq "after_global"} {
+  # Crossings of a row held on M7
+  # The router's own choice sent some crossings below M7, round a slice or up an open strip
+  # inside one (run F5: desc_oif[70], 232 um for 150, -102.8 ps). Every crossing gets guides by
+  # rule instead, and the router's choice is reported beside them.
+  source flow/kendal_mcr/crossings.tcl
+  report_crossings guides $out_dir/reports/6_1_crossings_router.txt
+  hold_crossings_on_m7 $out_dir/reports/6_1_crossings.txt
+
   # No guide above the top routing layer
   set block [ord::get_db_block]
   set above 0
@@ -66,4 +74,14 @@ if {$::hook_step eq "after_global"} {
   save_image {*}$view -width 2000 $out_dir/$level.congestion.png
   save_image {*}$view -width 2400 -area [list 0 [expr {double($low - $margin) / $dbu}] \
     [expr {double([$die xMax]) / $dbu}] [expr {double($high + $margin) / $dbu}]] $out_dir/$level.spine_congestion.png
+}
+
+if {$::hook_step eq "after_detail"} {
+  # A crossing that left M7 stops the stage, with its database kept for reading
+  source flow/kendal_mcr/crossings.tcl
+  set left [report_crossings wires $out_dir/reports/6_route_crossings.txt]
+  if {[llength $left]} {
+    write_db $out_dir/6_route.failed.odb
+    error "[llength $left] crossings leave M7 over a row after detailed routing: [lrange $left 0 9]"
+  }
 }
