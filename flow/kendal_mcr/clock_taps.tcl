@@ -41,8 +41,33 @@ proc slice_insertion {corner} {
   return $delays
 }
 
-# Taps, register arrivals and their spread at each loaded corner, midway between early and late
-proc report_clock_taps {file} {
+# Arrivals of grouped registers at one corner: {group {count low high mean}} in seconds, with
+# groups mapping a register's name to its group
+proc group_arrivals {groups corner} {
+  sta::worst_slack_cmd max
+  set times {}
+  foreach pin [sta::all_registers -clock_pins] {
+    set name [[sta::sta_to_db_inst [$pin instance]] getName]
+    if {![dict exists $groups $name]} {
+      continue
+    }
+    set arrivals [clock_arrival_at $pin]
+    if {[dict exists $arrivals $corner]} {
+      lassign [dict get $arrivals $corner] early late
+      dict lappend times [dict get $groups $name] [expr {($early + $late) / 2}]
+    }
+  }
+  set summary {}
+  dict for {group values} $times {
+    dict set summary $group [list [llength $values] [tcl::mathfunc::min {*}$values] [tcl::mathfunc::max {*}$values] \
+      [expr {[tcl::mathop::+ {*}$values] / [llength $values]}]]
+  }
+  return $summary
+}
+
+# Taps, register arrivals and their spread at each loaded corner, midway between early and late,
+# and each group's registers where groups are given
+proc report_clock_taps {file {groups {}}} {
   sta::worst_slack_cmd max
   set block [ord::get_db_block]
   set out [open $file w]
@@ -108,6 +133,14 @@ proc report_clock_taps {file} {
     set all_high [expr {max($high, $tap_high)}]
     puts $out [format "  slice mean less register mean %.1f ps; all taps and registers spread %.1f ps" \
       [expr {1e12 * ($tap_mean - $mean)}] [expr {1e12 * ($all_high - $all_low)}]]
+    if {[dict size $groups]} {
+      dict for {group figures} [group_arrivals $groups $corner] {
+        lassign $figures count group_low group_high group_mean
+        puts $out [format "  group %-10s (%4d): %.1f to %.1f ps, mean %.1f ps, %+.1f ps from the slices" $group $count \
+          [expr {1e12 * $group_low}] [expr {1e12 * $group_high}] [expr {1e12 * $group_mean}] \
+          [expr {1e12 * ($group_mean - $tap_mean)}]]
+      }
+    }
     dict set summary $corner [list $tap_mean $mean $tap_low $tap_high $low $high $local_mean]
   }
   close $out

@@ -1,11 +1,10 @@
 # kendal_mcr clock tree
-# The tree builder clocks the top's registers with the slices taken off the clock net. The clock
-# then gets a trunk of its own from the west port along the middle of the spine to the centre of
-# the eight slice clock pins, and from there an H-tree of its own: two branches along the spine,
-# two more to the columns, and in each column's channel one down and one up to the pins. The tree
-# builder's tree hangs off the same centre through a delay branch, which brings the registers'
-# mean arrival level with the slices' taps plus their internal insertion delay.
-
+# The clock gets a trunk of its own from the west port along the middle of the spine to the
+# centre of the eight slice clock pins, and from there an H-tree of its own: two branches along
+# the spine, two more to the columns, and in each column's channel one down and one up to the
+# slice pins. The top's own sinks are grouped by region, the stretch of spine over each column,
+# and each group hangs off its column's branch through a delay chain. The tree builder then
+# builds only the trees below the group roots and the clock gates.
 source flow/kendal_mcr/clock_taps.tcl
 
 # Clock buffer of the own tree at a point (database units), on a new clock net
@@ -95,73 +94,36 @@ if {$::hook_step eq "open"} {
 }
 
 if {$::hook_step eq "before_tree"} {
-  # Slices and their local flops off the clock net until the own tree exists
-  set block [ord::get_db_block]
-  set clock_net [[$block findBTerm clk] getNet]
-  set ::slice_clock_pins {}
-  set ::local_clock_pins {}
-  foreach iterm [$clock_net getITerms] {
-    set inst [$iterm getInst]
-    if {[lsearch -exact $hard_macros [[$inst getMaster] getName]] >= 0} {
-      lappend ::slice_clock_pins $iterm
-    } elseif {[regexp {^g_reset_slice\\?\[([0-7])\\?\]\.} [$inst getName] -> index]} {
-      dict lappend ::local_clock_pins $index $iterm
-    }
-  }
-  foreach iterm [concat $::slice_clock_pins {*}[dict values $::local_clock_pins]] {
-    $iterm disconnect
-  }
-  if {[llength $::slice_clock_pins] != 8 || [llength [concat {*}[dict values $::local_clock_pins]]] != 32} {
-    error "found [llength $::slice_clock_pins] slice clock pins and [llength [concat {*}[dict values $::local_clock_pins]]] local flops on [$clock_net getName], expected 8 and 32"
-  }
-}
-
-if {$::hook_step eq "after_tree"} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
-  set clock_port [$block findBTerm clk]
-  set port_net [$clock_port getNet]
+  set port_net [[$block findBTerm clk] getNet]
   set ::own_clock_buffers {}
 
-  # The tree builder's root
-  # The port net leads through the buffers that repair put on the long wire to the tree's root
-  # buffer, whose net is the first that branches. The repair buffers go; the own trunk replaces them.
-  set net $port_net
-  set chain {}
-  while {1} {
-    set loads {}
-    foreach iterm [$net getITerms] {
-      if {[$iterm isInputSignal]} {
-        lappend loads $iterm
-      }
+  # Sinks of the port: slices, their local flops, the top's registers and clock gates
+  set slice_pins {}
+  set local_pins {}
+  set top_sinks {}
+  foreach iterm [$port_net getITerms] {
+    set inst [$iterm getInst]
+    if {[lsearch -exact $hard_macros [[$inst getMaster] getName]] >= 0} {
+      lappend slice_pins $iterm
+    } elseif {[regexp {^g_reset_slice\\?\[([0-7])\\?\]\.} [$inst getName] -> index]} {
+      dict lappend local_pins $index $iterm
+    } else {
+      lappend top_sinks $iterm
     }
-    if {[llength $loads] != 1} {
-      break
-    }
-    set inst [[lindex $loads 0] getInst]
-    if {![regexp {^BUF} [[$inst getMaster] getName]]} {
-      break
-    }
-    lappend chain $inst
-    set net [[$inst findITerm Y] getNet]
   }
-  if {![llength $chain]} {
-    error "the tree builder left no root buffer on [$port_net getName]"
+  if {[llength $slice_pins] != 8 || [llength [concat {*}[dict values $local_pins]]] != 32} {
+    error "found [llength $slice_pins] slice clock pins and [llength [concat {*}[dict values $local_pins]]] local flops on [$port_net getName], expected 8 and 32"
   }
-  set tree_root [lindex $chain end]
-  foreach inst [lrange $chain 0 end-1] {
-    set output [[$inst findITerm Y] getNet]
-    odb::dbInst_destroy $inst
-    odb::dbNet_destroy $output
+  foreach iterm [concat $slice_pins {*}[dict values $local_pins] $top_sinks] {
+    $iterm disconnect
   }
-  [$tree_root findITerm A] disconnect
-  puts "tree builder's root [$tree_root getName] at [format "%.1f %.1f" [expr {double([[$tree_root getBBox] xMin]) / $dbu}] \
-    [expr {double([[$tree_root getBBox] yMin]) / $dbu}]] um, [expr {[llength $chain] - 1}] repair buffers removed"
 
   # Slice clock pins, the H-tree's centre and its column and row lines
   set columns {}
   set rows {}
-  foreach iterm $::slice_clock_pins {
+  foreach iterm $slice_pins {
     lassign [$iterm getAvgXY] - x y
     dict set pins [list $x $y] $iterm
     lappend columns $x
@@ -185,10 +147,12 @@ if {$::hook_step eq "after_tree"} {
     set x [expr {$start_x + $k * ($center_x - $start_x) / $segments}]
     set net [clock_buffer clk_trunk_$k $net $x $center_y]
   }
-  set trunk_end $net
 
   # H-tree: centre, spine branches, column branches, and the taps at the pins
-  set root_net [clock_buffer clk_htree_root $trunk_end $center_x $center_y]
+  set root_net [clock_buffer clk_htree_root $net $center_x $center_y]
+  set ::column_nets {}
+  set ::column_points {}
+  set ::tap_buffers {}
   foreach half {west east} pair [list [lrange $columns 0 1] [lrange $columns 2 3]] {
     set pair_x [expr {([lindex $pair 0] + [lindex $pair 1]) / 2}]
     set middle_x [expr {($center_x + $pair_x) / 2}]
@@ -197,10 +161,13 @@ if {$::hook_step eq "after_tree"} {
     foreach column $pair {
       set index [lsearch -exact $columns $column]
       set column_net [clock_buffer clk_htree_column_$index $pair_net [expr {$column - $channel_inset}] $center_y]
+      dict set ::column_nets $index $column_net
+      dict set ::column_points $index [list [expr {$column - $channel_inset}] $center_y]
       foreach row $rows {
         set iterm [dict get $pins [list $column $row]]
         set slice [string map {\\ {} . _ [ _ ] {}} [[$iterm getInst] getName]]
         set tap_net [clock_buffer clk_tap_$slice $column_net [expr {$column - $channel_inset}] $row]
+        dict lappend ::tap_buffers $index [lindex $::own_clock_buffers end]
         $iterm connect $tap_net
       }
     }
@@ -209,17 +176,17 @@ if {$::hook_step eq "after_tree"} {
   # Reset stages and port gates of each slice
   # They hang off the slice's tap through a delay chain, the same for every slice, and two
   # buffers beside them: one for the south gate and the reset stages, one for the north gate.
-  set local_chains {}
-  set local_groups {}
-  foreach iterm $::slice_clock_pins {
+  set ::local_chains {}
+  set ::local_groups {}
+  foreach iterm $slice_pins {
     set inst [$iterm getInst]
     regexp {\[([0-7])\\?\]} [$inst getName] -> index
     set tap_net [$iterm getNet]
     lassign [$iterm getAvgXY] - x y
     set chain_net [clock_buffer clk_local_${index}_0 $tap_net [expr {$x - $channel_inset}] $y]
-    dict set local_chains $index [list [lindex $::own_clock_buffers end]]
+    dict set ::local_chains $index [list [lindex $::own_clock_buffers end]]
     set groups {north {} south {}}
-    foreach sink [dict get $::local_clock_pins $index] {
+    foreach sink [dict get $local_pins $index] {
       dict lappend groups [expr {[string match *u_gate_north* [[$sink getInst] getName]] ? "north" : "south"}] $sink
     }
     dict for {group sinks} $groups {
@@ -235,41 +202,163 @@ if {$::hook_step eq "after_tree"} {
       foreach sink $sinks {
         $sink connect $group_net
       }
-      dict lappend local_groups $index [lindex $::own_clock_buffers end]
+      dict lappend ::local_groups $index [lindex $::own_clock_buffers end]
     }
   }
 
-  # Delay branch from the centre to the tree builder's root
-  set branch_net [clock_buffer clk_register_delay_0 $trunk_end $center_x $center_y]
-  set branch [list [lindex $::own_clock_buffers end]]
-  [$tree_root findITerm A] connect $branch_net
-  estimate_parasitics -placement
-
-  # Register arrivals level with the slices' taps plus insertion, at the slow corner
-  # Each round adds a buffer to whichever side is early by more than 12 ps, about half a
-  # buffer's delay: the register branch, or the slices' side just ahead of the H-tree's root.
-  set root_buffer [lindex $::own_clock_buffers [lsearch -exact [lmap inst $::own_clock_buffers {$inst getName}] clk_htree_root]]
-  set slice_delays 0
-  for {set round 0} {$round < 40} {incr round} {
-    lassign [dict get [report_clock_taps $out_dir/reports/5_cts.clock_taps.txt] SS] tap_mean register_mean
-    set early [expr {$tap_mean - $register_mean}]
-    puts [format "delay branch of %d buffers, %d ahead of the H-tree: registers %.1f ps ahead of the slices at SS" \
-      [llength $branch] $slice_delays [expr {1e12 * $early}]]
-    if {abs($early) < 12e-12} {
-      break
-    }
-    if {$early > 0} {
-      set output [[[lindex $branch end] findITerm Y] getNet]
-      [$tree_root findITerm A] disconnect
-      set next [clock_buffer clk_register_delay_[llength $branch] $output $center_x $center_y]
-      [$tree_root findITerm A] connect $next
-      lappend branch [lindex $::own_clock_buffers end]
+  # Top sinks by region and kind
+  # A region is the spine over one column of slices and half of each channel beside it, the
+  # west margin going with column 0. Registers in the spine and within 30 um of it share a
+  # group. The few south and north of that are grouped by 40 um stretches: for a longer
+  # stretch of strip the tree builder put its buffers in the channel, up to 100 um of wire
+  # from the strip's far end, and the clock slew there reached 100 ps. Clock gates form groups
+  # of their own, those that feed 64 registers or more apart from the others: their registers
+  # come a gate and a subtree later, and a wide subtree about 20 ps later than a narrow one.
+  set spine_low 0
+  set spine_high [[$block getDieArea] yMax]
+  foreach iterm $slice_pins {
+    set box [[$iterm getInst] getBBox]
+    if {[$box yMin] < $center_y} {
+      set spine_low [expr {max($spine_low, [$box yMax])}]
     } else {
-      set input [[$root_buffer findITerm A] getNet]
-      [$root_buffer findITerm A] disconnect
-      set next [clock_buffer clk_slice_delay_$slice_delays $input $center_x $center_y]
-      [$root_buffer findITerm A] connect $next
-      incr slice_delays
+      set spine_high [expr {min($spine_high, [$box yMin])}]
+    }
+  }
+  set spine_margin [expr {round(30.0 * $dbu)}]
+  set stretch [expr {round(40.0 * $dbu)}]
+  set region_edge [expr {round(0.5 * $slice_channel * $dbu)}]
+  set sink_groups {}
+  foreach iterm $top_sinks {
+    set inst [$iterm getInst]
+    lassign [$iterm getAvgXY] - x y
+    set region 0
+    foreach column $columns {
+      if {$x >= $column - $region_edge} {
+        set region [lsearch -exact $columns $column]
+      }
+    }
+    if {[string match ICG* [[$inst getMaster] getName]]} {
+      set loads 0
+      foreach load [[[$inst findITerm GCLK] getNet] getITerms] {
+        incr loads [$load isInputSignal]
+      }
+      set kind [expr {$loads >= 64 ? "wide_gates" : "gates"}]
+    } elseif {$y < $spine_low - $spine_margin} {
+      set kind south_[expr {$x / $stretch}]
+    } elseif {$y > $spine_high + $spine_margin} {
+      set kind north_[expr {$x / $stretch}]
+    } else {
+      set kind spine
+    }
+    dict lappend sink_groups ${region}_$kind $iterm
+  }
+
+  # Group roots at their sinks' centre, each fed through one buffer beside the column's branch
+  # The column nets then carry only short stubs besides the taps. With the roots on them
+  # directly, the tree builder's wire repair split the column 0 net and put slice 4's tap 40 ps
+  # after the others.
+  set ::clock_groups {}
+  set ::clock_group_of {}
+  set tree_nets {}
+  dict for {group sinks} $sink_groups {
+    set sum_x 0
+    set sum_y 0
+    foreach sink $sinks {
+      lassign [$sink getAvgXY] - sx sy
+      incr sum_x $sx
+      incr sum_y $sy
+    }
+    set region [lindex [split $group _] 0]
+    lassign [dict get $::column_points $region] x y
+    set head_net [clock_buffer clk_region_${group}_delay_0 [dict get $::column_nets $region] $x $y]
+    set head [lindex $::own_clock_buffers end]
+    set net [clock_buffer clk_region_$group $head_net [expr {$sum_x / [llength $sinks]}] [expr {$sum_y / [llength $sinks]}]]
+    foreach sink $sinks {
+      $sink connect $net
+    }
+    lappend tree_nets [$net getName]
+    dict set ::clock_groups $group [list $region [lindex $::own_clock_buffers end] [list $head]]
+    foreach sink $sinks {
+      set inst [$sink getInst]
+      if {[string match *gates $group]} {
+        set gated_net [[$inst findITerm GCLK] getNet]
+        lappend tree_nets [$gated_net getName]
+        foreach load [$gated_net getITerms] {
+          if {[$load isInputSignal]} {
+            dict set ::clock_group_of [[$load getInst] getName] $group
+          }
+        }
+      } else {
+        dict set ::clock_group_of [$inst getName] $group
+      }
+    }
+    puts [format "clock group %s: %d sinks" $group [llength $sinks]]
+  }
+
+  # The tree builder works below the group roots and the gates alone: a net left off its list
+  # is not buffered again, and a gated net off it gets no tree at all.
+  lappend tree_nets [[[$block findBTerm apb_pclk] getNet] getName]
+  set cts_args [list -clk_nets [join $tree_nets " "]]
+}
+
+if {$::hook_step eq "after_tree"} {
+  # Delay chains of the groups, level with the slices' taps plus insertion at the slow corner
+  # Each round adds a buffer at the head of every group's chain that is early by more than
+  # 12 ps, about half a buffer's delay, and takes one off a chain that is as late. A group late
+  # without a chain delays the slices instead, with one buffer ahead of each column's taps.
+  set tap_delays 0
+  for {set round 0} {$round < 40} {incr round} {
+    lassign [dict get [report_clock_taps $out_dir/reports/5_cts.clock_taps.txt] SS] tap_mean
+    set arrivals [group_arrivals $::clock_group_of SS]
+    set changes 0
+    set late 0
+    set line {}
+    dict for {group entry} $::clock_groups {
+      lassign $entry region root chain
+      set early [expr {$tap_mean - [lindex [dict get $arrivals $group] 3]}]
+      lappend line [format "%s %+.1f" $group [expr {-1e12 * $early}]]
+      set column_net [dict get $::column_nets $region]
+      set first [expr {[llength $chain] ? [lindex $chain 0] : $root}]
+      if {$early > 12e-12} {
+        [$first findITerm A] disconnect
+        lassign [dict get $::column_points $region] x y
+        set next [clock_buffer clk_region_${group}_delay_[llength $chain] $column_net $x $y]
+        [$first findITerm A] connect $next
+        set chain [linsert $chain 0 [lindex $::own_clock_buffers end]]
+        incr changes
+      } elseif {$early < -12e-12 && [llength $chain]} {
+        set output [[$first findITerm Y] getNet]
+        set second [expr {[llength $chain] > 1 ? [lindex $chain 1] : $root}]
+        [$second findITerm A] disconnect
+        [$second findITerm A] connect $column_net
+        set ::own_clock_buffers [lsearch -all -inline -not -exact $::own_clock_buffers $first]
+        odb::dbInst_destroy $first
+        odb::dbNet_destroy $output
+        set chain [lrange $chain 1 end]
+        incr changes
+      } elseif {$early < -12e-12} {
+        set late 1
+      }
+      dict set ::clock_groups $group [list $region $root $chain]
+    }
+    puts "round $round: groups against the slices at SS (ps): [join $line {, }]"
+    if {$late} {
+      dict for {index column_net} $::column_nets {
+        set taps [dict get $::tap_buffers $index]
+        lassign [dict get $::column_points $index] x y
+        foreach tap $taps {
+          [$tap findITerm A] disconnect
+        }
+        set next [clock_buffer clk_tap_delay_${index}_$tap_delays $column_net $x $y]
+        foreach tap $taps {
+          [$tap findITerm A] connect $next
+        }
+      }
+      incr tap_delays
+      incr changes
+    }
+    if {!$changes} {
+      break
     }
     estimate_parasitics -placement
   }
@@ -280,14 +369,14 @@ if {$::hook_step eq "after_tree"} {
     lassign [dict get [report_clock_taps $out_dir/reports/5_cts.clock_taps.txt] SS] - register_mean - - - - local_mean
     set early [expr {$register_mean - $local_mean}]
     puts [format "local chains of %d buffers: reset stages and port gates %.1f ps ahead of the registers at SS" \
-      [llength [lindex [dict values $local_chains] 0]] [expr {1e12 * $early}]]
+      [llength [lindex [dict values $::local_chains] 0]] [expr {1e12 * $early}]]
     if {$early < 7.5e-12} {
       break
     }
-    dict for {index chain} $local_chains {
+    dict for {index chain} $::local_chains {
       set last [lindex $chain end]
       set output [[$last findITerm Y] getNet]
-      set groups [dict get $local_groups $index]
+      set groups [dict get $::local_groups $index]
       foreach group $groups {
         [$group findITerm A] disconnect
       }
@@ -296,11 +385,12 @@ if {$::hook_step eq "after_tree"} {
       foreach group $groups {
         [$group findITerm A] connect $next
       }
-      dict lappend local_chains $index [lindex $::own_clock_buffers end]
+      dict lappend ::local_chains $index [lindex $::own_clock_buffers end]
     }
     estimate_parasitics -placement
   }
-  puts "own clock buffers: [llength $::own_clock_buffers], delay branch [llength $branch]"
+  set chains [lmap {group entry} $::clock_groups {expr {"$group [llength [lindex $entry 2]]"}}]
+  puts "own clock buffers: [llength $::own_clock_buffers], tap delays $tap_delays, group chains: [join $chains {, }]"
 }
 
 # A second hold pass: the first stops short on a few port and scan paths (RSZ-0064), which a
@@ -312,5 +402,5 @@ if {$::hook_step eq "done"} {
   global_connect
   estimate_parasitics -placement
   report_worst_slack -min
-  report_clock_taps $out_dir/reports/5_cts.clock_taps.txt
+  report_clock_taps $out_dir/reports/5_cts.clock_taps.txt $::clock_group_of
 }
