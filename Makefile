@@ -277,6 +277,8 @@ clean-slice:
 clean-top:
 	rm -rf $(TOP)
 
+include flow/handoff.mk
+
 # Continuous integration: the sign-off command on the RTL and bench, the slice through placement,
 # early sign-off of both levels and the project's own checks
 .PHONY: ci check-bad-inputs

@@ -1,7 +1,7 @@
 Kendal-MCR integration notes
 ============================
 
-Kendal-MCR (``kendal_mcr``) is a hard block of about 613 x 255 um that serves
+Kendal-MCR (``kendal_mcr``) is a hard block of about 640 x 272 um that serves
 eight ingress pipelines, one slice each. The chip has two, one per die half, and
 they share nothing. Each pipeline offers lookups on the south edge and receives
 OIF descriptors on a credit link on the north edge. Punts, APB, clocks, resets
@@ -196,23 +196,104 @@ kit's SRAM views are typical only.
 Hand-off views
 --------------
 
-The chip team receives the views below for both levels. Each Liberty view is
-written in a session with one corner loaded, and the slice's views are written
-from an SDC without a driving cell. ``make slice-views`` builds the slice's
-abstract, timing views and netlist into ``build/mcr_slice/views/``, which the top
-reads. The make target for the complete hand-off of both levels is not yet
-written.
+The chip team receives the views below for both levels. ``make handoff``
+collects them into ``build/handoff/mcr_slice/`` and ``build/handoff/kendal_mcr/``.
+It takes each level's final database and GDS, and the slice's views in
+``build/mcr_slice/views/`` (the ones the top is built on), as they stand, and
+builds only those that are missing. After a change to either level, run
+``make slice-gds slice-views top-gds`` first. The top's own views are written
+again whenever the content of the top's final database, the slice's views,
+the top's SDC or the scripts changes.
 
-===================== ================================ ===============================
-view                  ``kendal_mcr``                   ``mcr_slice``
-===================== ================================ ===============================
-GDS                   yes                              yes
-LEF abstract          yes                              yes (``make slice-views``)
-Liberty               SS, TT and FF                    SS, TT and FF (``make slice-views``)
-netlist (Verilog)     yes                              yes (``make slice-views``)
-SPEF                  yes                              yes
-SDC                   ``func`` and ``shift``           ``func`` and ``shift``
-===================== ================================ ===============================
+Each Liberty view is written in an OpenROAD session that loads its own corner
+alone, from the functional SDC without its driving cell, because the model
+would otherwise count the port driver into every arc. The slice's SDC leaves
+out the driver itself while views are written. The top's SDC has no such
+switch, so make writes a copy without its ``set_driving_cell`` line to
+``build/kendal_mcr/views/kendal_mcr.model.sdc``, and the top's models are
+written from that copy. The SPEF of each corner is extracted in the same
+session. The kit's extraction rules have a single process corner, so the
+three SPEF files of a level carry the same parasitics.
+
+The slice's abstract cuts windows round its pins so that the top's router can
+reach them. The top's abstract covers its whole outline on every layer that it
+uses, M1 to M9. Its signal pins lie on its edges, on M7 on the north and south
+edges and on M4 on the west edge, and VDD and VSS are on M9.
+
+The SDC files are the sign-off modes' own constraints. They source
+``/opt/signoff/sdc.tcl`` of the sign-off installation, which sets the port
+delays against the layout's mean clock arrival, so they must be read where
+that installation is present.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 18 30 12 12 28
+
+   * - view
+     - file
+     - level
+     - corner or mode
+     - made by
+   * - database
+     - ``final.odb``
+     - both
+     - 
+     - ``make slice-final``, ``make top-final`` (``flow/finish.tcl``)
+   * - GDS
+     - ``final.gds``
+     - both
+     - 
+     - ``make slice-gds``, ``make top-gds`` (``flow/finish.tcl``, ``flow/stream.py``)
+   * - LEF abstract
+     - ``mcr_slice.lef``
+     - ``mcr_slice``
+     - 
+     - ``make slice-views`` (``flow/views.tcl``)
+   * - LEF abstract
+     - ``kendal_mcr.lef``
+     - ``kendal_mcr``
+     - 
+     - ``make handoff`` (``flow/handoff.tcl``)
+   * - Liberty
+     - ``mcr_slice.SS.lib``, ``.TT.lib``, ``.FF.lib``
+     - ``mcr_slice``
+     - SS, TT, FF
+     - ``make slice-views`` (``flow/views.tcl``)
+   * - Liberty
+     - ``kendal_mcr.SS.lib``, ``.TT.lib``, ``.FF.lib``
+     - ``kendal_mcr``
+     - SS, TT, FF
+     - ``make handoff`` (``flow/views.tcl``)
+   * - netlist (Verilog)
+     - ``mcr_slice.v``
+     - ``mcr_slice``
+     - 
+     - ``make slice-views`` (``flow/views.tcl``)
+   * - netlist (Verilog)
+     - ``kendal_mcr.v``
+     - ``kendal_mcr``
+     - 
+     - ``make handoff`` (``flow/handoff.tcl``)
+   * - SPEF
+     - ``mcr_slice.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - ``mcr_slice``
+     - SS, TT, FF
+     - ``make slice-views`` (``flow/views.tcl``)
+   * - SPEF
+     - ``kendal_mcr.SS.spef``, ``.TT.spef``, ``.FF.spef``
+     - ``kendal_mcr``
+     - SS, TT, FF
+     - ``make handoff`` (``flow/views.tcl``)
+   * - SDC
+     - ``mcr_slice.func.sdc``, ``mcr_slice.shift.sdc``
+     - ``mcr_slice``
+     - ``func``, ``shift``
+     - copied from ``constraints/`` by ``make handoff``
+   * - SDC
+     - ``kendal_mcr.func.sdc``, ``kendal_mcr.shift.sdc``
+     - ``kendal_mcr``
+     - ``func``, ``shift``
+     - copied from ``constraints/`` by ``make handoff``
 
 The kit's ``fakeram_256x64`` has LEF, a typical Liberty view and a simulation
 model but no layout. The GDS therefore holds each SRAM as an empty cell of that
