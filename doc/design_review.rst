@@ -4,9 +4,15 @@ Kendal-MCR design review
 The plan was reviewed, against the requirements alone, by reviewers who had no
 part in it and who worked concrete cases through it step by step. Rows R1 to
 R11 are the faults they showed, each with its failing case. Rows S1 to S6 were
-found afterwards by reading the plan against the requirements. Every fix is in
-the plan or in the interface specification, and each row names the testbench
-run or layout run that covers it.
+found afterwards by reading the plan against the requirements. Every fix of
+those rows is in the plan or in the interface specification. Rows L1 to L5 are
+faults that the layout runs showed after RTL freeze, each stated as it stands
+now. Runs are named as in ``runs/runs.rst``.
+
+A bench run is named as the sign-off command names it (``test=NAME``). Every
+bench run passes on the RTL in the bench check and on the synthesized and final
+netlists in the gate-level check of the slice's sign-off run F3 and of the
+top's T4.
 
 .. list-table::
    :header-rows: 1
@@ -27,7 +33,7 @@ run or layout run that covers it.
      - Walk fence in every slice, done once every job accepted before it has
        sent its last descriptor. Blocks are freed only when all eight slices
        report done.
-     - fence
+     - ``test=fence``
    * - R2
      - Two slices raise an assert punt every cycle. The single punt port drains
        one a cycle, the punt queues fill, and if a full queue holds
@@ -35,7 +41,7 @@ run or layout run that covers it.
      - high
      - Punts never stall lookups. A full punt queue drops and counts by reason,
        and the buckets act at the head of the merged chain.
-     - punt_bucket
+     - ``test=punt_bucket``
    * - R3
      - ``rst_n`` falls while traffic runs. The slices see the pipelined reset a
        few cycles later, so ``req_ready`` and ``desc_valid`` stay high and
@@ -45,7 +51,9 @@ run or layout run that covers it.
      - Port gates on ``req_ready``, ``desc_valid``, ``punt_valid`` and credit
        capture, closed no later than the logic behind enters reset. ``apb_pready`` low
        while the APB side is in reset.
-     - core_reset, apb_reset
+     - ``test=core_reset`` (``rst_n`` under full traffic) and
+       ``test=apb_reset`` (an access at the first edge after
+       ``apb_presetn`` rises)
    * - R4
      - Twelve descriptors are outstanding when ``rst_n`` pulses. A counter that
        reloads to its full count then receives the twelve late credits and
@@ -54,7 +62,7 @@ run or layout run that covers it.
      - Credits start at zero after reset, ``desc_link_reset`` tells the receiver,
        which then returns its free entries. The counter saturates and counts
        an excess credit.
-     - credit_stall
+     - ``test=credit_stall``
    * - R5
      - A block points to itself with no last flag, or a head points to an
        unwritten block. The context walks forever, the slice drops to half rate
@@ -62,7 +70,7 @@ run or layout run that covers it.
      - high
      - Each context forces the last flag on its 256th block and counts the
        cut. Every table word is cleared after a core reset.
-     - long_lists
+     - ``test=long_lists``
    * - R6
      - Range entries, hit bits, counters and buckets are clocked through gates
        enabled only by write strobes, which stay low in reset. Their
@@ -70,7 +78,8 @@ run or layout run that covers it.
        table reads unknown data.
      - high
      - Every clock-gate enable includes its domain's reset.
-     - four-state Icarus run
+     - the four-state Icarus run (``scripts/sim_four_state.py``, CI step
+       ``four_state``), which passed on the RTL with the checks on F4
    * - R7
      - A three-block list uses the OIF slots in cycles 4, 6 and 8. A lookup
        accepted in cycle 2 with a free context and credit has its head due in
@@ -79,7 +88,7 @@ run or layout run that covers it.
      - medium
      - A new list's first block takes the slot, and the running list holds its
        pointer for one cycle.
-     - contention
+     - ``test=contention``
    * - R8
      - A way-0 write uses the macro edge at the end of cycle ``w``. A lookup
        accepted in cycle ``w-1`` addresses the same macros at that edge, so the
@@ -87,7 +96,7 @@ run or layout run that covers it.
      - medium
      - Lookup-table commands reach the slice at least two cycles before their
        macro cycle, and ``req_ready`` is low in the cycle before it.
-     - table_write
+     - ``test=table_write``
    * - R9
      - A core reset pulse of 3 ns ends between two APB clock edges while a write
        is pending. The core performs the write after release while APB reports
@@ -96,7 +105,7 @@ run or layout run that covers it.
      - medium
      - The reset is part of the crossing handshake: a core ready flag, requests
        raised only while it is high, and a stretched core reset indication.
-     - core_reset
+     - ``test=core_reset`` (short pulses during APB writes and reads)
    * - R10
      - At SS the south-row descriptor path uses about 260 of its 302 ps. A clock
        trunk fed from the west end puts column 3's clock about 150 ps after
@@ -106,8 +115,13 @@ run or layout run that covers it.
        registers within 15 ps. LVT or SLVT descriptor registers, slice views
        without a driving cell, the budget itemised in the plan. Fallback: one
        spine register on every descriptor path (latency 7).
-     - top and flat timing of south-row ``desc_*`` at SS and FF, with the spread
-       of slice clock taps
+     - Open. The sign-off slack check on ``desc_*`` at SS read -0.4 ps on one of
+       1,213 port endpoints in T3 and -104.5 ps in T4 (rows L3 and L4). The
+       slice taps lie within 3.1 ps at SS and 2.8 ps at FF (C5, report
+       ``5_cts.clock_taps.txt`` of the clock-tree stage), the top's registers
+       do not (row L5). The project's flat timing (``scripts/check_flat_timing.py``,
+       CI step ``flat_timing``) read setup -5.8 ps at SS and hold -10.7 ps at
+       FF on F4 and was not run on F5. The latency-7 fallback is not taken.
    * - R11
      - A 26 um spine has about 1,150 horizontal tracks after derating. Eight punt
        buses of 98 wires to one arbiter at the west end take 784 of them, and
@@ -115,8 +129,12 @@ run or layout run that covers it.
        the spine overflows before the top's cells are wired.
      - medium
      - One punt arbiter a column, chained toward the west port, so one punt bus
-       runs along the spine. Events are collected per column.
-     - top global route congestion map
+       runs along the spine. Events are collected per column. The spine was
+       widened to 34 um after D5, whose detailed route could not finish in
+       the 26 um spine.
+     - Closed. The top's global route had no overflow on the 34 um spine in
+       G5, G6 and G8 (congestion map ``runs/img/top_spine_congestion.png``,
+       G6), and D8 left no router marker in the spine.
    * - S1
      - Credits are scarce and new lists keep arriving. Each returned credit goes
        to a new list's first block, which ranks above a running list, so a
@@ -124,7 +142,8 @@ run or layout run that covers it.
      - medium
      - A list that lost a slot keeps priority until it issues (interface
        specification, "OIF walk and credit link").
-     - long_lists
+     - ``test=long_lists`` (a running list under a stream of single-block
+       lists with one credit every two cycles)
    * - S2
      - Credits for descriptors sent before a short core reset arrive after the
        receiver has already returned a credit for each free entry. The same
@@ -133,14 +152,14 @@ run or layout run that covers it.
      - ``desc_link_reset`` is held for 64 cycles after the slice leaves reset,
        credits that arrive while it is high are discarded, and the receiver
        returns its free-entry credits only after it falls.
-     - credit_stall
+     - ``test=credit_stall`` (credits in flight across a core reset)
    * - S3
      - Software writes the tables as soon as the core reset ends. The writes land
        during the 256-cycle clear and are erased.
      - high
      - The core ready flag is set only after every slice's clear is done, and
        an access before that ends with an error.
-     - first_access
+     - ``test=first_access``
    * - S4
      - The port gates act asynchronously on ``desc_valid`` and ``req_ready``. A
        reset in mid-cycle cuts the signal at a receiver that is not in reset,
@@ -150,7 +169,7 @@ run or layout run that covers it.
        its release, and the port gates are ``clk`` registers that close at the
        same edge as the top's logic enters reset. The APB reset is treated the
        same way for ``apb_pready``.
-     - core_reset, apb_reset
+     - ``test=core_reset`` and ``test=apb_reset``
    * - S5
      - A core reset shorter than the reset pipeline ends before the slices have
        seen it, and the ports open again while the slices are only now being
@@ -158,11 +177,86 @@ run or layout run that covers it.
      - high
      - The reset is held for at least 16 cycles, and the ports stay closed
        until every slice has left reset.
-     - core_reset
+     - ``test=core_reset``
    * - S6
      - A lookup wins on a register-flagged entry and passes RPF. The
        requirements allow both a forward and a register trap, and the plan did
        not say which, so the testbench could not decide.
      - medium
      - The lookup forwards and raises a register trap.
-     - rpf
+     - ``test=rpf``
+   * - L1
+     - The slice abstract of D7 cut a window 0.064 um round each pin on every
+       layer up to M6. The top's router landed on M5 behind the west pins,
+       where the slice has wiring of its own, and ran M6 flush with the
+       obstruction. D7 left 7,362 router markers, 6,222 of them within 1 um
+       of a slice edge (3,116 M6 shorts at the west pins), and T3 read 232
+       LVS shorts and 15 of 18 judged DRC items failing.
+     - high
+     - Windows cut from M6 only, 0.064 um past the pin ends and one M6 spacing
+       past the sides (P9 onward), and from M5 again at the north and south
+       pins only (P10 onward), in ``flow/views.tcl``. The shorts fell from 232
+       to 10 and the M6 and M5 spacing faults left the merged layout. The 10
+       shorts, VDD and VSS against signal nets on M7 at the slices' north and
+       south edges among them, keep the finding open.
+     - Sign-off LVS and DRC checks: T4 on F5 read 10 LVS shorts (T3: 232), 4
+       of 7 judged DRC items failing (T3: 15 of 18), and no M6 or M5 spacing
+       fault in the merged layout.
+   * - L2
+     - The new windows leave 0.032 um beside each west pin on M6 and 0.024 um
+       beside the north and south pins on M5. The obstruction is one wide
+       shape, and M6 asks 0.072 um next to a wide shape, so every via landed
+       on a pin breaks the rule against the abstract. D8 ended its twelve
+       passes with 6,469 markers, every one at a slice edge, 6,174 of them M6
+       spacing at the west pins and 222 M5 spacing at the north and south
+       pins.
+     - medium
+     - None landed. The next step from D8's reports is a window 0.072 um wide
+       beside each pin on M6, or an obstruction with a design-rule width of
+       one track. Open.
+     - Sign-off routing check: T4 passed 4 of 11 items (M6 spacing 6,175, M5
+       spacing 222, M7 spacing 43, M7 shorts 23, M6 shorts 2, V6 cut shorts
+       4, all at the slices' edges). The merged layout's DRC in T4 shows no
+       M6 or M5 spacing fault at these pins, so the markers lie against the
+       abstract rather than the slice's own metal.
+   * - L3
+     - The abstract's obstructions on M1 to M5 leave a strip 1.08 um wide open
+       inside each slice's east edge. In G7, ``desc_oif[55]`` from slice 0 ran
+       east along the spine on M2 and M3, up that strip inside slice 4's east
+       edge on M5 and back west along the north strip, with no M7 at all
+       (-58.5 ps before repair). In F5, ``desc_oif[70]`` from slice 0 takes
+       232 um of wire on M2 to M5 round slice 4 for a 150 um crossing.
+     - medium
+     - None landed. The obstruction must cover the slice's whole outline up
+       to M6 apart from the pin windows. Open.
+     - Global-route guides of G7 and G8 and the worst path of F5
+       (``runs/top_route.rst``), and T4's output setup (row L4).
+   * - L4
+     - At the kit's 0.25 adjustment on every layer the global router laid the
+       south-row descriptor crossings on the thin layers. ``desc_oif[14]``
+       went east along the north strip on M2 and M4, down a channel on M5 and
+       back along the spine, and read -268.3 ps before repair (G6 trials).
+     - high
+     - M7 keeps an adjustment of 0.10 and the global router chooses layers by
+       resistance (G6 onward). That gave -15.1 ps before repair in the trial,
+       then -4.0 ps in F4 and -0.4 ps on the descriptor outputs in T3. On the
+       final abstract a crossing leaves M7 again through the strip of row
+       L3, so the finding is open. The wire alone takes 205.5 ps of F5's worst
+       path, a routing fault, so the latency-7 fallback of R10 is not taken.
+     - Sign-off output setup at SS: T4 read -104.5 ps on ``desc_oif[70]`` from
+       slice 0 (27 of 1,213 port endpoints) and -36.6 ps at TT. F5's own
+       reading is -102.8 ps (TNS -549.2 ps, 93 endpoints).
+   * - L5
+     - The tree builder's tree over the spine, hung off the H-tree's centre
+       through a delay branch, spreads the top's 5,188 registers over
+       159.9 ps at SS and 113.4 ps at FF, against the 15 ps of R10. The slice
+       taps with the slice's insertion delay lie within 3.1 ps and 2.8 ps,
+       and the registers' mean lies 3.9 ps from them (C5). At the ports the
+       punt arbiter's column-0 entries are clocked at 622 ps against a mean
+       of 683 ps.
+     - medium
+     - None landed. Open, listed in ``signoff/pending``.
+     - Sign-off clocks check: T4 read port skew 60.4 ps at SS against 47.2 ps
+       (3 of 253 port registers) and clock slew 69 ps at TT against 60 ps on
+       one of 5,283 pins. The register spread is read from the clock-tree
+       stage's report (C5).

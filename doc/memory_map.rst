@@ -6,7 +6,8 @@ Every table of a slice is built from ``fakeram_256x64`` macros, the 256-word,
 ``mcr_sram_256x64``, whose kit instance is ``u_macro``. A slice has seven of them
 and the block 56. A 128-bit entry is held as two 64-bit words in two macros at
 the same address. Every table keeps its 256 entries and the lookup keeps its
-latency.
+latency. The group-range entries and the hit bits are flops, whose images
+the interface specification gives in "Entry images".
 
 Rebank
 ------
@@ -25,24 +26,74 @@ in a slice            4 macros          7 macros
 in the block          32 macros         56 macros
 ============= ======= ================= ===================================
 
-The macros of a slice, by instance:
+Macros in the layout
+--------------------
 
-========================================== ==================== ========================
-instance                                   table                image bits
-========================================== ==================== ========================
-``u_sg_way0.u_key.u_macro``                (S,G) way 0 key      ``[63:0]``
-``u_sg_way0.u_data.u_macro``               (S,G) way 0 data     ``[127:64]``
-``u_sg_way1.u_key.u_macro``                (S,G) way 1 key      ``[63:0]``
-``u_sg_way1.u_data.u_macro``               (S,G) way 1 data     ``[127:64]``
-``u_star.u_entry.u_macro``                 (\*,G)               ``[63:0]``
-``u_walker.u_oif_low.u_macro``             OIF low              ``[63:0]``
-``u_walker.u_oif_high.u_macro``            OIF high             ``[127:64]``
-========================================== ==================== ========================
+The names below are the instance names of the final layouts. The slice's DEF
+(run F3) names each macro by its path in the slice. The top's DEF (run F5)
+places the eight slices as ``g_slice\[N\].u_slice``, with the brackets escaped
+as DEF writes them, and holds no macro of its own, since the macros stand
+inside the slice's layout. In the block a macro is therefore named by its
+slice and its path in the slice, as timing reports write it, for example
+``g_slice[4].u_slice/u_walker.u_oif_high.u_macro``.
 
-In the block each name sits below ``g_slice[i].u_slice``. "Image bits" are the
-bits of the 128-bit entry image that APB writes and reads (``DATA3:DATA0``), as
-the interface specification gives them in "Entry images". Word bit ``b`` of a
-macro holds image bit ``b`` of a low word or ``64 + b`` of a high word.
+=================================== ================ ======= ============ ================= ======
+instance in the slice               table            table   image bits   origin (um)       orient
+                                                     code
+=================================== ================ ======= ============ ================= ======
+``u_sg_way0.u_key.u_macro``         (S,G) way 0 key  0       ``[63:0]``   45.800, 9.096     MX
+``u_sg_way0.u_data.u_macro``        (S,G) way 0 data 0       ``[127:64]`` 17.080, 9.096     R180
+``u_sg_way1.u_key.u_macro``         (S,G) way 1 key  1       ``[63:0]``   92.240, 9.096     MX
+``u_sg_way1.u_data.u_macro``        (S,G) way 1 data 1       ``[127:64]`` 63.520, 9.096     R180
+``u_star.u_entry.u_macro``          (\*,G)           2       ``[63:0]``   118.960, 9.096    MX
+``u_walker.u_oif_low.u_macro``      OIF low          3       ``[63:0]``   59.159, 64.872    R180
+``u_walker.u_oif_high.u_macro``     OIF high         3       ``[127:64]`` 89.879, 64.872    MX
+=================================== ================ ======= ============ ================= ======
+
+The table code is the one that ``COMMAND[2:0]`` and ``tbl_table`` carry.
+"Image bits" are the bits of the 128-bit entry image that APB writes and reads
+(``DATA3:DATA0``). Word bit ``b`` of a macro holds image bit ``b`` of a low word
+or ``64 + b`` of a high word. The origin is the lower-left corner of the
+macro's 16.72 x 42.00 um outline in the slice's 148.23 x 113.95 um die, and
+the DEF writes R180 as ``S`` and MX as ``FS``.
+
+The slices stand in R0 in the top (run F5), south row first:
+
+======================== ====== ======= =================
+slice                    row    column  origin (um)
+======================== ====== ======= =================
+``g_slice[0].u_slice``   south  0       12.096, 4.992
+``g_slice[1].u_slice``   south  1       171.264, 4.992
+``g_slice[2].u_slice``   south  2       330.432, 4.992
+``g_slice[3].u_slice``   south  3       489.600, 4.992
+``g_slice[4].u_slice``   north  0       12.096, 153.024
+``g_slice[5].u_slice``   north  1       171.264, 153.024
+``g_slice[6].u_slice``   north  2       330.432, 153.024
+``g_slice[7].u_slice``   north  3       489.600, 153.024
+======================== ====== ======= =================
+
+Addresses
+---------
+
+Every macro has 256 words and an 8-bit address. Both macros of an entry take
+the same address. On a lookup the address comes from the hash stage in cycle
+1 and, for OIF, from the walker. On a table command it is the entry or block
+number in ``COMMAND[15:8]`` (``tbl_index`` at the slice).
+
+=========== ===================================================== ===================
+table       address on a lookup                                   address on a command
+=========== ===================================================== ===================
+(S,G) way 0 way 0 set hash                                        ``COMMAND[15:8]``
+(S,G) way 1 way 1 set hash                                        ``COMMAND[15:8]``
+(\*,G)      (\*,G) entry hash                                     ``COMMAND[15:8]``
+OIF         the winner's head block, then each block's next block ``COMMAND[15:8]``
+=========== ===================================================== ===================
+
+The hashes are those of the interface specification ("Keys and hashes"). Its
+example (S = 10.1.2.3, G = 239.1.1.1, VRF 0) reads address 0xE4 of both way 0
+macros, 0x63 of both way 1 macros and 0xEE of the (\*,G) macro. A write
+command goes to the same address in every slice, and a read goes to the slice
+in ``COMMAND[18:16]``.
 
 Words
 -----
@@ -151,13 +202,36 @@ first descriptor at the north edge              6
 The rebank adds no cycle, and the uncontended latency stays at 6 cycles,
 against the bound of 8 in the requirements.
 
-=============================================== ====================================
-latency figure                                  value
-=============================================== ====================================
-designed latency                                6 cycles
-bound                                           8 cycles
-measured latency (bench, every run)             6 cycles, no spread (``FIGURE latency_cycles``)
-=============================================== ====================================
+Measured latency
+~~~~~~~~~~~~~~~~
+
+The testbench times every uncontended forward from cycle 0 to its first
+descriptor at the north edge. At the end of a run it prints the count and the
+range in a ``NOTE`` line and the largest latency as ``FIGURE latency_cycles``,
+but only if the run had an uncontended forward. The sign-off command runs the
+twelve bench runs on the RTL in its bench check, and on the synthesized and
+final netlists in its gate-level check, each netlist with four initial-value
+settings (``seed1``, ``seed2``, ``seed3`` and ``ones``).
+
+=========================================== ============== =========== ============ =========
+netlist simulated                           run            runs with   uncontended  latency
+                                                           the figure  forwards     (cycles)
+=========================================== ============== =========== ============ =========
+RTL                                         F3, bench      10 of 12    27,743       6
+RTL                                         T4, bench      10 of 12    29,999       6
+final slice netlist in every slice, RTL top F3, gate level 40 of 48    110,261      6
+final top netlist of F5, RTL slices         T4, gate level 40 of 48    119,285      6
+=========================================== ============== =========== ============ =========
+
+Every run that prints the figure prints 6, with no spread, and every run
+passes. The synthesized netlists of both levels give the same 6 in 40 of 48
+runs each. The ``apb_regs`` and ``punt_bucket`` runs print no latency figure on
+any netlist, the RTL included, because neither has an uncontended forward to
+time. F3's bench predates the checks that runs B1 and B2 added, which is why
+its ``fence`` and ``rpf`` runs count fewer forwards than T4's. Note that no run
+simulates the two final netlists together. T4's gate-level runs take the slices
+from the RTL, as ``signoff/kendal_mcr.toml`` models ``mcr_slice``, and F3's take
+the top from the RTL.
 
 Because the kit's simulation model ORs a write into the old word, the project
 keeps its own model (``sim/fakeram_256x64.v``) with whole-word writes. Like the
@@ -176,5 +250,12 @@ platform, so ``fakeram_256x128`` is in no library that synthesis or layout can
 map to. The floorplan stage stops if the withdrawn master is loaded at all, and
 its macro placement refuses any master that is not an allowed SRAM. The
 project's withdrawn-shape check (``scripts/check_withdrawn_shape.py``) then
-reads every netlist and database at both levels and fails if any of them names
-``fakeram_256x128``.
+reads the netlists, DEF files and databases of both levels and fails if any of
+them names ``fakeram_256x128``.
+
+On the final build it passed on all nine files that it reads: the slice's
+synthesized and final netlists, its DEF and database (run F3) and the netlist
+of its views, and the top's synthesized and final netlists, DEF and database
+(run F5, signed off as T4). The excerpt is ``runs/withdrawn_shape.txt``. The
+check reads no LEF, Liberty, SPEF or GDS, so the slice's abstract and timing
+views and the two GDS files were not checked by it.

@@ -118,7 +118,7 @@ unit                     instance                     job
 ``mcr_sg_table``         ``u_sg_way0``, ``u_sg_way1`` one (S,G) way: key and data macros and the key compare
 ``mcr_star_table``       ``u_star``                   the (\*,G) macro and its compare
 ``mcr_resolve``          ``u_resolve``                outcome, events, job and punt
-``mcr_hit_bits``         ``u_hits``                   784 hit bits in 25 clock-gated groups
+``mcr_hit_bits``         ``u_hits``                   789 hit bits in 25 clock-gated groups
 ``mcr_table_port``       ``u_table_port``             table commands, their slots against lookups, clear after reset, fence tag
 ``mcr_job_queue``        ``u_jobs``                   8-entry job queue with bypass and ``almost_full``
 ``mcr_oif_walker``       ``u_walker``                 two list contexts, the two OIF macros, slot priority, 256-block cut
@@ -280,9 +280,11 @@ project's own odb script, and are stitched by location after global placement.
 Chains invert, because ``SDFH`` has only ``QN``. Chains stay in one clock domain and
 need no lockup latch. Each slice has four chains, and the top brings each slice
 chain out on a separate ``scan_in``/``scan_out`` bit, with one more chain for the top's
-``clk`` flops and one for its ``apb_pclk`` flops, 34 in all. With about 4,200
-flops a slice, a slice chain is about 1,050 flops, which takes about 10.5 us to
-load at the 100 MHz shift clock. Reset and crossing synchronizers stay out of
+``clk`` flops and one for its ``apb_pclk`` flops, 34 in all. The plan took
+about 4,200 flops a slice. As built the slice has 3,917, so its chains hold 979
+or 980 flops and load in 9.8 us at the 100 MHz shift clock. The longest chain
+is the top's ``clk`` chain of 5,110 flops, which takes 51.1 us (project scan
+check on F3's slice and F4's top). Reset and crossing synchronizers stay out of
 the chains, and no chain ends on a synchronizer's first stage.
 
 Clock gates are instantiated through ``mcr_clock_gate`` on the range entries,
@@ -303,18 +305,39 @@ The slice's size follows from its cells and macros at 53% utilization and a
 netlist each time: cells after the scan swap, 4% for repair, the taps and the
 seven macros, over 0.53, with a core margin of 1.08 um on each side.
 
-=================== ===================================== ===================================
-item                plan                                  first synthesis
-=================== ===================================== ===================================
-standard cells      25,000 at about 0.13 um2 (a sixth     20,573 cells, 2,612 um2, of which
-                    ``SDFHx1`` at 0.36 um2, the rest      3,539 flops
-                    about 0.085 um2): 3,250 um2
-scan swap           in the average above                  258 um2
-repair and taps     not counted                           4%, and 119 um2 of taps
-macros              7 x 16.72 x 42.00 um = 4,916 um2      4,916 um2
-core at 53%         15,410 um2                            140.56 x 107.46 um = 15,105 um2
-outline at 1.3:1    about 142 x 109 um                    die 142.72 x 109.66 um (1.30:1)
-=================== ===================================== ===================================
+.. list-table::
+   :header-rows: 1
+   :widths: 16 30 27 27
+
+   * - item
+     - plan
+     - first synthesis (16 entries)
+     - release (21 entries, F3)
+   * - standard cells
+     - 25,000 at about 0.13 um2 (a sixth ``SDFHx1`` at 0.36 um2, the rest
+       about 0.085 um2): 3,250 um2
+     - 20,573 cells, 2,612 um2, of which 3,539 flops
+     - 24,861 cells, 3,195 um2, of which 3,917 flops
+   * - scan swap
+     - in the average above
+     - 258 um2
+     - 286 um2
+   * - repair and taps
+     - not counted
+     - 4%, and 119 um2 of taps
+     - 4%, and 123 um2 of taps
+   * - macros
+     - 7 x 16.72 x 42.00 um = 4,916 um2
+     - 4,916 um2
+     - 4,916 um2
+   * - core at 53%
+     - 15,410 um2
+     - 140.56 x 107.46 um = 15,105 um2
+     - 146.07 x 111.78 um = 16,328 um2
+   * - outline at 1.3:1
+     - about 142 x 109 um
+     - die 142.72 x 109.66 um (1.30:1)
+     - die 148.23 x 113.95 um (1.301:1)
 
 The die height is then rounded so that the top M6 track lies on the north
 edge, where the north pins are. The range-table size (16 entries planned, 8 to
@@ -322,9 +345,12 @@ edge, where the north pins are. The range-table size (16 entries planned, 8 to
 21,014 cells, and 20, 21, 22 and 24 entries gave 23,325, 24,868, 25,342 and
 27,777, so the release uses 21 entries, the nearest to the planned 25,000
 (runs/sizing.rst).
-The table above is from the 16-entry synthesis. Hold buffers for the macro inputs come out
-of the same area: the macros need 50 ps of hold at each corner, which takes up
-to about five buffers on each of a macro's 75 inputs.
+The release column is the floorplan stage's own report (``reports/outline.txt``)
+for the 21-entry synthesis that F3 was built from. Placement then filled 52.7%
+of the core (P6), and the final slice 55.0%, fill left out (F3). Hold buffers
+for the macro inputs come out of the same area: the macros need 50 ps of hold
+at each corner, which takes up to about five buffers on each of a macro's 75
+inputs.
 
 Requests enter on the south edge, under the lookup macros, and descriptors and
 credits leave on the north edge, over the walker. The spine interface, clock,
@@ -355,7 +381,7 @@ compare channel                             12.0       way 1 key compare, hold b
 ``u_sg_way1.u_key.u_macro``         MX      16.72
 (\*,G) channel                              10.0       (\*,G) compare, hold buffers
 ``u_star.u_entry.u_macro``          MX      16.72
-east margin                                 the rest   6.0 at the first synthesis
+east margin                                 the rest   6.0 at the first synthesis, 11.47 in F3
 =================================== ======= ========== ==================================
 
 The south row stands 8 um above the core's south edge, which leaves a band for
@@ -363,9 +389,9 @@ the request pins, the south input register, the hash and the ``req_ready``
 register. The OIF pair (``u_walker.u_oif_low.u_macro`` in R180,
 ``u_walker.u_oif_high.u_macro`` in MX) stands 6 um below the north edge, on
 either side of a 14 um walker channel centred at 56% of the core's width. The
-band between the two rows (about 9.5 um) holds resolve, the winner select, the
-hit bits and the job queue, and the north band the descriptor register and the
-credit counter. Each macro has a halo of 2 um, and along each pin edge a 3 um
+band between the two rows (about 9.5 um at the first synthesis, 13.8 um in F3)
+holds resolve, the winner select, the hit bits and the job queue, and the north
+band the descriptor register and the credit counter. Each macro has a halo of 2 um, and along each pin edge a 3 um
 strip is kept at 40% density so that the hold buffers find room beside the
 pins later. The cells fill about a third of the area outside the macros.
 
@@ -376,25 +402,44 @@ From south to north the block has a strip for the ``req_*`` port buffers, the
 south row, the spine, the north row and a strip for the ``desc_*`` port
 buffers. The west margin holds the APB, punt, clock, reset and scan ports,
 placed on the west edge level with the spine so that their wires enter it
-directly. The east edge of column 3 is the block's east edge.
+directly. Column 3 ends about 2 um short of the block's east edge.
 
-======================= ==================================================================
-item                    figure
-======================= ==================================================================
-height                  strip 4.86 (18 rows) + slice 109.66 + spine 34.02 (126 rows) +
-                        slice 109.66 + strip 4.86 = 263.07 um
-width                   west margin 12.0 + 4 slices of 142.72 + 3 channels of 10.0 =
-                        612.89 um, an outline of 2.33:1
-slice origins           x = 12.00, 164.72, 317.44 and 470.17 um, y = 4.86 (south row) and
-                        148.54 um (north row)
-channels                10 um, routing and repeaters only (12 um at most)
-die area                0.156 mm2
-top cells               14,000 at about 0.13 um2, 1,820 um2, mainly in the spine
-======================= ==================================================================
+.. list-table::
+   :header-rows: 1
+   :widths: 14 43 43
 
-The slice figures are those of the first synthesis. The top takes the slice's
-size from its abstract, so the width and height follow it, and only the strips,
-spine, channels and margin are fixed here.
+   * - item
+     - plan, on the first synthesis's slice
+     - release (F5, on F3's slice)
+   * - height
+     - strip 4.86 (18 rows) + slice 109.66 + spine 34.02 (126 rows) + slice
+       109.66 + strip 4.86 = 263.07 um
+     - strip 4.99 + slice 113.95 + spine 34.08 + slice 113.95 + strip 5.18 =
+       272.16 um
+   * - width
+     - west margin 12.0 + 4 slices of 142.72 + 3 channels of 10.0 = 612.89 um,
+       an outline of 2.33:1
+     - west margin 12.10 + 4 slices of 148.23 + 3 channels of 10.94 + east
+       margin 2.07 = 639.90 um, an outline of 2.351:1
+   * - slice origins
+     - x = 12.00, 164.72, 317.44 and 470.17 um, y = 4.86 (south row) and
+       148.54 um (north row)
+     - x = 12.10, 171.26, 330.43 and 489.60 um, y = 4.99 (south row) and
+       153.02 um (north row)
+   * - channels
+     - 10 um, routing and repeaters only (12 um at most)
+     - 10.94 um
+   * - die area
+     - 0.156 mm2
+     - 0.174 mm2 (T4)
+   * - top cells
+     - 14,000 at about 0.13 um2, 1,820 um2, mainly in the spine
+     - 25,459 synthesized (3,264 um2), 30,730 placed (4,245 um2, P10)
+
+The plan column takes the slice of the first synthesis, and the release
+column is read from F5's DEF. The top takes the slice's size from its abstract,
+so the width and height follow it, and only the strips, spine, channels and
+margins are fixed here.
 
 The spine's width is set by its horizontal tracks, not by its cells, which take
 about an eighth of it. M2, M4 and M6 run horizontally. The first routed tops had
@@ -442,22 +487,28 @@ slice's width offers.
 A slice's west edge has about 390 signal pins (table interface 274, punt 95,
 events 9, clock, reset and scan 12). A 10 um channel offers 641 vertical tracks
 on M3, M5 and M7, about 480 after derating. The spine end of a channel is
-therefore about 80% full. The top may also route these nets on M7 over the
-slice's west band, which brings that below 60%. The top global route of the R11
-run shows whether this holds.
+therefore about 80% full, and about 74% on the 10.94 um channels of the
+release. The top may also route these nets on M7 over the slice's west band,
+which brings that below 60%. The top's global routes G6 and G8 had no overflow,
+and D8 left no router marker in the channels, only at the slice edges (design
+review, L2).
 
 Clocking
 --------
 
 ``clk`` enters at the west edge level with the spine and is carried unbranched
 along the spine to the centre of an H-tree. Each column's clock tap sits in the
-channel west of it (column 0's in the west margin), at about x = 7, 160, 312
-and 465 um. The tree's centre is the middle of those taps at about x = 236 um,
-in the spine above column 1, rather than the middle of the die. The first
-level branches to x = 83 and 389 um, and the second to the four taps, 229 um of
-wire on each path. From each tap, stubs of about 68 um run north and south in
-the channel to the clock pins of the column's two slices, which sit halfway up
-their west edges. Because both rows are in R0, the two stubs are equal.
+channel west of it (column 0's in the west margin). On the first synthesis's
+slice the plan put the taps at about x = 7, 160, 312 and 465 um, the centre at
+x = 236 um, the first level's branches at x = 83 and 389 um and 229 um of wire
+on each path. As built on F3's slice (F5), the taps stand at x = 9, 168, 328
+and 487 um, and the centre at the mean of the eight slice clock pins,
+x = 251 um and y = 136 um, in the spine above column 1 rather than the middle
+of the die. The first level branches to x = 92 and 410 um, and each path from
+the centre to a tap is 236 to 242 um long. From each tap, stubs of about 74 um
+(68 um in the plan) run north and south in the channel to the clock pins of
+the column's two slices, which sit halfway up their west edges. Because both
+rows are in R0, the two stubs are equal.
 
 The top's registers hang off the same tree through leaf trees, which
 are balanced to the slice's internal insertion delay, so that the slice taps
@@ -465,13 +516,22 @@ and the top's register arrivals lie within 15 ps of each other at SS and at FF.
 That spread is an item of the descriptor budget below. ``apb_pclk`` clocks only
 the APB side next to its ports and gets a small separate tree.
 
-============================================== =====================
-figure                                         value
-============================================== =====================
-spread of slice taps and top register arrivals 15 ps at most
-slice insertion delay                          not yet measured
-top insertion delay to the slice pins          not yet measured
-============================================== =====================
+=================================== ========== ============================================
+figure                              at most    measured
+=================================== ========== ============================================
+spread of the slice taps            15 ps      3.1 ps at SS, 2.8 ps at FF (C5)
+spread of the top's registers       15 ps      159.9 ps at SS, 113.4 ps at FF (C5), missed
+port skew of the top                47.2 ps    60.4 ps at SS (T4), missed
+slice insertion delay                          246.7 ps at SS (C5)
+top registers' mean to the taps                3.9 ps, the taps with the slice's insertion
+                                               (C5)
+mean clock at the port registers               682.7 ps at SS (T4)
+=================================== ========== ============================================
+
+The tree builder's tree over the spine's 450 um of logic is what spreads the
+top's registers. It hangs off the H-tree's centre through a delay branch, which
+brings the registers' mean level with the slice taps but not their spread
+(design review, L5).
 
 Power
 -----
@@ -495,7 +555,27 @@ top, from the bumps to the pins   2.0%   12.6 mV
 
 The drop analysis uses 3 mW for each SRAM at full rate, which is an estimate
 because the fakeram's views are typical only. That is 21 mW a slice and 168 mW
-for the block. Logic power comes from the workload run and is not yet measured.
+for the block. The sign-off power analysis of the workload run at TT reads
+47.3 mW a slice, 41.9 mW of it in the seven macros (F3), and 387.4 mW for the
+block (T4), and the top's drop analysis counts each slice with the 47.3 mW of
+its own run. These are estimates for the same reason.
+
+The measured drops hold the split inside the slice. At the top the sign-off
+command puts each slice's whole current into the one grid node nearest the
+slice's centre, so its figure follows how far that centre lies from an M7
+strap. The project's own analysis (``scripts/ir_spread.py``) spreads each
+slice's current over the 2,268 crossings of the top's M7 straps with the
+slices' M6 supply straps and stands in for it.
+
+=============================================== ====== ========================= ==================
+drop                                            share  VDD, VSS                  run
+=============================================== ====== ========================= ==================
+inside a slice                                  1.0%   0.65%, 0.63%              F3
+top, sign-off analysis (one node a slice)       2.0%   3.15%, 2.48%, missed      T3, T4
+top, each slice's current spread                2.0%   1.30%, 1.89%              I1, on T3's layout
+both levels, with the spread top                3%     1.55%, 2.03%              I1 and F3
+both levels, sum check on the sign-off reports  3%     3.79%, 3.10%, missed      T3 and F3
+=============================================== ====== ========================= ==================
 
 Timing budgets
 --------------
@@ -539,6 +619,16 @@ without a driving cell, because the abstract would otherwise count the driving
 cell into each arc. If the path does not close, one spine register goes onto
 each slice's descriptor path, and the latency becomes 7 cycles for all slices
 alike.
+
+The items were not measured one by one, but the path as a whole was. After
+the clock tree, on placement parasitics, it met by 35.7 ps on ``desc_oif[81]``
+(C5). At sign-off on F4, routed for three passes with no ECO pass, it missed
+by 0.4 ps on one of 1,213 port endpoints (T3). On the final abstract one
+crossing of slice 0 leaves M7 and runs 232 um round slice 4 on M2 to M5, and
+its wire alone takes 205.5 ps. F5 read -102.8 ps, and T4 -104.5 ps on 27 port
+endpoints. The 58 ps item for the repeater and M7 is therefore met only
+while the crossing stays on M7 (design review, L3 and L4). The fallback
+register is not taken, because that miss is a routing fault.
 
 Requests, punts and APB
 ~~~~~~~~~~~~~~~~~~~~~~~
@@ -590,8 +680,163 @@ Vt
 ~~
 
 SLVT is allowed on at most 25% of the cells at each level, and LVT is
-unrestricted. The descriptor registers, the port gates and the OIF pointer turn
-are the first places for SLVT.
+unrestricted. As built SLVT is 1.9% of the slice's cells (566 of 29,858, F3)
+and 2.3% of the top's (827 of 35,871, F4), by the project's Vt check. The
+descriptor registers, the port gates and the OIF pointer turn are the first
+places for SLVT.
+
+As built
+--------
+
+The release has 21 range entries. Below, the plan's sizes are set against what
+synthesis and layout measured, each figure with its run. Synthesis cells
+exclude the macros (the slice's 24,868 in ``runs/sizing.rst`` count its seven),
+and layout counts exclude taps, macros and fill.
+
+========================= ========== ============ ============== =================
+level                     estimate   synthesized  placed         routed, repaired
+========================= ========== ============ ============== =================
+slice                     25,000     24,861 (F3)  26,082 (P6)    29,858 (E4, F3)
+top                       14,000     25,459 (T4)  30,730 (P10)   36,306 (D8, F5)
+block (8 slices and top)  214,000    224,347      239,386        275,170
+========================= ========== ============ ============== =================
+
+The slice synthesized within 1% of its estimate, which is how the range count
+was chosen. The top synthesized at 82% over its 14,000, and that carries the
+block. As placed the block holds 239,386 cells, 12% over the estimate of about
+214,000, and 275,170 after the clock trees, routing repair and the slice's
+ECO passes, 29% over. In the slice, placement added 4.9% against the 4% that
+the floorplan allows for repair, and the clock tree, routing repair and the two
+ECO passes took it to 29,858 (28,681 at C1, 29,489 at G1). The top went from 30,730 placed to 36,171
+after its tree (C7) and 36,306 after global routing (G8). The outlines hold
+these cells, the slice at 55.0% utilization in its final layout (F3).
+
+The synthesis statistics (``reports/synth_stat.txt`` of each level) count
+cells by kind:
+
+================ ========== ==========
+cells            slice      top
+================ ========== ==========
+flops            3,917      5,251
+clock gates      46         92
+inverters        2,596      5,237
+buffers          2,065      1,151
+tie cells        1          2
+other logic      16,236     13,726
+total            24,861     25,459
+================ ========== ==========
+
+Synthesis flattens each level, so its statistics give no count by unit, and
+logic cells by unit were not measured. Flops and clock gates keep their
+register names in the netlist (``1_synth.v``), and counted by those names they
+fall to the units as below. A register that drives a unit's output port is
+named after the parent's net, so the rows "stage and output registers" hold
+some of the units' own flops as well.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 12 12
+
+   * - slice unit
+     - instance
+     - flops
+     - clock gates
+   * - ``mcr_range_table``
+     - ``u_range``
+     - 1,449
+     - 21
+   * - ``mcr_hit_bits``
+     - ``u_hits``
+     - 789
+     - 25
+   * - ``mcr_punt_queue``
+     - ``u_punts``
+     - 375
+     - 0
+   * - ``mcr_job_queue``
+     - ``u_jobs``
+     - 290
+     - 0
+   * - ``mcr_oif_walker``
+     - ``u_walker``
+     - 95
+     - 0
+   * - ``mcr_table_port``
+     - ``u_table_port``
+     - 24
+     - 0
+   * - ``mcr_resolve``
+     - ``u_resolve``
+     - 15
+     - 0
+   * - ``mcr_desc_link``
+     - ``u_desc``
+     - 13
+     - 0
+   * - stage and output registers of ``mcr_slice``
+     - request, hash and compare stages, table data, descriptor
+     - 867
+     - 0
+   * - total
+     - 
+     - 3,917
+     - 46
+
+The range table is the largest unit of the slice, 69 flops an entry, and the
+hit bits are 789 at 21 entries (512 + 256 + 21).
+
+.. list-table::
+   :header-rows: 1
+   :widths: 34 42 12 12
+
+   * - top unit
+     - instance
+     - flops
+     - clock gates
+   * - ``mcr_slice_counters``, eight
+     - ``g_slice[i].u_counters``
+     - 2,412
+     - 72
+   * - ``mcr_broadcast``
+     - ``u_broadcast``
+     - 840
+     - 0
+   * - ``mcr_punt_arbiter``, four
+     - ``g_punt_column[i].u_arbiter``
+     - 805
+     - 8
+   * - ``mcr_regs``
+     - ``u_regs``
+     - 361
+     - 12
+   * - ``mcr_apb_bridge``
+     - ``u_apb_bridge``
+     - 92
+     - 0
+   * - ``mcr_token_bucket``, two
+     - ``u_assert_bucket``, ``u_register_bucket``
+     - 64
+     - 0
+   * - ``mcr_reset_sync``, two
+     - ``u_core_reset``, ``u_apb_reset``
+     - 20
+     - 0
+   * - stage and output registers of ``kendal_mcr``
+     - APB slave outputs, spine pipeline, punt head, reset stages, scan entry
+     - 657
+     - 0
+   * - total
+     - 
+     - 5,251
+     - 92
+
+The 72 counters, nine of 32 bits for each slice, are the largest unit of the
+top: 2,304 count bits, 72 event registers, 36 read-access flops and one clock
+gate a counter. That is 46% of the top's flops, before the counters'
+incrementers and read-out are counted. The plan had put the top at 14,000 cells mainly in the
+spine's pipelines. The kit's flops have only a QN output, and the synthesized
+top holds 5,202 ``INVx1`` beside its 5,251 flops, so flops and inverters
+alone make 10,488 of its cells.
 
 Verification
 ------------
