@@ -199,7 +199,10 @@ proc report_crossings {source file} {
 
 # Guides for a crossing by rule: an M7 column over the row from each strip pin to the spine
 # row of the nearest spine pin, runs on M6 along that row, M5 columns in the spine to the other
-# spine pins, and via stacks at every pin
+# spine pins, and via stacks at every pin. The column and the runs are five gcells wide and three
+# tall: one gcell wide, a column under a VDD and VSS strap pair (1.73 um) had no free M7 track, and
+# the router left the guides for M6 over the slice, shorting to its obstruction and supply pins
+# (run D9, 148 M6 markers over the slices after ten passes).
 proc gcell_index {grid value} {
   set index 0
   for {set i 0} {$i < [llength $grid]} {incr i} {
@@ -234,14 +237,19 @@ proc hold_crossing_on_m7 {net far near} {
 
   # {level via_level i0 j0 i1 j1}
   set guide_list {}
+  set last_column [expr {[llength $xs] - 2}]
+  set last_row [expr {[llength $ys] - 2}]
   foreach cell $far_cells {
     lassign $cell i j
-    for {set level 1} {$level <= 7} {incr level} {
-      lappend guide_list [list $level [expr {min($level + 1, 7)}] $i $j $i $j]
+    set i0 [expr {max(0, $i - 2)}]
+    set i1 [expr {min($last_column, $i + 2)}]
+    for {set level 1} {$level <= 5} {incr level} {
+      lappend guide_list [list $level [expr {$level + 1}] $i $j $i $j]
     }
-    lappend guide_list [list 7 7 $i [expr {min($j, $aj)}] $i [expr {max($j, $aj)}]]
-    lappend guide_list [list 6 7 $i $aj $i $aj]
-    lappend guide_list [list 6 6 [expr {min($i, $ai)}] $aj [expr {max($i, $ai)}] $aj]
+    lappend guide_list [list 6 7 $i0 [expr {max(0, $j - 1)}] $i1 [expr {min($last_row, $j + 1)}]]
+    lappend guide_list [list 7 7 $i0 [expr {min($j, $aj)}] $i1 [expr {max($j, $aj)}]]
+    lappend guide_list [list 6 7 [expr {min($i0, $ai)}] [expr {max(0, $aj - 1)}] \
+      [expr {max($i1, $ai)}] [expr {min($last_row, $aj + 1)}]]
   }
   foreach cell $near_cells {
     lassign $cell i j
@@ -252,7 +260,8 @@ proc hold_crossing_on_m7 {net far near} {
       lappend guide_list [list 5 5 $i [expr {min($j, $aj)}] $i [expr {max($j, $aj)}]]
       lappend guide_list [list 5 6 $i $aj $i $aj]
     }
-    lappend guide_list [list 6 6 [expr {min($i, $ai)}] $aj [expr {max($i, $ai)}] $aj]
+    lappend guide_list [list 6 6 [expr {min($i, $ai)}] [expr {max(0, $aj - 1)}] \
+      [expr {max($i, $ai)}] [expr {min($last_row, $aj + 1)}]]
   }
 
   $net clearGuides
