@@ -1,0 +1,226 @@
+Top closure: pin access, crossings and the clock tree
+=====================================================
+
+These runs take the top from F5 (T4: 6,469 router markers at the slices'
+edges, 10 LVS shorts, descriptor outputs -104.5 ps) towards sign-off. The RTL
+is unchanged (frozen at 2841324); every change is in the slice's abstract, the
+top's power grid, clock tree and route scripts.
+
+Obstruction spacing at the slice pins (A1)
+------------------------------------------
+
+D8 left 6,174 M6 spacing markers at the west pins, each between a top wire or
+via and the abstract's obstruction. The kit's M6 spacing table asks 0.072 um
+beside any shape wider than 0.032 um, and the bloated obstruction is one shape
+the size of the slice, so the router held every landing 0.072 um from it while
+the window left only 0.032 um beside each pin.
+
+A1 is a small router experiment outside the flow: a 6 x 6 um block with eight
+west pins on M6 at 0.192 um pitch, the obstruction cut as the slice's abstract
+cuts it, and eight buffers driving the pins. Three variants of the block's LEF
+were routed by the same script:
+
+================================================== ==============
+block LEF                                          router markers
+================================================== ==============
+obstruction as one shape, windows 0.032 um across  8 (M6 Metal Spacing, one a pin)
+the same with ``DESIGNRULEWIDTH 0.032`` on M6      0
+obstruction as one shape, windows 0.072 um across  0
+================================================== ==============
+
+The router honours the design-rule width of an obstruction. The slice's own
+metal beside its pins is signal wire of the minimum width, so stating that
+width is true of the layout, and the windows can stay at one spacing. The
+abstract now states each layer's minimum width on its obstruction, and a check
+in its script stops when any supply shape wider than that lies within 0.072 um
+of the slice's edges. That check was run once on a copy of F3 with one wide M6
+strap added 0.052 um inside the north edge, and stopped::
+
+    wide M6 shape of VDD within 0.072 um of the edge: 20000 113612 40000 113900
+    Error: views.tcl, 180 1 wide supply shapes lie within a wide shape's spacing of the slice's edges
+
+With the design-rule width the router's pin access also found planar access
+points on the slices' pins (G9: ``#macroValidPlanarAp = 1170``; D8: 0).
+
+Open strips and the M5 windows (V9)
+-----------------------------------
+
+The bloated abstract covered M1 to M4 only to x = 147.15 um of the slice's
+148.23 um, and F5's worst crossing ran up that strip inside slice 4 on M2 to
+M5. V9 writes the obstruction of every routing layer up to M6 itself, as the
+whole outline less the pin windows.
+
+The M5 windows at the north and south pins went too. T4's DRC found 56 V5
+spacing faults at those pins: the router landed on a pin from M5 beside the
+slice's own V5 under it, which the abstract does not show. Every pin now takes
+its landing from M7.
+
+M7 straps at the north and south pins (P11)
+-------------------------------------------
+
+T4's M7 shorts (23, VDD and VSS against pin nets), M7 bends (18) and M7 spacing
+faults (30) all lie at the slices' north and south edges where a top M7 strap
+crosses a pin, for example VDD from x = 565.592 to 566.136 um over a pin of
+slice 3 at x = 565.6 um. The slices sit at x offsets of 1.296, 9.864, 6.432 and
+3.6 um against the 10.8 um strap pitch, so no one set of pin positions misses
+the straps in every column. P11 cuts each M7 strap across a band at each slice
+edge with pins, from the halo's outer edge to 1 um inside the slice; the
+pieces keep their M8 vias on both sides::
+
+    M7 straps cut at the slices' north and south pins: 440 cuts, 165 vias removed
+    [INFO PSM-0040] All shapes on net VDD are connected.
+    [INFO PSM-0040] All shapes on net VSS are connected.
+
+Crossings held on M7 (X1)
+-------------------------
+
+A crossing is a net with pins on both sides of a slice row, one of them in the
+edge strip over a slice's columns: 954 of them on F5, 535 over the north row
+(descriptors of the south row) and 419 over the south row (requests of the
+north row). The route stage now gives every crossing guides by rule after its
+last global route: an M7 column over the row from the strip pin to the spine
+row of the nearest spine pin, a run on M6 along that row, and via stacks at the
+pins. The router's own guides are reported beside them
+(``reports/6_1_crossings_router.txt``), and after detailed routing the wires of
+every crossing are read back: a crossing with any wire below M7 inside its row
+stops the stage, and the ECO passes check the same after each reroute.
+
+X1 ran the check on F5's databases, where the router had chosen freely, and it
+stopped on both::
+
+    crossings (guides): 954, leaving M7 over a row: 41, worst length ratio 1.81
+    crossings (wires): 954, leaving M7 over a row: 41, worst length ratio 1.70
+
+Among them the descriptor crossings of slice 0 (for example ``net1941``,
+231.7 um for 150.6 um on M5). With the rule applied to F5's guides the check
+read 0 of 954 below M7; the worst ratio, 2.98, is a three-pin crossing whose
+three columns count against one bounding box.
+
+Clock tree by region (CT1 to CT3)
+---------------------------------
+
+C7's tree builder put all 92 clock gates of the top on one tree, clustered four
+to a group and up to 296 um across, so the gates' branches arrived from 603 to
+735 ps at SS. The early end is the punt arbiter's column-0 entries (618 ps),
+which are T4's port-skew miss; the late end is the south strip's broadcast
+registers behind a repair buffer (780 ps). The top's own sinks are now grouped
+by region: registers in the spine over each column (or within 30 um of it),
+clock gates with fewer than 64 registers, clock gates with 64 or more, and the
+strips in 40 um stretches. Each group's root sits at the centre of its sinks
+and is fed through one buffer beside its column's branch; after the tree each
+group's delay chain is sized from its measured arrival at SS against the slice
+taps plus the slices' own insertion. The three trials ran the clock-tree stage
+alone on P10's placement, on placement parasitics:
+
+========================================= ============== ============= ============= =============
+figure (ps)                               C7             CT1           CT2           CT3 (kept)
+========================================= ============== ============= ============= =============
+port-register skew from mean, SS/TT/FF    56.9/39.1/29.3 32.8/31.7/30.8 13.2/8.6/7.3 22.8/17.9/14.9
+slice taps + insertion spread, SS         3.2            40.5          6.1           7.5
+top registers (5,188) spread, SS          176.2          240.6         71.5          36.3
+top registers spread, FF                  131.6          153.6         54.7          36.1
+worst register clock slew at TT (60)      92.0           185.8         102.5         24.8
+setup WNS / TNS at SS                     -24.2/-443.0   -35.9/-2,030  -29.1/-1,358  -32.2/-812.4
+hold WNS at FF                            +15.7          +15.6         +15.3         +15.8
+hold buffers (two passes)                 204            2,089         1,966         233
+cells                                     36,171         34,588        34,305        34,369
+========================================= ============== ============= ============= =============
+
+CT1 grouped by region without a buffer per column: the tree builder's wire
+repair split the column-0 net and put slice 4's tap 40 ps late, and a group
+mixing strip and channel sinks reached 186 ps of slew. CT2 gave each column its
+buffer and the wide gates a group of their own, but left the south strip's leaf
+buffers in the channel, up to 100 um from their flops. CT3 moves sinks near the
+spine into the spine group and cuts the strips into stretches.
+
+CT3 clears the port skew and the clock slew at this stage but misses R10's
+15 ps: the spine group of column 0 alone spreads from 681.7 to 706.4 ps. Setup
+is 8 ps worse than C7's, because the port registers' mean now lies 14.4 ps
+after the slices' (698.1 against 683.7 ps at SS), which costs the request and
+credit inputs, and the punt outputs lost the early clock that the column-0
+entries had. These are figures of the clock-tree stage, not of sign-off.
+
+Slice sign-off with the die-area goal (S5)
+------------------------------------------
+
+The lock added a die-area goal of at most 17,000 um2 for the slice at RTL
+freeze. S5 ran the sign-off command again on F3, unchanged, with the new
+limits (excerpt in ``runs/signoff_mcr_slice.txt``)::
+
+    PASS  goals        5 of 5 items passed, 0 s
+    SIGNOFF PASS mcr_slice: 28 passed; not applicable: frozen, antenna, rebuilt, levels, faults, record
+
+with ``die_area_um2=16891``. The slice's abstract was written again from F3
+(V9), so the top's runs from G10 on read the new obstruction.
+
+Global route and the first detailed route (G10, D9)
+---------------------------------------------------
+
+G10 routed C8 (the CT3 tree on P11's placement) globally with no overflow; the
+first global route needed 37 extra congestion passes (F4's 14), and its three
+repair rounds read -20.8, -13.4 and -32.8 ps, the stage -49.3 ps (TNS
+-381.9 ps) and hold +9.2 ps at FF. The worst endpoints are request crossings
+into the north row (``g_slice[6]/req_group[27]`` -49.3 ps) and slew on long
+broadcast wires (``wire2807/A``, 425 ps against 320 ps), both for the ECO
+passes. The router's own guides sent 39 of 924 crossings below M7
+(``reports/6_1_crossings_router.txt``); the rule left none.
+
+D9 routed G10 in detail on 14 threads. Against D8 on the old abstract the
+markers fell faster (pass 0 29,010, pass 1 3,350, pass 4 508; D8: 14,909,
+8,336, 6,616), but stalled near 350: after ten passes 394 were left, 148 of
+them M6 shorts over the slices, between crossing nets and the slices'
+obstruction and VSS pins (``VSS net8601`` at (35.89, 17.28) um inside slice
+0). Those crossings' far pins sat under a VDD and VSS strap pair, which fills
+1.73 um of M7, and the rule's one-gcell (0.57 um) column left them no free
+M7 track, so the router left the guides. D9 was stopped at pass 13 (344
+markers). The rule now gives each column five gcells of width, and each M6
+run three gcells of height, so that a landing can step past a strap.
+
+The rule reads only the pins' positions, so G10's database took the new
+guides in a session of its own (the same procedure that the stage now calls
+after its last global route) instead of a second 55-minute global route; its
+stamp was then written for the new scripts. D10 routes that database.
+
+Flat timing on F5 and the slice's timing views (FL1)
+----------------------------------------------------
+
+FL1 ran the project's flat timing (the six sessions of ``scripts/ci.sh
+flat_timing``) on F5 with F3's slice. The check failed every run:
+
+=============== =========== =========== ==========================================================
+run             setup (ps)  hold (ps)   worst path
+=============== =========== =========== ==========================================================
+flat func SS    -88.2       -9.8        ``desc_oif[70]`` (``wire2075``, 205.5 ps of wire)
+flat func FF    +7.8        -19.1       ``desc_credit[4]`` into slice 4's ``credit_returned_reg``
+flat shift FF   +5,630.8    -17.5       the same register
+top func SS     -104.5      -10.6       ``desc_oif[70]``
+top func FF     +2.3        -11.0       ``g_reset_slice[4]`` scan input (top only)
+=============== =========== =========== ==========================================================
+
+At the worst flat hold endpoint the top on the slice's views reads -10.8 ps
+against flat -19.1 ps. Stage by stage, 10.5 ps of the 8.3 ps gap lies inside
+the slice's model, in three parts:
+
+* 8.2 ps: ``write_timing_model`` writes nominal checks whatever the derates
+  say, and the top's derates reach the model's delay arcs but not its setup
+  and hold checks, so the slice's own 5% OCV is missing at every input. The
+  model's hold value (106.35 ps) equals the derate-free session's exactly,
+  and it came out the same with derates of 1.0, 0.95/1.05 and 0.80/1.20.
+* 3.6 ps: the model times the slice's clock pin at zero slew, while the top's
+  taps deliver 14.2 to 15.0 ps at FF (24.5 to 25.3 ps at SS).
+* -1.3 ps: the data pin, also at zero slew, on the pessimistic side.
+
+A second fault adds the SDC's 4 fF output load to every clock-to-output arc on
+top of the load that the top presents (5.5 ps at FF, 11.5 ps at SS), because
+the SDC is read after the parasitics. The trap of several corners in one
+session and of a driving cell on the clock was checked and does not apply: a
+rebuild of the FF view with the committed script matched it byte for byte,
+and its clock-to-output is the fast corner's (199.2 ps against 346.5 ps at SS).
+
+A correction of the views' timing part (clock-pin slew of the taps, the
+parasitics read again after the SDC, and every setup and hold check rewritten
+from the session's derated paths) was tried on copies: the top on the
+corrected views read FF hold -22.5 ps where flat read -19.1 ps, on the safe
+side by 3.4 ps. It is not in the flow yet, since it changes every stage of
+the top. Until it is, the top's ECO passes repair hold with 12 ps more margin
+than the slice's.
