@@ -18,9 +18,11 @@ proc pin_centre {box} {
   return [list [expr {([$box xMin] + [$box xMax]) / 2}] [expr {([$box yMin] + [$box yMax]) / 2}]]
 }
 
-# Every signal net with pins on both sides of a row: {net band far near}, where far holds the
-# pins in the edge strip that lie in a slice's columns, and near those in the spine. A net whose
-# strip pins lie in a channel or the west margin may run there on any layer.
+# Every signal net with pins on both sides of a row: {net band far near edge}, where far holds
+# the pins in the edge strip that lie in a slice's columns, near those in the spine, and edge
+# those inside the row, which are slices' west pins (the table-write broadcast also feeds a
+# buffer in the strip). A net whose strip pins lie in a channel or the west margin may run there
+# on any layer.
 proc crossing_nets {} {
   set block [ord::get_db_block]
   set rows [crossing_rows]
@@ -42,6 +44,7 @@ proc crossing_nets {} {
       lassign $band y0 y1
       set far {}
       set near {}
+      set edge {}
       foreach point $points {
         lassign $point x y
         set over 0
@@ -56,10 +59,12 @@ proc crossing_nets {} {
           lappend far $point
         } elseif {$inner} {
           lappend near $point
+        } elseif {!$outer} {
+          lappend edge $point
         }
       }
       if {[llength $far] && [llength $near]} {
-        lappend crossings [list $net $band $far $near]
+        lappend crossings [list $net $band $far $near $edge]
       }
     }
   }
@@ -126,7 +131,7 @@ proc net_wire_shapes {net} {
 }
 
 # Report of every crossing: layers inside the row's band, length against the Manhattan distance.
-# A crossing with any shape below M7 inside the band, less one gcell at each end, has left M7.
+# A crossing with any shape below M7 over a slice, less one gcell at each edge, has left M7.
 proc report_crossings {source file} {
   set block [ord::get_db_block]
   set dbu [$block getDbUnitsPerMicron]
@@ -138,8 +143,9 @@ proc report_crossings {source file} {
   set left {}
   set count 0
   set worst_ratio 0.0
+  set rows [crossing_rows]
   foreach crossing [crossing_nets] {
-    lassign $crossing net band far near
+    lassign $crossing net band far near edge
     lassign $band y0 y1
     set shapes [expr {$source eq "guides" ? [net_guide_shapes $net] : [net_wire_shapes $net]}]
     if {![llength $shapes]} {
@@ -166,13 +172,17 @@ proc report_crossings {source file} {
           lappend layers $name
         }
         if {[[$tech findLayer $name] getRoutingLevel] < $m7} {
-          set below 1
+          foreach span [dict get $rows $band] {
+            if {$x1 > [lindex $span 0] + $margin && $x0 < [lindex $span 1] - $margin} {
+              set below 1
+            }
+          }
         }
       }
     }
     set xs {}
     set ys {}
-    foreach point [concat $far $near] {
+    foreach point [concat $far $near $edge] {
       lappend xs [lindex $point 0]
       lappend ys [lindex $point 1]
     }
@@ -213,7 +223,7 @@ proc gcell_index {grid value} {
   return $index
 }
 
-proc hold_crossing_on_m7 {net far near} {
+proc hold_crossing_on_m7 {net far near {edge {}}} {
   set block [ord::get_db_block]
   set tech [ord::get_db_tech]
   set die [$block getDieArea]
@@ -264,6 +274,21 @@ proc hold_crossing_on_m7 {net far near} {
       [expr {max($i, $ai)}] [expr {min($last_row, $aj + 1)}]]
   }
 
+  # West pins of a slice: a column in the channel or margin west of the pin, from the spine row
+  # down to the pin's row, and a run on M6 (or a landing from M7) into the pin
+  set reach [expr {round(2.4 * [$block getDbUnitsPerMicron])}]
+  foreach point $edge {
+    lassign $point x y
+    set i [gcell_index $xs $x]
+    set j [gcell_index $ys $y]
+    set ci [gcell_index $xs [expr {max(0, $x - $reach)}]]
+    lappend guide_list [list 6 7 [expr {min($ci, $ai)}] [expr {max(0, $aj - 1)}] \
+      [expr {max($ci, $ai)}] [expr {min($last_row, $aj + 1)}]]
+    lappend guide_list [list 5 6 $ci [expr {min($j, $aj)}] $i [expr {max($j, $aj)}]]
+    lappend guide_list [list 6 7 $ci [expr {max(0, $j - 1)}] $i [expr {min($last_row, $j + 1)}]]
+    lappend guide_list [list 7 7 $ci [expr {max(0, $j - 1)}] $i [expr {min($last_row, $j + 1)}]]
+  }
+
   $net clearGuides
   foreach guide $guide_list {
     lassign $guide level via_level i0 j0 i1 j1
@@ -279,8 +304,8 @@ proc hold_crossing_on_m7 {net far near} {
 proc hold_crossings_on_m7 {report_file} {
   set count 0
   foreach crossing [crossing_nets] {
-    lassign $crossing net band far near
-    hold_crossing_on_m7 $net $far $near
+    lassign $crossing net band far near edge
+    hold_crossing_on_m7 $net $far $near $edge
     incr count
   }
   puts "crossings held on M7 by rule: $count"

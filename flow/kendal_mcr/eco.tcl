@@ -26,10 +26,10 @@ if {$::hook_step eq "done"} {
   if {[llength $left]} {
     set block [ord::get_db_block]
     foreach crossing [crossing_nets] {
-      lassign $crossing net band far near
+      lassign $crossing net band far near edge
       if {[$net getName] in $left} {
         odb::dbWire_destroy [$net getWire]
-        hold_crossing_on_m7 $net $far $near
+        hold_crossing_on_m7 $net $far $near $edge
       }
     }
     detailed_route -output_drc $out_dir/reports/${target_db}_crossings_drc.rpt -verbose 1
