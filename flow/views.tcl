@@ -182,8 +182,79 @@ if {$before_tree} {
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
 }
+
+# Clock pin slew
+# The top's H-tree taps drive the slice clock pin at these slews (run F5: 24.5 to 25.3 ps at
+# SS, 17.5 to 18.3 at TT, 14.2 to 15.0 at FF). The model gets the slew in place of a driver,
+# since at zero slew the slice's insertion came out 3 ps short at FF and 7.5 ps at SS.
+array set clock_pin_slew {SS 25 TT 18 FF 14.5}
+if {[info exists clock_pin_slew($view)]} {
+  set_input_transition $clock_pin_slew($view) [get_ports clk]
+}
+
+# The SDC's output load is set after the parasitics were read, and write_timing_model then
+# adds it to every clock-to-output arc on top of the load that the top presents (4 fF, 5.4 ps
+# at FF and 11.5 ps at SS). Reading the parasitics again takes it out.
+if {!$before_tree} {
+  read_spef $out_dir/views/$level.$view.spef
+}
 set lib_file $out_dir/views/$level.$view.lib
 write_timing_model -library_name ${level}_$view -cell_name $level $lib_file
+
+# Derated checks
+# write_timing_model writes nominal delays whatever the derates say, and the top's derates
+# reach the model's delay arcs but not its setup and hold checks, so the slice's own OCV was
+# missing from every input (run F5: hold 8 to 10 ps short at FF). Each check is rewritten
+# from this session's derated paths, with the input at time zero and no uncertainty, since
+# the top adds its own.
+set_input_delay 0 -clock clk [all_inputs -no_clocks]
+set_clock_uncertainty 0 [get_clocks clk]
+set period [get_property [get_clocks clk] period]
+set derated {}
+foreach port [all_inputs -no_clocks] {
+  set name [get_full_name $port]
+  foreach edge {rise fall} {
+    set path [find_timing_paths -${edge}_from $port -path_delay min]
+    if {[llength $path] == 1} {
+      dict set derated $name hold_rising $edge [expr {-[get_property $path slack]}]
+    }
+    set path [find_timing_paths -${edge}_from $port -path_delay max]
+    if {[llength $path] == 1} {
+      dict set derated $name setup_rising $edge [expr {$period - [get_property $path slack]}]
+    }
+  }
+}
+
+set model [open $lib_file r]
+set lines [split [read $model] \n]
+close $model
+set pin ""
+set check ""
+set edge ""
+set checks 0
+set rewritten 0
+set kept {}
+foreach line $lines {
+  if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+    set check ""
+  } elseif {[regexp {timing_type : (\w+);} $line -> check]} {
+  } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
+  } elseif {$check in {setup_rising hold_rising} && [regexp {^(\s*values\(")[-0-9.]+("\);)$} $line -> head tail]} {
+    incr checks
+    if {[dict exists $derated $pin $check $edge]} {
+      set line [format "%s%.5f%s" $head [dict get $derated $pin $check $edge] $tail]
+      incr rewritten
+    }
+  }
+  lappend kept $line
+}
+if {$rewritten != $checks} {
+  error "derated figures for $rewritten of the model's $checks check values"
+}
+set model [open $lib_file w]
+puts -nonewline $model [join $kept \n]
+close $model
+puts "checks rewritten with derates: $rewritten"
 
 # A placed level has no clock tree yet, and the model's clock-tree-path arcs then carry only
 # the clock gates' delay. With ideal clocks at the top, the timer subtracts that latency
