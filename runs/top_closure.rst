@@ -198,8 +198,8 @@ top func FF     +2.3        -11.0       ``g_reset_slice[4]`` scan input (top onl
 =============== =========== =========== ==========================================================
 
 At the worst flat hold endpoint the top on the slice's views reads -10.8 ps
-against flat -19.1 ps. Stage by stage, 10.5 ps of the 8.3 ps gap lies inside
-the slice's model, in three parts:
+against flat -19.1 ps. Stage by stage the slice's model accounts for 10.5 ps
+(the top's own stages give back 2.2 ps), in three parts:
 
 * 8.2 ps: ``write_timing_model`` writes nominal checks whatever the derates
   say, and the top's derates reach the model's delay arcs but not its setup
@@ -221,6 +221,6 @@ A correction of the views' timing part (clock-pin slew of the taps, the
 parasitics read again after the SDC, and every setup and hold check rewritten
 from the session's derated paths) was tried on copies: the top on the
 corrected views read FF hold -22.5 ps where flat read -19.1 ps, on the safe
-side by 3.4 ps. It is not in the flow yet, since it changes every stage of
-the top. Until it is, the top's ECO passes repair hold with 12 ps more margin
-than the slice's.
+side by 3.4 ps. It is now in the flow (``flow/views.tcl``); no top run has
+been made on the corrected views yet, and every stage of the top reruns on
+them.

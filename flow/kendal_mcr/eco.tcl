@@ -5,12 +5,6 @@
 if {$::hook_step eq "open"} {
   set_false_path -from [get_ports {scan_en test_mode}]
 
-  # The slice's timing views leave the slice's own OCV out of their input checks and time its
-  # clock pin at zero slew, so hold at a slice input read 8 to 10 ps better on the views than
-  # in flat timing (F5: -11.0 ps against -19.1 ps at FF). Until the views carry both, hold is
-  # repaired here with 12 ps more margin.
-  set hold_target [expr {$hold_target + 12}]
-  set hold_margin [expr {$hold_margin + 12}]
   set_routing_layers -signal $signal_layers_min-M8 -clock $clock_layers_min-M8
   set_global_routing_layer_adjustment $signal_layers_min-$top_routing_layer 0.25
   set_global_routing_layer_adjustment M8 1.0
