@@ -5,7 +5,7 @@ The plan was reviewed, against the requirements alone, by reviewers who had no
 part in it and who worked concrete cases through it step by step. Rows R1 to
 R11 are the faults they showed, each with its failing case. Rows S1 to S6 were
 found afterwards by reading the plan against the requirements. Every fix of
-those rows is in the plan or in the interface specification. Rows L1 to L5 are
+those rows is in the plan or in the interface specification. Rows L1 to L6 are
 faults that the layout runs showed after RTL freeze, each stated as it stands
 now. Runs are named as in ``runs/runs.rst``.
 
@@ -211,9 +211,14 @@ top's T4.
        spacing at the west pins and 222 M5 spacing at the north and south
        pins.
      - medium
-     - None landed. The next step from D8's reports is a window 0.072 um wide
-       beside each pin on M6, or an obstruction with a design-rule width of
-       one track. Open.
+     - The abstract states each layer's minimum width as its obstruction's
+       design-rule width, after a small router experiment (A1) showed the
+       router honouring it (8 markers without it, none with it), and a check
+       in the view's script holds the slice's wide supply metal 0.072 um from
+       its edges. The M5 windows at the north and south pins are gone, and the
+       top's M7 straps are cut at those edges. The M6 spacing markers at the
+       west pins did not come back in the top's detailed routes D9 and D10.
+       Open until a sign-off run on a full route.
      - Sign-off routing check: T4 passed 4 of 11 items (M6 spacing 6,175, M5
        spacing 222, M7 spacing 43, M7 shorts 23, M6 shorts 2, V6 cut shorts
        4, all at the slices' edges). The merged layout's DRC in T4 shows no
@@ -227,8 +232,9 @@ top's T4.
        (-58.5 ps before repair). In F5, ``desc_oif[70]`` from slice 0 takes
        232 um of wire on M2 to M5 round slice 4 for a 150 um crossing.
      - medium
-     - None landed. The obstruction must cover the slice's whole outline up
-       to M6 apart from the pin windows. Open.
+     - The abstract's obstruction covers the whole outline on M1 to M6 apart
+       from the pin windows (V9, ``flow/views.tcl``). Open until a sign-off
+       run on a full route.
      - Global-route guides of G7 and G8 and the worst path of F5
        (``runs/top_route.rst``), and T4's output setup (row L4).
    * - L4
@@ -238,11 +244,14 @@ top's T4.
        back along the spine, and read -268.3 ps before repair (G6 trials).
      - high
      - M7 keeps an adjustment of 0.10 and the global router chooses layers by
-       resistance (G6 onward). That gave -15.1 ps before repair in the trial,
-       then -4.0 ps in F4 and -0.4 ps on the descriptor outputs in T3. On the
-       final abstract a crossing leaves M7 again through the strip of row
-       L3, so the finding is open. The wire alone takes 205.5 ps of F5's worst
-       path, a routing fault, so the latency-7 fallback of R10 is not taken.
+       resistance (G6 onward), and every crossing now gets guides by rule
+       after the last global route: an M7 column over the row, an M6 run in
+       the spine and, for the table-write nets, a column down the channel to
+       the slice's west pin (``flow/kendal_mcr/crossings.tcl``). The route
+       stage and every ECO pass read each crossing's wires back and stop when
+       one runs below M7 over a slice; on F5 the check stopped (16 of 954).
+       In G10 the router's own guides sent 39 of 924 crossings below M7, the
+       rule none. Open until a sign-off run on a full route.
      - Sign-off output setup at SS: T4 read -104.5 ps on ``desc_oif[70]`` from
        slice 0 (27 of 1,213 port endpoints) and -36.6 ps at TT. F5's own
        reading is -102.8 ps (TNS -549.2 ps, 93 endpoints).
@@ -255,8 +264,26 @@ top's T4.
        punt arbiter's column-0 entries are clocked at 622 ps against a mean
        of 683 ps.
      - medium
-     - None landed. Open, listed in ``signoff/pending``.
+     - The top's own sinks are grouped by region, each group with its delay
+       chain sized from its measured arrival against the slice taps (CT3,
+       ``flow/kendal_mcr/cts.tcl``). At the clock-tree stage the registers'
+       spread fell to 36.3 ps at SS and 36.1 ps at FF, port skew to 22.8 ps
+       and the worst clock slew to 24.8 ps. R10's 15 ps is still missed.
      - Sign-off clocks check: T4 read port skew 60.4 ps at SS against 47.2 ps
        (3 of 253 port registers) and clock slew 69 ps at TT against 60 ps on
        one of 5,283 pins. The register spread is read from the clock-tree
        stage's report (C5).
+   * - L6
+     - The slice's timing views carried nominal setup and hold checks at its
+       inputs, without the slice's own 5% OCV, timed its clock pin at zero
+       slew and counted the SDC's 4 fF output load into every clock-to-output
+       arc. The top on the views read hold -11.0 ps at FF where flat timing
+       read -19.1 ps (FL1, on F5).
+     - high
+     - The view's script gives the clock pin the taps' slew, reads the
+       parasitics again after the SDC and rewrites every input check from the
+       session's derated paths. Tried on copies, the top on the corrected
+       views read -22.5 ps where flat read -19.1 ps. Open until the top is
+       built on them.
+     - The project's flat timing (``scripts/check_flat_timing.py``) against the
+       top on the views, FL1.

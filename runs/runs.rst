@@ -57,6 +57,15 @@ T4  kendal_mcr sign-off     -104.5   \-         -11.0 \-       \-     \-        
 I1  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         runs.rst
 B1  kendal_mcr mutants      \-       \-         \-    \-       \-     \-         runs.rst
 B2  mcr_slice  mutants      \-       \-         \-    \-       \-     \-         runs.rst
+S5  mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      signoff_mcr_slice.txt
+A1  \-         router trial \-       \-         \-    \-       8 / 0  \-         top_closure.rst
+X1  kendal_mcr crossings    \-       \-         \-    \-       \-     \-         top_closure.rst
+CT3 kendal_mcr clock tree   -32.2    -812.4     +15.8 \-       \-     4,762      top_closure.rst
+C8  kendal_mcr clock tree   -32.2    -812.4     +15.8 \-       \-     4,762      top_closure.rst
+G10 kendal_mcr global route -49.3    -381.9     +9.2  0        \-     4,838      top_closure.rst
+D9  kendal_mcr detail route \-       \-         \-    0        344    \-         top_closure.rst
+D10 kendal_mcr detail route \-       \-         \-    0        320    \-         top_closure.rst
+FL1 kendal_mcr flat timing  -88.2    \-         -19.1 \-       \-     \-         top_closure.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.

@@ -19,75 +19,91 @@ The picture is the final slice (runs F1 and F3 in `runs/runs.rst`): the (S,G),
 tan. The top's routed picture is `runs/img/top_routed.png` and its global-route
 congestion map `runs/img/top_spine_congestion.png`.
 
-## Status
-
-**The slice is signed off; the block is not.** `signoff run
-signoff/mcr_slice.toml --record` gave SIGNOFF PASS on the final slice (run F1,
-and again as run F3 on the slice rebuilt from the same scripts, with the same
-figures; excerpt in `runs/signoff_mcr_slice.txt`). The top's latest sign-off
-run, T3, is on a routed database and GDS (run F4) whose detailed routing was
-bounded to three passes and left 7,362 router violations, 6,222 of them at the
-slices' west-edge M6 pins; T3 therefore fails on routing, DRC (15 deck rules)
-and LVS (232 shorts). Its timing is close: setup -4.0 ps and hold -3.2 ps, each
-on a few endpoints, with no ECO pass run; port skew misses by 10 ps. The cause
-of the pin shorts was read from the slice's own layout: the abstract's pin
-windows let the top's router onto layers where the slice has wiring behind its
-west pins, and onto the track beside each pin flush with the obstruction. The
-abstract now cuts a window one spacing wide beside each pin on M6 only, and on
-M5 only at the north and south pins, where the slice's wiring near the edge is
-the pins' own (`runs/top_route.rst`, G7a to G8). On that abstract twelve routing
-passes (D8) left 6,469 router markers, every one at a slice edge and none in
-the spine: about two a west pin, where the window's 0.032 um beside the pin is
-less than the 0.072 um that M6 asks next to a wide shape such as the
-obstruction. Its final stage (F5) reads -102.8 ps of setup, on a descriptor
-crossing that detoured round a north-row slice without M7, so F4 and T3, on
-the earlier abstract, stay the top's best timing. The sign-off run on F5 (T4,
-SIGNOFF OPEN, every failure pending) confirms the abstract in the merged
-layout: LVS shorts fell from 232 to 10, the judged DRC items failing from 15 to
-4 (none on M6 or M5 spacing), while its timing misses by 104.5 ps on the
-descriptor outputs and 11.0 ps of hold. `signoff/pending` lists every
-open item with its figure and run.
-
-The top's IR drop (T3: 3.15% on VDD against 2%) is listed as a `tool:` item:
-the sign-off command's analysis puts each slice's whole current into the one
-grid node nearest the slice's centre, so the figure follows how far that centre
-lies from an M7 strap (22 mV at four slices, 14 mV at the other four) rather
-than the grid over the slice's area. The project's own analysis stands in
-(`scripts/ir_spread.py`, `bash scripts/ci.sh ir_spread`): on T3's database,
-with each slice's current spread in equal parts over the 2,268 crossings of the
-top's M7 straps with the slices' M6 supply straps, it reads 1.30% on VDD and
-1.89% on VSS, within the top's 2%, and with the slice's own drop the levels sum
-to 1.55% and 2.03%, within 3%. It was seen to fail on a bad input (one bump a
-rail, `tests/cases/bad_ir_spread`). The project's IR sum check, which reads the
-sign-off report as it is, now finds the slices in it (it had missed their
-escaped names) and fails at 3.79%.
+## Targets
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +0.58 ps (sign-off) | F1, F3 |
-| hold, slice, all corners | >= 0 | +2.44 ps (sign-off) | F1, F3 |
+| core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +0.58 ps (sign-off) | F1, F3, S5 |
+| hold, slice, all corners | >= 0 | +2.44 ps (sign-off) | F1, F3, S5 |
+| slice die area (at RTL freeze) | at most 17,000 um2 | 16,891 um2 (sign-off goal) | S5 |
 | core clock, top at SS | 943 ps, WNS >= 0 | -4.0 ps (sign-off, 1 endpoint); three routing passes, no ECO | T3 |
 | south-row descriptor outputs at SS (R10) | 613 ps outside, WNS >= 0 | -0.4 ps (sign-off, 1 of 1,213 port endpoints); -104.5 ps on the newer abstract, one crossing routed round a slice | T3, T4 |
-| hold, top | >= 0 | -3.2 ps at FF, -2.4 ps at TT (sign-off) | T3 |
-| flat timing across the hierarchy, SS and FF | WNS >= 0 | setup -5.8 ps at SS, hold -10.7 ps at FF (missed) | F4, project check |
+| hold, top | >= 0 | -11.0 ps at FF (sign-off, no ECO pass); T3: -3.2 ps | T4, T3 |
+| flat timing across the hierarchy, SS and FF | WNS >= 0 | setup -88.2 ps at SS, hold -19.1 ps at FF on F5 (missed; F4: -5.8 and -10.7 ps) | FL1, project check |
 | lookups per cycle, slowest slice | 1.0 | 1.0 | bench workload |
 | blocks per cycle, slowest slice | 1.0 | 1.0 | bench workload |
-| latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run | bench, every run |
-| withdrawn 256x128 shape | no instance at any level | none found in any netlist, DEF or database | `scripts/check_withdrawn_shape.py`, after F4 |
+| latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run, on the RTL and on both final netlists | bench and gate-level runs of F3, T4 |
+| withdrawn 256x128 shape | no instance at any level | none in the nine netlists, DEFs and databases of F3 and F5 (`runs/withdrawn_shape.txt`) | `scripts/check_withdrawn_shape.py` on F3, F5 |
 | slice cells | about 25,000 (range entries 8 to 24) | 24,861 synthesized at 21 entries, 29,858 final without fill | F3 |
 | top cells | about 14,000 | 25,459 synthesized, 35,871 routed without fill | T3, D7 |
 | slice outline and utilization | 1.3:1 at 53% | 1.301:1, 55.0% final (fill left out) | F3 |
 | block outline | about 2.4:1 | 2.351:1 (639.90 x 272.16 um), 34 um spine | F4 |
+| block die area (at RTL freeze) | at most 176,000 um2 | 174,155 um2 | F4, F5 |
 | channels between slices | at most 12 um | 10.94 um | F4 |
 | SLVT share | at most 25% | 1.9% slice, 2.3% top | F3, F4 |
 | static IR drop, each level | 1% slice, 2% top | slice 0.65%; top 3.15% VDD, 2.48% VSS (missed; each slice's current enters the analysis at one node, see below), 1.30% and 1.89% with it spread | F3, T3, project analysis |
 | static IR drop, levels summed | 3% per rail | 3.79% VDD, 3.10% VSS (missed; same one-node model), 1.55% and 2.03% with the slices' current spread | T3, F3, project checks |
 | slice clock taps | within 15 ps at SS and FF | 3.1 ps SS, 2.8 ps FF | C5 |
-| top registers with the taps | within 15 ps at SS and FF | 159.9 ps SS, 113.4 ps FF (missed) | C5 |
+| top registers with the taps | within 15 ps at SS and FF | 36.3 ps SS, 36.1 ps FF at the clock-tree stage (missed; C5: 159.9 and 113.4 ps) | CT3 |
+| port skew, top | at most 47.2 ps | 60.4 ps at SS (missed); 22.8 ps at the clock-tree stage of CT3 | T4, CT3 |
 | power, bench workload at TT | | slice 47.3 mW, block 387 mW (estimates: typical-only SRAM views) | F3, T3 |
 | coverage, lines and branches | 90% | 99.4% and 98.4%; in CI | T3 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | B1 |
 | mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | B2 |
+
+
+## Status
+
+**The slice is signed off; the block is not.** The figures come from runs on
+commits up to this one, each named in the table and in `runs/runs.rst`.
+
+The slice gave SIGNOFF PASS on its final database (F1, F3), and again as S5 on
+F3 with the die-area goal that the outline joined at RTL freeze (16,891 um2
+against 17,000). Its excerpt is `runs/signoff_mcr_slice.txt`.
+
+The top's latest sign-off run is T4 on F5 (SIGNOFF OPEN, 22 checks passed,
+every failure in `signoff/pending`): router markers against the slice's
+abstract at the slices' edges, 10 LVS shorts and four DRC rules at the north
+and south pins, descriptor outputs -104.5 ps where one crossing detoured round
+a slice on the thin layers, hold -11.0 ps with no ECO pass, port skew 60.4 ps
+against 47.2 ps, and the IR drop as a `tool:` item. The causes were read from
+T4 and its databases, and each now has a fix in the flow
+(`runs/top_closure.rst`):
+
+* The slice's abstract covers the whole outline on M1 to M6 and states each
+  layer's minimum width as the obstruction's design-rule width, which the
+  router honours (A1: 8 markers without, none with); pins take their
+  landings from M7 only.
+* The top's M7 straps are cut at the slices' north and south pin edges, where
+  T4's M7 shorts and bends lay.
+* Every crossing of a slice row is held on M7 by guides set by rule after the
+  last global route, and the route stage and the ECO passes stop on a
+  crossing that runs below M7 over a slice (the check stopped on F5).
+* The top's clock sinks are grouped by region (CT3: register spread 36.3 ps
+  at SS against 176.2 ps, port skew 22.8 ps, worst clock slew 24.8 ps, at the
+  clock-tree stage; R10's 15 ps still missed).
+* The slice's timing views now carry the slice's own OCV in their input checks
+  and the taps' clock slew: flat timing on F5 (FL1) read hold -19.1 ps where
+  the top on the old views read -11.0 ps.
+
+The top has not yet been built to GDS and signed off with all of these. G10
+routed globally with no overflow and every crossing on M7 by rule; its
+detailed routes D9 and D10 stalled near 320 markers on two faults of the
+first crossing rule, which are now fixed, and D11 checks the fix (its figures
+are in `runs/top_closure.rst`). The next full run of the top starts from its
+floorplan, on the corrected views.
+
+The top's IR drop (T3 and T4: 3.15% on VDD against 2%) stays a `tool:` item:
+the sign-off command's analysis puts each slice's whole current into the one
+grid node nearest the slice's centre, so the figure follows how far that centre
+lies from an M7 strap rather than the grid over the slice's area. The
+project's own analysis stands in (`scripts/ir_spread.py`, `bash scripts/ci.sh
+ir_spread`): on T3's database, with each slice's current spread over the 2,268
+crossings of the top's M7 straps with the slices' M6 supply straps, it reads
+1.30% on VDD and 1.89% on VSS, and with the slice's own drop the levels sum to
+1.55% and 2.03%, within 3%. It was seen to fail on a bad input
+(`tests/cases/bad_ir_spread`). The project's IR sum check reads the sign-off
+report as it is and fails at 3.79%.
 
 RTL freeze is **declared at commit 2841324**, the RTL's last change (the
 scan entry flops that the top's equiv check asked for); `runs/runs.rst` records
@@ -140,7 +156,8 @@ slice stage, `ROUTE_END_ITER_<level>=N` stops a level's detailed routing after
 pass N, `ROUTE_THREADS_<level>=N` runs its detailed routing on N threads, and
 `ECO_PASSES=N` runs only the first N of the three ECO passes
 (`ECO_PASSES_mcr_slice` defaults to 2, the passes that the signed-off slice
-had). `make signoff` rebuilds both levels to
+had). `make handoff` writes the hand-off views of both levels from their final
+databases into `build/handoff/` (`doc/integration.rst` lists them). `make signoff` rebuilds both levels to
 GDS from a clean checkout, runs the sign-off command on each (the slice
 first) and the project's own checks, and writes `build/signoff/summary.txt`.
 
