@@ -224,3 +224,15 @@ corrected views read FF hold -22.5 ps where flat read -19.1 ps, on the safe
 side by 3.4 ps. It is now in the flow (``flow/views.tcl``); no top run has
 been made on the corrected views yet, and every stage of the top reruns on
 them.
+
+IR item tried again (R1)
+------------------------
+
+R1 ran the sign-off command's ``ir`` item alone on F5 again, as the tool's
+``tool:`` rows are to be tried again. It read the same figures as T4, with
+each slice again one node of the report::
+
+    fail drop/VDD: 3.1454 % (at most 2), 22 mV at g_slice[4].u_slice (86.211, 209.001)
+    fail drop/VSS: 2.4753 % (at most 2), 17.3 mV at g_slice[5].u_slice (245.379, 208.617)
+
+The row stays a ``tool:`` row, with ``scripts/ir_spread.py`` standing in.
