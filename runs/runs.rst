@@ -66,6 +66,8 @@ G10 kendal_mcr global route -49.3    -381.9     +9.2  0        \-     4,838     
 D9  kendal_mcr detail route \-       \-         \-    0        344    \-         top_closure.rst
 D10 kendal_mcr detail route \-       \-         \-    0        320    \-         top_closure.rst
 FL1 kendal_mcr flat timing  -88.2    \-         -19.1 \-       \-     \-         top_closure.rst
+R1  kendal_mcr IR item      \-       \-         \-    \-       \-     \-         top_closure.rst
+D11 kendal_mcr detail route \-       \-         \-    0        123    \-         top_closure.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.

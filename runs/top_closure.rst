@@ -236,3 +236,34 @@ each slice again one node of the report::
     fail drop/VSS: 2.4753 % (at most 2), 17.3 mV at g_slice[5].u_slice (245.379, 208.617)
 
 The row stays a ``tool:`` row, with ``scripts/ir_spread.py`` standing in.
+
+Detailed route on the corrected rule (D11)
+------------------------------------------
+
+D11 routed G10 with the corrected rule (west pins of the table-write nets
+reached down the channel) on 14 threads, bounded to six passes
+(``ROUTE_END_ITER_kendal_mcr=5``) to fit the session:
+
+============ ======== ======== ======== ======== ======== ========
+run          pass 0   pass 1   pass 3   pass 4   pass 5   pass 12
+============ ======== ======== ======== ======== ======== ========
+D8 (T4's)    14,909   8,336    \-       6,616    \-       \-
+D9           29,010   3,350    602      508      \-       344
+D10          26,638   2,660    \-       \-       470      323
+D11          34,307   2,264    243      146      123      \-
+============ ======== ======== ======== ======== ======== ========
+
+Of D11's 123 markers, 68 lie at the slices' west edges, 42 over the slices,
+11 at east edges and 2 at a south edge; by kind, 29 M7 spacing, 28 M6 shorts,
+28 M7 shorts and 15 M6 end-of-line keep-outs. Then the stage's crossing check
+stopped it, as it should, on one crossing below M7 over a slice::
+
+    crossings (wires): 924, leaving M7 over a row: 1, worst length ratio 1.91
+    Error: route.tcl, 89 1 crossings leave M7 over a row after detailed routing: net15201
+
+``net15201`` (south row, 150.0 um for 147.4 um) ran a stretch on M6 over the
+slice. The database was kept as ``6_route.failed.odb``; no picture, extraction
+or timing was written. What remains for the next session: the markers over and
+at the edges of the slices after a full detailed route, the one crossing that
+left the guides, and then the ECO passes, the final stage and sign-off, all on
+the corrected slice views, from the top's floorplan.

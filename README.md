@@ -89,8 +89,9 @@ T4 and its databases, and each now has a fix in the flow
 The top has not yet been built to GDS and signed off with all of these. G10
 routed globally with no overflow and every crossing on M7 by rule; its
 detailed routes D9 and D10 stalled near 320 markers on two faults of the
-first crossing rule, which are now fixed, and D11 checks the fix (its figures
-are in `runs/top_closure.rst`). The next full run of the top starts from its
+first crossing rule, which are now fixed. D11, bounded to six passes, left 123
+markers (D8, under T4: 6,616 after five) and stopped on its crossing check,
+which found one crossing of 924 on M6 over a slice (`runs/top_closure.rst`). The next full run of the top starts from its
 floorplan, on the corrected views.
 
 The top's IR drop (T3 and T4: 3.15% on VDD against 2%) stays a `tool:` item:
