@@ -77,8 +77,22 @@ if {$::hook_step eq "after_global"} {
 }
 
 if {$::hook_step eq "after_detail"} {
-  # A crossing that left M7 stops the stage, with its database kept for reading
+  # A crossing that left M7 is routed once more on the rule's guides, and one still below M7
+  # stops the stage, with its database kept for reading. In run D11 one crossing of 924
+  # (net15201) jogged 0.64 um on M6 over slice 3 between two M7 columns, against the
+  # abstract's obstruction, after six passes.
   source flow/kendal_mcr/crossings.tcl
+  set left [report_crossings wires $out_dir/reports/6_route_crossings_first.txt]
+  if {[llength $left]} {
+    foreach crossing [crossing_nets] {
+      lassign $crossing net band far near edge
+      if {[$net getName] in $left} {
+        odb::dbWire_destroy [$net getWire]
+        hold_crossing_on_m7 $net $far $near $edge
+      }
+    }
+    detailed_route -output_drc $out_dir/reports/6_route_crossings_drc.rpt -verbose 1 {*}$detail_route_args
+  }
   set left [report_crossings wires $out_dir/reports/6_route_crossings.txt]
   if {[llength $left]} {
     write_db $out_dir/6_route.failed.odb
