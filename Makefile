@@ -52,6 +52,8 @@ endef
 # A level's detailed routing can stop after its first passes (ROUTE_END_ITER_<level>=N, the
 # last pass, counted from 0) and still write its database, and can run on more threads than
 # the other stages (ROUTE_THREADS_<level>=N); the stamp records both.
+# The top routes in detail on 14 threads, pinned, so that every build of it routes alike.
+ROUTE_THREADS_kendal_mcr ?= 14
 
 # Stamp: the hash of the named files and settings, rewritten only when it changes
 define stamp
