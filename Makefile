@@ -40,6 +40,9 @@ ECO_PASSES ?= 3
 ECO_PASSES_mcr_slice ?= 2
 eco_bound = $(or $(ECO_PASSES_$(1)),$(ECO_PASSES))
 eco_skipped = $(shell [ $(2) -gt $(call eco_bound,$(1)) ] && echo skipped)
+# A level whose detailed routing is bounded (ROUTE_END_ITER_<level>) is bounded so in its ECO passes too
+eco_iter = $(if $(ROUTE_END_ITER_$(1)),end_iter $(ROUTE_END_ITER_$(1)))
+eco_iter_env = $(if $(ROUTE_END_ITER_$(1)),DETAIL_ROUTE_END_ITER=$(ROUTE_END_ITER_$(1)))
 
 # ECO pass passed on unchanged: level, source stage, target stage
 define eco_copy
@@ -181,26 +184,26 @@ $(BUILD)/$(1)/6_route.odb: $(BUILD)/$(1)/.stamps/6_route
 
 $(BUILD)/$(1)/.stamps/7_1_eco: FORCE $(BUILD)/$(1)/6_route.odb
 	$$(call stamp,$(BUILD)/$(1)/6_route.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
-	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(call eco_skipped,$(1),1))
+	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(strip $$(call eco_skipped,$(1),1) $$(call eco_iter,$(1))))
 
 $(BUILD)/$(1)/7_1_eco.odb: $(BUILD)/$(1)/.stamps/7_1_eco
-	$$(if $$(call eco_skipped,$(1),1),$$(call eco_copy,$(1),6_route,7_1_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_1_eco,ECO_PASS=1))
+	$$(if $$(call eco_skipped,$(1),1),$$(call eco_copy,$(1),6_route,7_1_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_1_eco,ECO_PASS=1 $$(call eco_iter_env,$(1))))
 	@cat $(BUILD)/$(1)/reports/7_1_eco.summary.txt
 
 $(BUILD)/$(1)/.stamps/7_2_eco: FORCE $(BUILD)/$(1)/7_1_eco.odb
 	$$(call stamp,$(BUILD)/$(1)/7_1_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
-	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(call eco_skipped,$(1),2))
+	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(strip $$(call eco_skipped,$(1),2) $$(call eco_iter,$(1))))
 
 $(BUILD)/$(1)/7_2_eco.odb: $(BUILD)/$(1)/.stamps/7_2_eco
-	$$(if $$(call eco_skipped,$(1),2),$$(call eco_copy,$(1),7_1_eco,7_2_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_2_eco,ECO_PASS=2))
+	$$(if $$(call eco_skipped,$(1),2),$$(call eco_copy,$(1),7_1_eco,7_2_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_2_eco,ECO_PASS=2 $$(call eco_iter_env,$(1))))
 	@cat $(BUILD)/$(1)/reports/7_2_eco.summary.txt
 
 $(BUILD)/$(1)/.stamps/7_eco: FORCE $(BUILD)/$(1)/7_2_eco.odb
 	$$(call stamp,$(BUILD)/$(1)/7_2_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
-	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(call eco_skipped,$(1),3))
+	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(strip $$(call eco_skipped,$(1),3) $$(call eco_iter,$(1))))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/.stamps/7_eco
-	$$(if $$(call eco_skipped,$(1),3),$$(call eco_copy,$(1),7_2_eco,7_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_eco,ECO_PASS=3))
+	$$(if $$(call eco_skipped,$(1),3),$$(call eco_copy,$(1),7_2_eco,7_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_eco,ECO_PASS=3 $$(call eco_iter_env,$(1))))
 	@cat $(BUILD)/$(1)/reports/7_eco.summary.txt
 
 $(BUILD)/$(1)/.stamps/final: FORCE $(BUILD)/$(1)/7_eco.odb

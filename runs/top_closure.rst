@@ -267,3 +267,50 @@ or timing was written. What remains for the next session: the markers over and
 at the edges of the slices after a full detailed route, the one crossing that
 left the guides, and then the ECO passes, the final stage and sign-off, all on
 the corrected slice views, from the top's floorplan.
+
+The top on the corrected slice views (P12 to T5)
+------------------------------------------------
+
+The slice's views were written again from F3 with the corrected timing part
+(clock pin at the taps' slew, parasitics read again after the SDC, every check
+rewritten from derated paths), one corner a session; the abstract came out
+unchanged, so the top's floorplan and grid were the same bytes and only
+placement onwards ran again (``make top-gds``, 8 threads, detailed routing on
+14). Figures are each stage's own report:
+
+=========== ======== ========== ======= ======== ====== ==========
+run         WNS (ps) TNS (ps)   hold    overflow cells  area (um2)
+=========== ======== ========== ======= ======== ====== ==========
+P12 place   +0.2     0          -31.7   \-       30,709 4,243.5
+C9 tree     -52.4    -4,841.4   +15.3   \-       35,167 4,823.8
+G11 global  -21.1    -122.8     +10.2   0        35,325 4,874.1
+=========== ======== ========== ======= ======== ====== ==========
+
+C9 against C8 (-32.2 ps, -812.4 ps): the same tree (taps and insertion within
+9.9 ps at SS, top registers 675.3 to 717.2 ps, spread 41.9 ps at SS and 35.2 ps
+at FF), but the slice inputs now carry the slice's own 5% OCV, so 120
+endpoints failed, led by the north row's ``req_valid`` (-52.4 ps into slice 7)
+and the punt registers behind ``punt_ready`` (-43.2 ps). G11's three repair
+rounds read -18.1, -25.7 and -23.2 ps on their fresh global routes (G10:
+-20.8, -13.4, -32.8 ps), with no overflow. Its worst endpoints are north-row
+request inputs (``req_source[27]`` into slice 5, -21.1 ps), the credit inputs
+of slices 0 and 2 (-10.6 ps) and two south-row descriptor outputs (-7.0 ps);
+three nets exceed the 320 ps slew limit on global-route parasitics (worst
+``wire2732/A``, 449.7 ps). The router alone put no crossing below M7 on its
+guides (952 crossings); the rule then held all 952 on M7.
+
+D12 routed G11 in detail on 14 threads with no bound on its passes. Its
+markers fell 30,919, 2,453, 1,587, 120 and 69 over passes 0 to 4 (51 minutes),
+the 69 being M7 spacing 32, M7 and M6 shorts 29, and M6 end-of-line faults 8.
+The router's sixth pass, its first "guides tiles" iteration, grew from 14.7 GB
+to 49 GB within two seconds and the machine's memory limit killed it::
+
+    [INFO DRT-0195] Start 5th guides tiles iteration.
+        Completing 20% with 69 violations.
+        elapsed time = 00:00:01, memory = 20673.62 (MB).
+    Killed
+
+No database was written. D13 routes G11 again, bounded to five passes
+(``ROUTE_END_ITER_kendal_mcr=4``), and the top's ECO pass is bounded the same
+way (its hook wraps ``detailed_route`` with the stage's bound); with only one
+ECO pass (``ECO_PASSES_kendal_mcr=1``) to fit the session.

@@ -8,6 +8,15 @@ if {$::hook_step eq "open"} {
   set_routing_layers -signal $signal_layers_min-M8 -clock $clock_layers_min-M8
   set_global_routing_layer_adjustment $signal_layers_min-$top_routing_layer 0.25
   set_global_routing_layer_adjustment M8 1.0
+
+  # Detailed routing bounded as in the route stage (DETAIL_ROUTE_END_ITER): run D12's router
+  # was killed for memory (49 GB) in its sixth pass, the first "guides tiles" iteration.
+  if {[info exists ::env(DETAIL_ROUTE_END_ITER)] && [info commands detailed_route_stock] eq ""} {
+    rename detailed_route detailed_route_stock
+    proc detailed_route {args} {
+      detailed_route_stock -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) {*}$args
+    }
+  }
 }
 
 # Crossings routed again by the pass keep to M7
