@@ -38,6 +38,8 @@ SLICE_HANDOFF := $(SLICE_VIEWS) $(foreach corner,SS TT FF,$(SLICE)/views/mcr_sli
 # ECO_PASSES_<level> bounds one level: the slice's sign-off (run F1) came after two passes.
 ECO_PASSES ?= 3
 ECO_PASSES_mcr_slice ?= 2
+# The top's build of run F6 had one ECO pass.
+ECO_PASSES_kendal_mcr ?= 1
 eco_bound = $(or $(ECO_PASSES_$(1)),$(ECO_PASSES))
 eco_skipped = $(shell [ $(2) -gt $(call eco_bound,$(1)) ] && echo skipped)
 # A level whose detailed routing is bounded (ROUTE_END_ITER_<level>) is bounded so in its ECO passes too
@@ -57,6 +59,9 @@ endef
 # the other stages (ROUTE_THREADS_<level>=N); the stamp records both.
 # The top routes in detail on 14 threads, pinned, so that every build of it routes alike.
 ROUTE_THREADS_kendal_mcr ?= 14
+# and stops after its fifth pass: in run D12 the router's sixth pass, its first guides-tiles
+# iteration, grew from 14.7 GB to 49 GB in two seconds and was killed for memory on a 48 GB machine.
+ROUTE_END_ITER_kendal_mcr ?= 4
 
 # Stamp: the hash of the named files and settings, rewritten only when it changes
 define stamp
