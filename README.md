@@ -157,7 +157,11 @@ slice stage, `ROUTE_END_ITER_<level>=N` stops a level's detailed routing after
 pass N, `ROUTE_THREADS_<level>=N` runs its detailed routing on N threads, and
 `ECO_PASSES=N` runs only the first N of the three ECO passes
 (`ECO_PASSES_mcr_slice` defaults to 2, the passes that the signed-off slice
-had). `make handoff` writes the hand-off views of both levels from their final
+had, and `ECO_PASSES_kendal_mcr` to 1). The top's detailed routing is pinned
+at 14 threads and five passes (`ROUTE_THREADS_kendal_mcr=14`,
+`ROUTE_END_ITER_kendal_mcr=4`, bounding its ECO pass too): in run D12 the
+router's sixth pass, its first guides-tiles iteration, grew to 49 GB and was
+killed for memory on this 48 GB machine. `make handoff` writes the hand-off views of both levels from their final
 databases into `build/handoff/` (`doc/integration.rst` lists them). `make signoff` rebuilds both levels to
 GDS from a clean checkout, runs the sign-off command on each (the slice
 first) and the project's own checks, and writes `build/signoff/summary.txt`.
