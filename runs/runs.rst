@@ -68,6 +68,11 @@ D10 kendal_mcr detail route \-       \-         \-    0        320    \-        
 FL1 kendal_mcr flat timing  -88.2    \-         -19.1 \-       \-     \-         top_closure.rst
 R1  kendal_mcr IR item      \-       \-         \-    \-       \-     \-         top_closure.rst
 D11 kendal_mcr detail route \-       \-         \-    0        123    \-         top_closure.rst
+P12 kendal_mcr placement    +0.2     0          -31.7 \-       \-     4,244      top_closure.rst
+C9  kendal_mcr clock tree   -52.4    -4,841.4   +15.3 \-       \-     4,824      top_closure.rst
+G11 kendal_mcr global route -21.1    -122.8     +10.2 0        \-     4,874      top_closure.rst
+D12 kendal_mcr detail route \-       \-         \-    0        69     \-         top_closure.rst
+D13 kendal_mcr detail route \-       \-         \-    0        138    \-         top_closure.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -164,3 +169,10 @@ the routing check 4 of 11 items (4 of 36); setup on the descriptor outputs
 flat timing, scan, Vt, floorplan and withdrawn-shape checks were not run again
 on F5.
 
+
+P12 to D13 are the top's first build on the slice views with the corrected
+timing part (``runs/top_closure.rst``). D12's DRC column is its count after
+pass 4: its sixth pass was killed for memory and it wrote no database. D13
+repeated those five passes exactly, then its crossing check routed one
+crossing again on the rule's guides, which left 138 markers, and stopped the
+stage on that crossing; no ECO pass, final stage or sign-off followed.

@@ -301,7 +301,8 @@ guides (952 crossings); the rule then held all 952 on M7.
 
 D12 routed G11 in detail on 14 threads with no bound on its passes. Its
 markers fell 30,919, 2,453, 1,587, 120 and 69 over passes 0 to 4 (51 minutes),
-the 69 being M7 spacing 32, M7 and M6 shorts 29, and M6 end-of-line faults 8.
+the 69 being M7 spacing 32, shorts 29 (M7 17, M6 12), M6 end-of-line 5, M6
+spacing 2 and one V6 cut spacing.
 The router's sixth pass, its first "guides tiles" iteration, grew from 14.7 GB
 to 49 GB within two seconds and the machine's memory limit killed it::
 
@@ -314,3 +315,37 @@ No database was written. D13 routes G11 again, bounded to five passes
 (``ROUTE_END_ITER_kendal_mcr=4``), and the top's ECO pass is bounded the same
 way (its hook wraps ``detailed_route`` with the stage's bound); with only one
 ECO pass (``ECO_PASSES_kendal_mcr=1``) to fit the session.
+
+D13 routed G11 again with the bound: the same markers pass by pass as D12
+(30,919, 2,453, 1,587, 120, 69), since a run repeats exactly at a fixed thread
+count. The stage's crossing check then found one crossing of 952 below M7 over
+a slice, routed it once more on the rule's guides, and stopped::
+
+    crossings (wires): 952, leaving M7 over a row: 1, worst length ratio 1.92
+    Error: route.tcl, 89 1 crossings leave M7 over a row after detailed routing: net16027
+
+``net16027`` (south row, 148.8 um for 147.5 um) has the shape of D11's
+``net15201``: it climbs slice 3 on M7 at x = 608.208 um, just outside its
+guide column (605.34 to 608.19 um), jogs 0.64 um west on M6 at y = 114.64 um
+(4.3 um inside the slice's north edge), and climbs on at x = 607.568 um. The
+jog shorts the slice's VSS and its obstruction on M6. The second routing on
+the rule's guides (pass 0 over the whole die, then passes 1 to 4: 482, 138,
+138, 138, 138 markers) drew the same jog. The database is
+``6_route.failed.odb``; no extraction, ECO pass, final stage or sign-off ran on
+it.
+
+Its 138 markers (M7 98, M6 38, V6 2; Metal Spacing 68, Short 58, end-of-line
+12): 86 run the full height of a slice on M7, crossing columns beside or on
+the top's M7 supply straps over the slices (18 shorts to VDD or VSS, each a
+sliver 0.008 um wide along the strap, for example ``net1629`` on VDD at x =
+608.792 um over slice 7); 40 lie at the slices' west edges, 6 elsewhere over a
+slice and 6 at the other edges. Both faults point at the rule's M7 columns: a
+column five gcells wide takes in the tracks next to a supply strap, where the
+wide strap's spacing leaves no legal track, and the router, held to the
+column, either shorts the strap or leaves the column. ``net16027``'s column
+takes in the top's VSS strap over slice 3 (M7, x = 607.608 to 608.152 um, from
+y = 5.992 to 117.944 um) and stops 0.6 um short of the VDD strap beside it
+(608.792 um); the wire climbs in the 0.64 um between the two and crosses under
+the VSS strap on M6 to the column's west part. The next fix is to place each column between straps,
+clear of each strap by its wide-metal spacing, which the rule can compute
+from the straps' positions over each slice.

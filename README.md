@@ -86,13 +86,19 @@ T4 and its databases, and each now has a fix in the flow
   and the taps' clock slew: flat timing on F5 (FL1) read hold -19.1 ps where
   the top on the old views read -11.0 ps.
 
-The top has not yet been built to GDS and signed off with all of these. G10
-routed globally with no overflow and every crossing on M7 by rule; its
-detailed routes D9 and D10 stalled near 320 markers on two faults of the
-first crossing rule, which are now fixed. D11, bounded to six passes, left 123
-markers (D8, under T4: 6,616 after five) and stopped on its crossing check,
-which found one crossing of 924 on M6 over a slice (`runs/top_closure.rst`). The next full run of the top starts from its
-floorplan, on the corrected views.
+The top has not yet been built to GDS and signed off with all of these. Its
+first build on the corrected views (P12 to D13, `runs/top_closure.rst`)
+routed globally with no overflow and every crossing on M7 by rule, at -21.1 ps
+setup and +10.2 ps hold (G11; G10 read -49.3 ps). Detailed routing fell to 69
+markers in five passes (D13; D8 under T4: 6,616), and its sixth pass ran out
+of memory (D12), so the top's routing now stops after five. The stage's
+crossing check then stopped on one crossing of 952 that jogs on M6 over slice
+3 under the top's VSS strap that its M7 column takes in, as D11's did; routed again on the rule's
+guides it drew the same jog and left 138 markers, 86 of them crossing columns
+on M7 beside or on the top's supply straps over the slices. The next fix is to
+place each crossing's M7 column between the straps, clear of each by the
+wide-metal spacing; no ECO pass, final stage or sign-off has run on the
+corrected views yet, and T4 stays the top's latest sign-off.
 
 The top's IR drop (T3 and T4: 3.15% on VDD against 2%) stays a `tool:` item:
 the sign-off command's analysis puts each slice's whole current into the one
