@@ -73,6 +73,7 @@ C9  kendal_mcr clock tree   -52.4    -4,841.4   +15.3 \-       \-     4,824     
 G11 kendal_mcr global route -21.1    -122.8     +10.2 0        \-     4,874      top_closure.rst
 D12 kendal_mcr detail route \-       \-         \-    0        69     \-         top_closure.rst
 D13 kendal_mcr detail route \-       \-         \-    0        138    \-         top_closure.rst
+X2  kendal_mcr crossings    \-       \-         \-    \-       \-     \-         top_closure.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.

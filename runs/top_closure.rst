@@ -349,3 +349,26 @@ y = 5.992 to 117.944 um) and stops 0.6 um short of the VDD strap beside it
 the VSS strap on M6 to the column's west part. The next fix is to place each column between straps,
 clear of each strap by its wide-metal spacing, which the rule can compute
 from the straps' positions over each slice.
+
+Crossing columns clear of the supply straps (X2)
+------------------------------------------------
+
+The rule now takes for each crossing the nearest five-gcell M7 column that
+keeps 0.1 um from every M7 supply strap (the top's straps are 0.544 um wide in
+VDD and VSS pairs 1.728 um across, at a 10.8 um pitch, which leaves 9.07 um
+between pairs), and runs M6 in the edge strip from the pin's gcell to that
+column. X2 applied the old and the new rule to G11's database in sessions of
+their own and counted the M7 column guides (taller than 20 um) that overlap a
+strap:
+
+======================= ===================== =============================
+rule                    columns on a strap    crossings leaving M7 (guides)
+======================= ===================== =============================
+five gcells round pin   396 of 965            0 of 952
+nearest clear column    0 of 965              0 of 952
+======================= ===================== =============================
+
+G11's database with the new rule's guides (the same procedure that the stage
+calls after its last global route) became the global-route database, in place
+of a second 55-minute global route, and its stamp was then written for the
+new scripts, as was done for G10. D14 routes it.

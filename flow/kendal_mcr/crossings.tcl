@@ -209,7 +209,8 @@ proc report_crossings {source file} {
 
 # Guides for a crossing by rule: an M7 column over the row from each strip pin to the spine
 # row of the nearest spine pin, runs on M6 along that row, M5 columns in the spine to the other
-# spine pins, and via stacks at every pin. The column and the runs are five gcells wide and three
+# spine pins, and via stacks at every pin. The column is the nearest of its width that keeps clear of
+# the M7 supply straps (clear_m7_column). The column and the runs are five gcells wide and three
 # tall: one gcell wide, a column under a VDD and VSS strap pair (1.73 um) had no free M7 track, and
 # the router left the guides for M6 over the slice, shorting to its obstruction and supply pins
 # (run D9, 148 M6 markers over the slices after ten passes).
@@ -221,6 +222,59 @@ proc gcell_index {grid value} {
     }
   }
   return $index
+}
+
+# The x spans of the top's M7 supply straps, read once a session
+proc m7_strap_spans {} {
+  if {[info exists ::crossing_m7_straps]} {
+    return $::crossing_m7_straps
+  }
+  set block [ord::get_db_block]
+  set seen {}
+  foreach name {VDD VSS} {
+    foreach swire [[$block findNet $name] getSWires] {
+      foreach box [$swire getWires] {
+        if {[$box isVia]} {
+          continue
+        }
+        set layer [$box getTechLayer]
+        if {$layer ne "NULL" && [$layer getName] eq "M7" && [$box getDY] > [$box getDX]} {
+          dict set seen [list [$box xMin] [$box xMax]] 1
+        }
+      }
+    }
+  }
+  set ::crossing_m7_straps [dict keys $seen]
+  return $::crossing_m7_straps
+}
+
+# The column of five gcells nearest gcell i whose span keeps a margin from every M7 strap. A
+# column that took in a strap left the router a track beside it, where the strap's width asks
+# more spacing than the track has (run D13: 86 markers along straps over the slices), or sent it
+# under the strap on M6 over a slice (D11's net15201, D13's net16027).
+proc clear_m7_column {xs i last_column} {
+  set margin [expr {round(0.1 * [[ord::get_db_block] getDbUnitsPerMicron])}]
+  for {set step 0} {$step <= 12} {incr step} {
+    foreach c [list [expr {$i - $step}] [expr {$i + $step}]] {
+      if {$c - 2 < 0 || $c + 2 > $last_column} {
+        continue
+      }
+      set x0 [lindex $xs [expr {$c - 2}]]
+      set x1 [lindex $xs [expr {$c + 3}]]
+      set clear 1
+      foreach span [m7_strap_spans] {
+        lassign $span s0 s1
+        if {$s1 + $margin > $x0 && $s0 - $margin < $x1} {
+          set clear 0
+          break
+        }
+      }
+      if {$clear} {
+        return $c
+      }
+    }
+  }
+  error "no M7 column clear of the supply straps within 12 gcells of gcell $i"
 }
 
 proc hold_crossing_on_m7 {net far near {edge {}}} {
@@ -251,12 +305,14 @@ proc hold_crossing_on_m7 {net far near {edge {}}} {
   set last_row [expr {[llength $ys] - 2}]
   foreach cell $far_cells {
     lassign $cell i j
-    set i0 [expr {max(0, $i - 2)}]
-    set i1 [expr {min($last_column, $i + 2)}]
+    set c [clear_m7_column $xs $i $last_column]
+    set i0 [expr {$c - 2}]
+    set i1 [expr {$c + 2}]
     for {set level 1} {$level <= 5} {incr level} {
       lappend guide_list [list $level [expr {$level + 1}] $i $j $i $j]
     }
-    lappend guide_list [list 6 7 $i0 [expr {max(0, $j - 1)}] $i1 [expr {min($last_row, $j + 1)}]]
+    lappend guide_list [list 6 7 [expr {min($i0, $i)}] [expr {max(0, $j - 1)}] [expr {max($i1, $i)}] \
+      [expr {min($last_row, $j + 1)}]]
     lappend guide_list [list 7 7 $i0 [expr {min($j, $aj)}] $i1 [expr {max($j, $aj)}]]
     lappend guide_list [list 6 7 [expr {min($i0, $ai)}] [expr {max(0, $aj - 1)}] \
       [expr {max($i1, $ai)}] [expr {min($last_row, $aj + 1)}]]
