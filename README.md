@@ -95,10 +95,11 @@ of memory (D12), so the top's routing now stops after five. The stage's
 crossing check then stopped on one crossing of 952 that jogs on M6 over slice
 3 under the top's VSS strap that its M7 column takes in, as D11's did; routed again on the rule's
 guides it drew the same jog and left 138 markers, 86 of them crossing columns
-on M7 beside or on the top's supply straps over the slices. The next fix is to
-place each crossing's M7 column between the straps, clear of each by the
-wide-metal spacing; no ECO pass, final stage or sign-off has run on the
-corrected views yet, and T4 stays the top's latest sign-off.
+on M7 beside or on the top's supply straps over the slices. The rule now
+takes for each crossing the nearest M7 column clear of the straps (X2: 396 of
+965 columns lay on a strap, none now); no detailed route of it has been read
+yet, no ECO pass, final stage or sign-off has run on the corrected views, and
+T4 stays the top's latest sign-off.
 
 The top's IR drop (T3 and T4: 3.15% on VDD against 2%) stays a `tool:` item:
 the sign-off command's analysis puts each slice's whole current into the one
