@@ -59,9 +59,11 @@ endef
 # the other stages (ROUTE_THREADS_<level>=N); the stamp records both.
 # The top routes in detail on 14 threads, pinned, so that every build of it routes alike.
 ROUTE_THREADS_kendal_mcr ?= 14
-# and stops after its fifth pass: in run D12 the router's sixth pass, its first guides-tiles
-# iteration, grew from 14.7 GB to 49 GB in two seconds and was killed for memory on a 48 GB machine.
-ROUTE_END_ITER_kendal_mcr ?= 4
+# and stops after its fourth pass. In runs D12 and D14 the router's first guides-tiles iteration
+# came on the pass after its markers fell below a hundred (pass 5 in D12, after 69; pass 4 in D14,
+# after 67), grew to 41 to 49 GB within seconds at 14 threads and was killed for memory on this
+# 48 GB machine.
+ROUTE_END_ITER_kendal_mcr ?= 3
 
 # Stamp: the hash of the named files and settings, rewritten only when it changes
 define stamp

@@ -74,6 +74,7 @@ G11 kendal_mcr global route -21.1    -122.8     +10.2 0        \-     4,874     
 D12 kendal_mcr detail route \-       \-         \-    0        69     \-         top_closure.rst
 D13 kendal_mcr detail route \-       \-         \-    0        138    \-         top_closure.rst
 X2  kendal_mcr crossings    \-       \-         \-    \-       \-     \-         top_closure.rst
+D14 kendal_mcr detail route \-       \-         \-    0        67     \-         top_closure.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -176,4 +177,6 @@ timing part (``runs/top_closure.rst``). D12's DRC column is its count after
 pass 4: its sixth pass was killed for memory and it wrote no database. D13
 repeated those five passes exactly, then its crossing check routed one
 crossing again on the rule's guides, which left 138 markers, and stopped the
-stage on that crossing; no ECO pass, final stage or sign-off followed.
+stage on that crossing; no ECO pass, final stage or sign-off followed. D14
+routed X2's guides; its DRC column is its count after pass 3, since pass 4 was
+killed for memory and it wrote no database.

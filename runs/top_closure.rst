@@ -372,3 +372,22 @@ G11's database with the new rule's guides (the same procedure that the stage
 calls after its last global route) became the global-route database, in place
 of a second 55-minute global route, and its stamp was then written for the
 new scripts, as was done for G10. D14 routes it.
+
+D14 routed that database (14 threads, bounded to five passes). With the
+columns clear of the straps its first pass left 16,553 markers against D13's
+30,919, and passes 1 to 3 brought them to 2,345, 1,520 and 67 (D13: 2,453,
+1,587, 120). Its pass 4 was the router's first guides-tiles iteration, which
+grew to 41 GB within five seconds and was killed for memory, as D12's pass 5
+had been::
+
+    [INFO DRT-0195] Start 4th guides tiles iteration.
+        Completing 10% with 67 violations.
+        elapsed time = 00:00:05, memory = 41026.03 (MB).
+    Killed
+
+In both runs that iteration came on the pass after the markers fell below a
+hundred. The top's routing is now bounded to four passes
+(``ROUTE_END_ITER_kendal_mcr=3``), which stops D14 with 67 markers; the
+markers' places, the crossing check and timing of D14 were not read, since no
+database was written. The tail of the route (the guides-tiles iterations on
+fewer threads, or the ECO pass's routing) is left for the next session.

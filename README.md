@@ -97,8 +97,9 @@ crossing check then stopped on one crossing of 952 that jogs on M6 over slice
 guides it drew the same jog and left 138 markers, 86 of them crossing columns
 on M7 beside or on the top's supply straps over the slices. The rule now
 takes for each crossing the nearest M7 column clear of the straps (X2: 396 of
-965 columns lay on a strap, none now); no detailed route of it has been read
-yet, no ECO pass, final stage or sign-off has run on the corrected views, and
+965 columns lay on a strap, none now), and D14's detailed route of it fell to
+67 markers in four passes (D13: 120) before the router's next pass ran out of
+memory; no database of it was written, no ECO pass, final stage or sign-off has run on the corrected views, and
 T4 stays the top's latest sign-off.
 
 The top's IR drop (T3 and T4: 3.15% on VDD against 2%) stays a `tool:` item:
@@ -165,10 +166,11 @@ pass N, `ROUTE_THREADS_<level>=N` runs its detailed routing on N threads, and
 `ECO_PASSES=N` runs only the first N of the three ECO passes
 (`ECO_PASSES_mcr_slice` defaults to 2, the passes that the signed-off slice
 had, and `ECO_PASSES_kendal_mcr` to 1). The top's detailed routing is pinned
-at 14 threads and five passes (`ROUTE_THREADS_kendal_mcr=14`,
-`ROUTE_END_ITER_kendal_mcr=4`, bounding its ECO pass too): in run D12 the
-router's sixth pass, its first guides-tiles iteration, grew to 49 GB and was
-killed for memory on this 48 GB machine. `make handoff` writes the hand-off views of both levels from their final
+at 14 threads and four passes (`ROUTE_THREADS_kendal_mcr=14`,
+`ROUTE_END_ITER_kendal_mcr=3`, bounding its ECO pass too): in runs D12 and D14
+the router's first guides-tiles iteration came on the pass after its markers
+fell below a hundred (pass 5 of D12, pass 4 of D14), grew to 41 to 49 GB at
+14 threads and was killed for memory on this 48 GB machine. `make handoff` writes the hand-off views of both levels from their final
 databases into `build/handoff/` (`doc/integration.rst` lists them). `make signoff` rebuilds both levels to
 GDS from a clean checkout, runs the sign-off command on each (the slice
 first) and the project's own checks, and writes `build/signoff/summary.txt`.
