@@ -127,9 +127,34 @@ runs floorplan && step floorplan 5m python3 scripts/check_floorplan.py mcr_slice
 runs withdrawn_shape && step withdrawn_shape 5m python3 scripts/check_withdrawn_shape.py
 runs bad_inputs && step bad_inputs 5m bad_inputs
 
-# Release: every level to GDS and its views, the sign-off command on each, the slice first
-runs build && step build 300m make slice-gds slice-views top-gds
-runs signoff_slice && step signoff_slice 120m signoff run signoff/mcr_slice.toml --record -j $threads
+# Release: every level to GDS and its views, the sign-off command on each, the slice first.
+# The slice's sign-off runs on six jobs beside the top's build, which reads only the slice's views
+# and final GDS; the top's detailed routing starts some 90 minutes after the slice's sign-off, which
+# takes about 20. Its log is written in the background and shown in its step once the top is built.
+slice_signoff=(signoff run signoff/mcr_slice.toml --record -j 6)
+slice_pid=
+slice_signoff_wait() {
+  local status=0
+  wait "$slice_pid" || status=$?
+  cat "$out/signoff_slice.background.log"
+  [ "$status" -eq 0 ] || echo "the slice's sign-off exited with $status"
+  return "$status"
+}
+if runs build; then
+  step build_slice 240m make slice-gds slice-views
+  if runs signoff_slice; then
+    timeout -k 1m 120m "${slice_signoff[@]}" >"$out/signoff_slice.background.log" 2>&1 &
+    slice_pid=$!
+  fi
+  step build_top 300m make top-gds
+fi
+if runs signoff_slice; then
+  if [ -n "$slice_pid" ]; then
+    step signoff_slice 0 slice_signoff_wait
+  else
+    step signoff_slice 120m "${slice_signoff[@]}"
+  fi
+fi
 runs signoff_top && step signoff_top 180m signoff run signoff/kendal_mcr.toml --record -j $threads
 
 # Flat timing across the hierarchy, and the top on the slice's views, at SS and FF
