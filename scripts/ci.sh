@@ -10,7 +10,7 @@ out=build/ci
 if [ "${1:-}" = release ]; then
   threads=8
   out=build/signoff
-  set -- build signoff_slice signoff_top flat_timing four_state scan_slice scan_top vt withdrawn_shape \
+  set -- build signoff_slice signoff_top flat_timing four_state scan_slice scan_top vt withdrawn_shape_final \
     floorplan_slice floorplan_top channels ir_sum ir_spread
 fi
 export NUM_THREADS=$threads
@@ -177,6 +177,8 @@ runs four_state && step four_state 10m python3 scripts/sim_four_state.py
 runs scan_slice && step scan_slice 20m python3 scripts/sim_scan_shift.py mcr_slice --stage final
 runs scan_top && step scan_top 30m python3 scripts/sim_scan_shift.py kendal_mcr --stage final
 runs vt && step vt 10m python3 scripts/check_vt.py
+# Every netlist, DEF and database of the build, once both levels are built
+runs withdrawn_shape_final && step withdrawn_shape_final 10m python3 scripts/check_withdrawn_shape.py
 runs floorplan_slice && step floorplan_slice 5m python3 scripts/check_floorplan.py mcr_slice build/mcr_slice/final.odb
 runs floorplan_top && step floorplan_top 5m python3 scripts/check_floorplan.py kendal_mcr build/kendal_mcr/final.odb
 runs channels && step channels 5m python3 scripts/check_channels.py build/kendal_mcr/final.odb
