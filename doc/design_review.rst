@@ -11,7 +11,7 @@ now. Runs are named as in ``runs/runs.rst``.
 
 A bench run is named as the sign-off command names it (``test=NAME``). Every
 bench run passes on the RTL in the bench check and on the synthesized and final
-netlists in the gate-level check of the slice's sign-off run F3 and of the
+netlists in the gate-level check of the slice's sign-off runs F3 and S6 and of the
 top's T4.
 
 .. list-table::
@@ -268,7 +268,14 @@ top's T4.
        chain sized from its measured arrival against the slice taps (CT3,
        ``flow/kendal_mcr/cts.tcl``). At the clock-tree stage the registers'
        spread fell to 36.3 ps at SS and 36.1 ps at FF, port skew to 22.8 ps
-       and the worst clock slew to 24.8 ps. R10's 15 ps is still missed.
+       and the worst clock slew to 24.8 ps. R10's 15 ps is still missed:
+       the release build's tree (C11) spreads the registers over 42.9 ps at
+       SS and 39.2 ps at FF, and three kinds of trial (the spine in 40 um
+       groups, a finer trim of the chains, the tree builder's level
+       balancing; CT4 to CT9) reached 37.9 ps at best. What limits it: the
+       subtrees below different clock gates, which the tree builder balances
+       net by net (25 ps inside one column's gate group), and the chains'
+       step of one buffer, about 24 ps.
      - Sign-off clocks check: T4 read port skew 60.4 ps at SS against 47.2 ps
        (3 of 253 port registers) and clock slew 69 ps at TT against 60 ps on
        one of 5,283 pins. The register spread is read from the clock-tree

@@ -67,6 +67,20 @@ strips or west margin.
      - both
      - 40% of the period in each mode
 
+The pins, as the top's floorplan places them (``flow/kendal_mcr/pins.tcl``):
+
+============ ====== ============================= ==================================================
+edge         layer  pin shape                     placement
+============ ====== ============================= ==================================================
+south        M7     0.032 x 0.200 um              each ``req_*`` bit straight under its slice pin, on
+                                                  the 0.064 um grid; the north row's bits 0.24 um
+                                                  east of the south row's
+north        M7     0.032 x 0.200 um              each ``desc_*`` bit straight over its slice pin,
+                                                  the same way
+west         M4     0.200 x 0.024 um              every other M4 track (0.096 um) across the middle
+                                                  of the spine, ``clk`` in the middle of the group
+============ ====== ============================= ==================================================
+
 Slice ``i`` of a top-level bus occupies bits ``[i*W +: W]``. Slices 0 to 3 are
 the south row from west to east, and slice ``i+4`` sits above slice ``i``. The
 pins of a slice's bits lie along its column, and pipeline ``i`` is best placed
@@ -192,6 +206,46 @@ slice.
 The package, bumps and the chip's grid come on top of that. The analysis
 takes 3 mW for each of the 56 SRAMs at full rate, an estimate because the
 kit's SRAM views are typical only.
+
+The block's supply pins are ``VDD`` and ``VSS`` on M9. Its grid, as
+``flow/kendal_mcr/pdn.tcl`` builds it from the settings in
+``flow/kendal_mcr/config.tcl``:
+
+======= ==================================================================================
+layer   straps
+======= ==================================================================================
+M9      under each bump column, four straps 1.6 um wide of the column's rail, 6 and 2 um
+        either side of its centre; columns 25 um apart from x = 17.5 um, VDD first, so
+        that each rail's columns are 50 um apart
+M8      1.6 um wide at a 10 um pitch across the block
+M7      0.544 um wide in VDD and VSS pairs 1.728 um across, at a 10.8 um pitch over the
+        whole block; joined to each slice's M6 supply straps where they cross, and cut
+        across a band at each slice's north and south pin edge
+M5, M6  0.12 and 0.288 um wide at a 5.4 um pitch over the top's own rows
+M1, M2  rails of the top's rows
+======= ==================================================================================
+
+Each slice takes its supply only from the top's M7 straps, through its M6
+straps (0.288 um wide, 5.4 um pitch), which are its supply pins; the slice has
+no grid above M6.
+
+The block was analysed with bump pads of 16 um in rows 50 um apart, each pad
+over the four M9 straps of its column (``flow/kendal_mcr/bumps.py`` writes three
+feed points on each strap under each pad as the sign-off analysis's sources).
+The chip's bumps, or its own mesh, must feed every strap group of each rail at
+that pitch or closer; a sparser feed adds its own drop to the 2% that the top
+is designed for.
+
+Static drop as measured (the top's figure is open, see the open items):
+
+================================ ============== ============== ==================
+level                            VDD            VSS            run
+================================ ============== ============== ==================
+slice, sign-off analysis         0.65%          0.63%          F3 (4.52 and 4.40 mV of 0.7 V)
+top, sign-off analysis           3.15%          2.48%          T3 (the slices' current at one node each)
+top, the project's analysis      1.30%          1.89%          I1, on T3's database (9.1 and 13.3 mV)
+levels summed (project)          1.55%          2.03%          I1 and F3
+================================ ============== ============== ==================
 
 Hand-off views
 --------------

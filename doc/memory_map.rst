@@ -221,6 +221,8 @@ RTL                                         F3, bench      10 of 12    27,743   
 RTL                                         T4, bench      10 of 12    29,999       6
 final slice netlist in every slice, RTL top F3, gate level 40 of 48    110,261      6
 final top netlist of F5, RTL slices         T4, gate level 40 of 48    119,285      6
+RTL                                         S6, bench      10 of 12    29,999       6
+final slice netlist in every slice, RTL top S6, gate level 40 of 48    119,285      6
 =========================================== ============== =========== ============ =========
 
 Every run that prints the figure prints 6, with no spread, and every run
@@ -228,7 +230,9 @@ passes. The synthesized netlists of both levels give the same 6 in 40 of 48
 runs each. The ``apb_regs`` and ``punt_bucket`` runs print no latency figure on
 any netlist, the RTL included, because neither has an uncontended forward to
 time. F3's bench predates the checks that runs B1 and B2 added, which is why
-its ``fence`` and ``rpf`` runs count fewer forwards than T4's. Note that no run
+its ``fence`` and ``rpf`` runs count fewer forwards than T4's and S6's. S6 is
+the slice's sign-off run on F6, the final slice of the release build RL1, whose
+synthesized netlist also gave 6 in 40 of 48 runs. Note that no run
 simulates the two final netlists together. T4's gate-level runs take the slices
 from the RTL, as ``signoff/kendal_mcr.toml`` models ``mcr_slice``, and F3's take
 the top from the RTL.

@@ -75,6 +75,19 @@ D12 kendal_mcr detail route \-       \-         \-    0        69     \-        
 D13 kendal_mcr detail route \-       \-         \-    0        138    \-         top_closure.rst
 X2  kendal_mcr crossings    \-       \-         \-    \-       \-     \-         top_closure.rst
 D14 kendal_mcr detail route \-       \-         \-    0        67     \-         top_closure.rst
+P13 mcr_slice  placement    -1.1     -1.1       +3.5  \-       \-     3,589      release.rst
+C10 mcr_slice  clock tree   +4.4     0          +0.9  \-       \-     3,876      release.rst
+G12 mcr_slice  global route -9.5     -22.2      +1.0  0        \-     3,936      release.rst
+D15 mcr_slice  detail route +29.1    0          -31.3 0        0      3,936      release.rst
+E5  mcr_slice  ECO pass 1   -9.6     -36.7      -4.8  \-       0      3,945      release.rst
+E6  mcr_slice  ECO pass 2   +8.4     0          +3.9  \-       0      3,960      release.rst
+S6  mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      signoff_mcr_slice.txt
+P14 kendal_mcr placement    +1.0     0          -30.9 \-       \-     4,242      release.rst
+C11 kendal_mcr clock tree   -39.5    -1,231.0   +15.8 \-       \-     4,812      release.rst
+CT4 kendal_mcr clock tree   -44.1    -627.8     +15.1 \-       \-     4,825      top_closure.rst
+CT5 kendal_mcr clock tree   -44.1    -690.2     +15.3 \-       \-     4,818      top_closure.rst
+CT8 kendal_mcr clock tree   -45.5    -899.4     +13.4 \-       \-     4,826      top_closure.rst
+CT9 kendal_mcr clock tree   \-       \-         \-    \-       \-     \-         top_closure.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -180,3 +193,14 @@ crossing again on the rule's guides, which left 138 markers, and stopped the
 stage on that crossing; no ECO pass, final stage or sign-off followed. D14
 routed X2's guides; its DRC column is its count after pass 3, since pass 4 was
 killed for memory and it wrote no database.
+
+P13 to C11 are stages of RL1, ``make signoff`` from a clean checkout of
+commit 8658a47 with an empty build folder (``runs/release.rst``). The slice's
+placement and tree repeated P6 and C1; from global routing on it did not
+repeat the earlier build, and its final F6 (the ECO stage's reading, E6) is
+the slice of S6, its sign-off run in RL1 (SIGNOFF PASS). S6's DRC column is
+the router's count; its lock item was not applicable in the clone (see the
+record). P14 and C11 are the top on F6's views. CT4 to CT9 are trials of the
+clock-tree stage alone on P14's placement against R10's 15 ps; CT6 and CT7
+(the tree builder's ``-balance_levels``) read exactly as CT4 and C11 and have
+no row, and CT9 was stopped when its chains ran away.

@@ -112,19 +112,19 @@ group's delay chain is sized from its measured arrival at SS against the slice
 taps plus the slices' own insertion. The three trials ran the clock-tree stage
 alone on P10's placement, on placement parasitics:
 
-========================================= ============== ============= ============= =============
-figure (ps)                               C7             CT1           CT2           CT3 (kept)
-========================================= ============== ============= ============= =============
-port-register skew from mean, SS/TT/FF    56.9/39.1/29.3 32.8/31.7/30.8 13.2/8.6/7.3 22.8/17.9/14.9
-slice taps + insertion spread, SS         3.2            40.5          6.1           7.5
-top registers (5,188) spread, SS          176.2          240.6         71.5          36.3
-top registers spread, FF                  131.6          153.6         54.7          36.1
-worst register clock slew at TT (60)      92.0           185.8         102.5         24.8
-setup WNS / TNS at SS                     -24.2/-443.0   -35.9/-2,030  -29.1/-1,358  -32.2/-812.4
-hold WNS at FF                            +15.7          +15.6         +15.3         +15.8
-hold buffers (two passes)                 204            2,089         1,966         233
-cells                                     36,171         34,588        34,305        34,369
-========================================= ============== ============= ============= =============
+====================================== ============== ============== ============ ==============
+figure (ps)                            C7             CT1            CT2          CT3 (kept)
+====================================== ============== ============== ============ ==============
+port-register skew from mean, SS/TT/FF 56.9/39.1/29.3 32.8/31.7/30.8 13.2/8.6/7.3 22.8/17.9/14.9
+slice taps + insertion spread, SS      3.2            40.5           6.1          7.5
+top registers (5,188) spread, SS       176.2          240.6          71.5         36.3
+top registers spread, FF               131.6          153.6          54.7         36.1
+worst register clock slew at TT (60)   92.0           185.8          102.5        24.8
+setup WNS / TNS at SS                  -24.2/-443.0   -35.9/-2,030   -29.1/-1,358 -32.2/-812.4
+hold WNS at FF                         +15.7          +15.6          +15.3        +15.8
+hold buffers (two passes)              204            2,089          1,966        233
+cells                                  36,171         34,588         34,305       34,369
+====================================== ============== ============== ============ ==============
 
 CT1 grouped by region without a buffer per column: the tree builder's wire
 repair split the column-0 net and put slice 4's tap 40 ps late, and a group
@@ -242,7 +242,7 @@ Detailed route on the corrected rule (D11)
 
 D11 routed G10 with the corrected rule (west pins of the table-write nets
 reached down the channel) on 14 threads, bounded to six passes
-(``ROUTE_END_ITER_kendal_mcr=5``) to fit the session:
+(``ROUTE_END_ITER_kendal_mcr=5``) to fit the time available:
 
 ============ ======== ======== ======== ======== ======== ========
 run          pass 0   pass 1   pass 3   pass 4   pass 5   pass 12
@@ -263,7 +263,7 @@ stopped it, as it should, on one crossing below M7 over a slice::
 
 ``net15201`` (south row, 150.0 um for 147.4 um) ran a stretch on M6 over the
 slice. The database was kept as ``6_route.failed.odb``; no picture, extraction
-or timing was written. What remains for the next session: the markers over and
+or timing was written. What remains: the markers over and
 at the edges of the slices after a full detailed route, the one crossing that
 left the guides, and then the ECO passes, the final stage and sign-off, all on
 the corrected slice views, from the top's floorplan.
@@ -314,7 +314,7 @@ to 49 GB within two seconds and the machine's memory limit killed it::
 No database was written. D13 routes G11 again, bounded to five passes
 (``ROUTE_END_ITER_kendal_mcr=4``), and the top's ECO pass is bounded the same
 way (its hook wraps ``detailed_route`` with the stage's bound); with only one
-ECO pass (``ECO_PASSES_kendal_mcr=1``) to fit the session.
+ECO pass (``ECO_PASSES_kendal_mcr=1``) to fit the time available.
 
 D13 routed G11 again with the bound: the same markers pass by pass as D12
 (30,919, 2,453, 1,587, 120, 69), since a run repeats exactly at a fixed thread
@@ -390,4 +390,53 @@ hundred. The top's routing is now bounded to four passes
 (``ROUTE_END_ITER_kendal_mcr=3``), which stops D14 with 67 markers; the
 markers' places, the crossing check and timing of D14 were not read, since no
 database was written. The tail of the route (the guides-tiles iterations on
-fewer threads, or the ECO pass's routing) is left for the next session.
+fewer threads, or the ECO pass's routing) has not run yet.
+
+The top registers' spread against R10's 15 ps (CT4 to CT9)
+----------------------------------------------------------
+
+C11 (``runs/release.rst``) spreads the top's 5,188 registers over 42.9 ps at
+SS. Its report gives the cause by group: the group means lie within 12 ps of
+the slice taps, as the chains are sized to, but inside a group the spine
+group of column 0 (954 registers) spreads 26.4 ps and the clock-gate group of
+column 1 (640 registers behind its gates) 24.9 ps. Six trials ran the
+clock-tree stage alone on P14's placement, each in a copy of the scripts
+outside the repository, four threads, placement parasitics:
+
+===== ================================================= ======= ======= ========= =====
+trial change against C11                                SS (ps) FF (ps) WNS (ps)  hold
+===== ================================================= ======= ======= ========= =====
+C11   (the build's own tree)                            42.9    39.2    -39.5     +15.8
+CT4   spine registers grouped by 40 um stretches        39.1    35.4    -44.1     +15.1
+CT5   CT4, then the first chain buffer stepped through  42.0    36.5    -44.1     +15.3
+      weaker or stronger sizes while a group lies 4 ps
+      from the taps
+CT6   CT4 with the tree builder's ``-balance_levels``   39.1    35.4    -44.1     +15.1
+CT7   C11 with ``-balance_levels``                      42.9    39.2    -39.5     +15.8
+CT8   CT4, clock gates grouped by fanout (up to 8, 9 to 37.9    35.1    -45.5     +13.4
+      24, 25 to 63, 64 and more)
+CT9   CT8, chain buffers of BUFx4 and a 6 ps threshold  191.6   130.3   (stopped)
+===== ================================================= ======= ======= ========= =====
+
+What they show: with the spine in stretches every spine group lies within
+2 to 10 ps, so the spine's spread came from the size of its groups (CT4). The
+clock-gate groups keep theirs (CT8's column-1 gates, 640 registers, still
+684.8 to 709.7 ps), because nearly every gate drives 25 to 63 registers and
+the tree builder builds each gated net on its own, so the subtrees below
+different gates, at different distances from the group root, are not
+balanced against each other; ``-balance_levels`` changed nothing (CT6, CT7).
+The group means then set the rest: the chains step by one BUFx12, about
+24 ps, so means lie up to 12 ps either side of the taps, and a group with no
+chain that is late cannot be made earlier (CT8: 2_spine_9 +15.1 ps). Finer
+steps do not converge as written: every chain hangs off its column's branch,
+which also drives the column's taps, so sizing or adding a chain buffer moves
+the taps and every other group on the column with it (CT5 oscillated
+between -6 and -18 ps on column 0's groups; CT9 ran away to 191.6 ps and was
+stopped).
+
+None of the trials meets 15 ps, and none is taken into the flow: CT8's
+5.0 ps less spread costs 6 ps of setup. R10's 15 ps stays missed with C11's
+42.9 ps at SS (best trial 37.9 ps, CT8), limited by the subtrees below the
+clock gates and the chains' step; a fix needs the gated subtrees balanced
+together (one tree for each group's gates, or the gates' outputs timed as
+sinks) and a trim element that does not load the column's branch.

@@ -1,0 +1,74 @@
+The release build from a clean checkout (RL1)
+=============================================
+
+RL1 is ``make signoff`` in a fresh clone of commit 8658a47 with no build folder,
+started at 00:14 on 2026-12-24 on this machine (15 cores, 48 GB), with the
+pinned settings and no variable given: eight threads a stage, the top's
+detailed routing on 14 threads and four passes, two ECO passes on the slice
+and one on the top. The build folder of the earlier runs was not on the
+machine, so every figure below was made again from committed files.
+
+The release script runs the slice to GDS and its views (step ``build_slice``),
+then the slice's sign-off run on six jobs in the background beside the top's
+build (step ``build_top``), then the top's sign-off run and the project's
+checks. Its summary is ``build/signoff/summary.txt``.
+
+The slice: runs P13 to F6 and sign-off S6
+-----------------------------------------
+
+``build_slice`` passed in 9,049 s (2 h 31 min). Each stage's own report:
+
+=========== ====== ========== ======== ======== =======
+run         cells  area (um2) WNS (ps) TNS (ps) hold
+=========== ====== ========== ======== ======== =======
+P13 place   26,082 3,589.4    -1.1     -1.1     +3.5
+C10 tree    28,681 3,875.5    +4.4     0        +0.9
+G12 global  29,478 3,936.0    -9.5     -22.2    +1.0
+D15 detail  29,478 3,936.0    +29.1    0        -31.3
+E5 ECO 1    29,580 3,945.3    -9.6     -36.7    -4.8
+E6 ECO 2    29,773 3,959.8    +8.4     0        +3.9
+=========== ====== ========== ======== ======== =======
+
+P13 and C10 repeat P6 and C1 to the tenth. From global routing on, the build
+did not repeat the earlier slice: G12 has 29,478 cells where G1 had 29,489,
+D15's router counted 12,306, 2,244, 1,962, 96, 14, 11, 11, 2 and 0 markers
+over nine passes in 66 minutes (D3: 12,226, 2,548, 2,181, 113, 12, 3, 2, 2,
+1, 1, 1, 0), and E5 read -9.6 and -4.8 ps where E3 read -8.4 and -5.1 ps. The
+scripts that these stages read did not change between the two builds; the
+cause was not found. D15's own reading after extraction (+29.1 ps, -31.3 ps)
+equals D3's. D15's peak memory was 18.0 GB; its guides-tiles passes (4, 5, 6
+and 8) added about 1.5 GB on eight threads. The ECO passes' detailed routes
+counted 3,025, 458, 428, 11, 2, 2, 0 (E5) and 4,794, 499, 403, 5, 2, 2, 0 (E6).
+
+F6 is the final slice: 29,773 cells, 3,959.8 um2, setup +8.4 ps at SS and
+hold +3.9 ps at FF in the ECO stage's reading (F3: +0.6 and +2.4 ps).
+
+S6 is the slice's sign-off run on F6 (``signoff run signoff/mcr_slice.toml
+--record -j 6``, excerpt in ``runs/signoff_mcr_slice.txt``): SIGNOFF PASS,
+27 checks passed, setup +8.49 ps, hold +3.62 ps, die 16,891 um2 against the
+goal of 17,000, cell area 3,959.8 um2, power 47.3 mW, static drop 4.56 mV on
+VDD (0.65%) and 4.43 mV on VSS (0.63%), bench latency 6 cycles on the RTL and
+in the gate-level runs (24 of 24 items). Its ``lock`` item was not applicable
+in the clone, since the sign-off command looks for the locked limits beside
+the checkout and the clone lay elsewhere; S5 passed that item on the same
+files.
+
+The top: runs P14 and C11
+-------------------------
+
+The top was synthesized, floorplanned, gridded and placed in 4 minutes on
+F6's views. Each stage's own report:
+
+=========== ====== ========== ======== ========== =======
+run         cells  area (um2) WNS (ps) TNS (ps)   hold
+=========== ====== ========== ======== ========== =======
+P14 place   30,695 4,241.7    +1.0     0          -30.9
+C11 tree    34,966 4,812.0    -39.5    -1,231.0   +15.8
+=========== ====== ========== ======== ========== =======
+
+C11's clock (report ``5_cts.clock_taps.txt``): the slice taps with the
+slice's own insertion (254.2 ps at SS, 156.0 ps at FF) lie from 686.9 to
+695.5 ps at SS (spread 8.6 ps) and from 428.0 to 434.2 ps at FF (6.2 ps); the
+top's 5,188 registers from 670.7 to 713.6 ps at SS (42.9 ps) and from 412.7
+to 451.9 ps at FF (39.2 ps), their mean 1.2 ps and 5.1 ps before the taps'.
+C9 on F3's views read 41.9 and 35.2 ps.

@@ -14,7 +14,7 @@ same six-cycle lookup latency.
 
 ![routed slice](runs/img/slice_routed.png)
 
-The picture is the final slice (runs F1 and F3 in `runs/runs.rst`): the (S,G),
+The picture is the routed slice of the release build (run D15 in `runs/runs.rst`, final F6): the (S,G),
 (*,G) and OIF macros in grey, cells coloured by unit, the M5 and M6 straps in
 tan. The top's routed picture is `runs/img/top_routed.png` and its global-route
 congestion map `runs/img/top_spine_congestion.png`.
@@ -23,30 +23,30 @@ congestion map `runs/img/top_spine_congestion.png`.
 
 | target | specification | measured | run |
 |---|---|---|---|
-| core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +0.58 ps (sign-off) | F1, F3, S5 |
-| hold, slice, all corners | >= 0 | +2.44 ps (sign-off) | F1, F3, S5 |
-| slice die area (at RTL freeze) | at most 17,000 um2 | 16,891 um2 (sign-off goal) | S5 |
+| core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +8.49 ps (sign-off) | S6 on F6 (S5 on F3: +0.58 ps) |
+| hold, slice, all corners | >= 0 | +3.62 ps (sign-off) | S6 on F6 (S5 on F3: +2.44 ps) |
+| slice die area (at RTL freeze) | at most 17,000 um2 | 16,891 um2 (sign-off goal) | S5, S6 |
 | core clock, top at SS | 943 ps, WNS >= 0 | -4.0 ps (sign-off, 1 endpoint); three routing passes, no ECO | T3 |
 | south-row descriptor outputs at SS (R10) | 613 ps outside, WNS >= 0 | -0.4 ps (sign-off, 1 of 1,213 port endpoints); -104.5 ps on the newer abstract, one crossing routed round a slice | T3, T4 |
 | hold, top | >= 0 | -11.0 ps at FF (sign-off, no ECO pass); T3: -3.2 ps | T4, T3 |
 | flat timing across the hierarchy, SS and FF | WNS >= 0 | setup -88.2 ps at SS, hold -19.1 ps at FF on F5 (missed; F4: -5.8 and -10.7 ps) | FL1, project check |
 | lookups per cycle, slowest slice | 1.0 | 1.0 | bench workload |
 | blocks per cycle, slowest slice | 1.0 | 1.0 | bench workload |
-| latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run, on the RTL and on both final netlists | bench and gate-level runs of F3, T4 |
+| latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run, on the RTL and on both final netlists | bench and gate-level runs of S6 (F6) and T4 (F5) |
 | withdrawn 256x128 shape | no instance at any level | none in the nine netlists, DEFs and databases of F3 and F5 (`runs/withdrawn_shape.txt`) | `scripts/check_withdrawn_shape.py` on F3, F5 |
-| slice cells | about 25,000 (range entries 8 to 24) | 24,861 synthesized at 21 entries, 29,858 final without fill | F3 |
+| slice cells | about 25,000 (range entries 8 to 24) | 24,861 synthesized at 21 entries, 29,773 final without fill | S6, E6 (F6) |
 | top cells | about 14,000 | 25,459 synthesized, 35,871 routed without fill | T3, D7 |
-| slice outline and utilization | 1.3:1 at 53% | 1.301:1, 55.0% final (fill left out) | F3 |
+| slice outline and utilization | 1.3:1 at 53% | 1.301:1, 55.0% final (fill left out) | F6 |
 | block outline | about 2.4:1 | 2.351:1 (639.90 x 272.16 um), 34 um spine | F4 |
 | block die area (at RTL freeze) | at most 176,000 um2 | 174,155 um2 | F4, F5 |
 | channels between slices | at most 12 um | 10.94 um | F4 |
 | SLVT share | at most 25% | 1.9% slice, 2.3% top | F3, F4 |
-| static IR drop, each level | 1% slice, 2% top | slice 0.65%; top 3.15% VDD, 2.48% VSS (missed; each slice's current enters the analysis at one node, see below), 1.30% and 1.89% with it spread | F3, T3, project analysis |
+| static IR drop, each level | 1% slice, 2% top | slice 0.65% (S6); top 3.15% VDD, 2.48% VSS (missed; each slice's current enters the analysis at one node, see below), 1.30% and 1.89% with it spread | S6, T3, project analysis |
 | static IR drop, levels summed | 3% per rail | 3.79% VDD, 3.10% VSS (missed; same one-node model), 1.55% and 2.03% with the slices' current spread | T3, F3, project checks |
-| slice clock taps | within 15 ps at SS and FF | 3.1 ps SS, 2.8 ps FF | C5 |
-| top registers with the taps | within 15 ps at SS and FF | 36.3 ps SS, 36.1 ps FF at the clock-tree stage (missed; C5: 159.9 and 113.4 ps) | CT3 |
+| slice clock taps | within 15 ps at SS and FF | 8.6 ps SS, 6.2 ps FF with the slice's insertion | C11 |
+| top registers with the taps | within 15 ps at SS and FF | 42.9 ps SS, 39.2 ps FF at the clock-tree stage (missed; three kinds of trial, best 37.9 ps at SS, see `runs/top_closure.rst`) | C11, CT4 to CT9 |
 | port skew, top | at most 47.2 ps | 60.4 ps at SS (missed); 22.8 ps at the clock-tree stage of CT3 | T4, CT3 |
-| power, bench workload at TT | | slice 47.3 mW, block 387 mW (estimates: typical-only SRAM views) | F3, T3 |
+| power, bench workload at TT | | slice 47.3 mW, block 387 mW (estimates: typical-only SRAM views) | S6, T3 |
 | coverage, lines and branches | 90% | 99.4% and 98.4%; in CI | T3 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | B1 |
 | mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | B2 |
