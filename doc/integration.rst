@@ -356,14 +356,39 @@ name, and timing through the SRAMs is an estimate.
 Figures
 -------
 
-================================= ========================
+Each figure names its run (``runs/runs.rst``). The top's figures are from its
+latest sign-off run T4, on the final database F5, or from the release build's
+clock-tree stage C11, until the top is signed off.
+
+================================= ==========================================================
 figure                            value
-================================= ========================
+================================= ==========================================================
 lookups a cycle, each slice       1.0 (bench run workload, RTL)
 blocks a cycle, each slice        1.0 (bench run workload, RTL)
-uncontended latency               6 cycles in every bench run (RTL)
-setup and hold slack              not yet measured
-clock insertion delay             not yet measured
-power at the workload             not yet measured
-static IR drop, top and slice     not yet measured
-================================= ========================
+uncontended latency               6 cycles in every bench run, on the RTL and on the final
+                                  netlists (S6, T4; ``doc/memory_map.rst``)
+setup and hold slack, slice       +8.49 ps at SS, +3.62 ps (sign-off S6 on F6)
+setup and hold slack, top         -104.5 ps at SS on ``desc_oif[70]``, -11.0 ps at FF
+                                  (sign-off T4 on F5), open
+clock insertion, ``clk`` port to  690.0 ps at SS and 426.2 ps at FF on average; to the
+the top's registers               slices' flops, taps and the slice's own insertion,
+                                  691.2 and 431.2 ps (C11, placement parasitics)
+power at the workload, TT         47.3 mW a slice (S6), 387 mW the block (T3); estimates,
+                                  since the SRAM views are typical only
+static IR drop                    see Power above
+================================= ==========================================================
+
+Open items
+----------
+
+The block is not signed off. ``signoff/pending`` lists every item that the
+top's latest sign-off run T4 failed, each with its figure, and the README's
+status gives what has changed since. In short: router markers, LVS shorts
+and four DRC rules at the slices' edges; the south-row descriptor outputs
+(-104.5 ps at SS) and hold (-11.0 ps at FF); 27 pins over the slew limit; the
+port skew (60.4 ps at SS against 47.2 ps) and the top registers' spread
+against the slice taps (42.9 ps at SS against 15 ps, C11); the top's IR drop,
+which the sign-off command's analysis reads at 3.15% with each slice's current
+at one node (the project's own analysis: 1.30% on VDD and 1.89% on VSS); and
+the project's flat timing across the hierarchy (FL1 on F5: -88.2 ps setup,
+-19.1 ps hold).

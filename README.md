@@ -57,17 +57,21 @@ congestion map `runs/img/top_spine_congestion.png`.
 **The slice is signed off; the block is not.** The figures come from runs on
 commits up to this one, each named in the table and in `runs/runs.rst`.
 
-The slice gave SIGNOFF PASS on its final database (F1, F3), and again as S5 on
-F3 with the die-area goal that the outline joined at RTL freeze (16,891 um2
-against 17,000). Its excerpt is `runs/signoff_mcr_slice.txt`.
+The slice gave SIGNOFF PASS on its final database F6 in run S6 (27 checks;
+setup +8.49 ps, hold +3.62 ps, die 16,891 um2 against 17,000). S6 is part of
+RL1, `make signoff` started from a clean clone of commit 8658a47 with an empty
+build folder (`runs/release.rst`); its excerpt is `runs/signoff_mcr_slice.txt`.
+The slice rebuilt in RL1 repeats the earlier slice's placement and tree but
+not its route (F3, signed off as F1 and S5 at +0.58 ps): the cause of that
+difference was not found, and both builds pass.
 
-The top's latest sign-off run is T4 on F5 (SIGNOFF OPEN, 22 checks passed,
-every failure in `signoff/pending`): router markers against the slice's
-abstract at the slices' edges, 10 LVS shorts and four DRC rules at the north
-and south pins, descriptor outputs -104.5 ps where one crossing detoured round
-a slice on the thin layers, hold -11.0 ps with no ECO pass, port skew 60.4 ps
-against 47.2 ps, and the IR drop as a `tool:` item. The causes were read from
-T4 and its databases, and each now has a fix in the flow
+The top's latest sign-off run is still T4 on F5 (SIGNOFF OPEN, 22 checks
+passed, every failure in `signoff/pending`): router markers against the
+slice's abstract at the slices' edges, 10 LVS shorts and four DRC rules at the
+north and south pins, descriptor outputs -104.5 ps where one crossing detoured
+round a slice on the thin layers, hold -11.0 ps with no ECO pass, port skew
+60.4 ps against 47.2 ps, and the IR drop as a `tool:` item. The causes were
+read from T4 and its databases, and each now has a fix in the flow
 (`runs/top_closure.rst`):
 
 * The slice's abstract covers the whole outline on M1 to M6 and states each
@@ -77,30 +81,31 @@ T4 and its databases, and each now has a fix in the flow
 * The top's M7 straps are cut at the slices' north and south pin edges, where
   T4's M7 shorts and bends lay.
 * Every crossing of a slice row is held on M7 by guides set by rule after the
-  last global route, and the route stage and the ECO passes stop on a
-  crossing that runs below M7 over a slice (the check stopped on F5).
-* The top's clock sinks are grouped by region (CT3: register spread 36.3 ps
-  at SS against 176.2 ps, port skew 22.8 ps, worst clock slew 24.8 ps, at the
-  clock-tree stage; R10's 15 ps still missed).
-* The slice's timing views now carry the slice's own OCV in their input checks
+  last global route, each in the nearest M7 column clear of the top's supply
+  straps (X2), and the route stage and the ECO passes stop on a crossing that
+  runs below M7 over a slice.
+* The top's clock sinks are grouped by region, each group's delay chain sized
+  against the slice taps.
+* The slice's timing views carry the slice's own OCV in their input checks
   and the taps' clock slew: flat timing on F5 (FL1) read hold -19.1 ps where
   the top on the old views read -11.0 ps.
 
-The top has not yet been built to GDS and signed off with all of these. Its
-first build on the corrected views (P12 to D13, `runs/top_closure.rst`)
-routed globally with no overflow and every crossing on M7 by rule, at -21.1 ps
-setup and +10.2 ps hold (G11; G10 read -49.3 ps). Detailed routing fell to 69
-markers in five passes (D13; D8 under T4: 6,616), and its sixth pass ran out
-of memory (D12), so the top's routing now stops after five. The stage's
-crossing check then stopped on one crossing of 952 that jogs on M6 over slice
-3 under the top's VSS strap that its M7 column takes in, as D11's did; routed again on the rule's
-guides it drew the same jog and left 138 markers, 86 of them crossing columns
-on M7 beside or on the top's supply straps over the slices. The rule now
-takes for each crossing the nearest M7 column clear of the straps (X2: 396 of
-965 columns lay on a strap, none now), and D14's detailed route of it fell to
-67 markers in four passes (D13: 120) before the router's next pass ran out of
-memory; no database of it was written, no ECO pass, final stage or sign-off has run on the corrected views, and
-T4 stays the top's latest sign-off.
+The top has not yet been built to GDS and signed off with all of these. The
+builds on the corrected views (P12 to D14 on F3's slice, P14 onward in RL1 on
+F6's) routed globally with no overflow and every crossing on M7 by rule, and
+detailed routing fell to 67 markers in four passes (D14), but the router's
+next pass, its first "guides tiles" iteration, grew past the machine's 48 GB
+and was killed (D12, D14); the top's detailed routing is therefore bounded to
+four passes on 14 threads, and its ECO pass to the same bound. RL1's top had
+reached global routing when this was written, and its later stages, the
+top's sign-off run and the project's checks had not run.
+
+The top registers' spread against the slice taps misses review finding R10's
+15 ps: 42.9 ps at SS and 39.2 ps at FF at the release build's clock-tree
+stage (C11). Three kinds of trial, finer groups, a finer trim of the chains
+and the tree builder's level balancing (CT4 to CT9), reached 37.9 ps at best;
+what limits it is the subtrees below different clock gates, which the tree
+builder balances net by net, and the chains' step of one buffer, about 24 ps.
 
 The top's IR drop (T3 and T4: 3.15% on VDD against 2%) stays a `tool:` item:
 the sign-off command's analysis puts each slice's whole current into the one
@@ -173,7 +178,10 @@ fell below a hundred (pass 5 of D12, pass 4 of D14), grew to 41 to 49 GB at
 14 threads and was killed for memory on this 48 GB machine. `make handoff` writes the hand-off views of both levels from their final
 databases into `build/handoff/` (`doc/integration.rst` lists them). `make signoff` rebuilds both levels to
 GDS from a clean checkout, runs the sign-off command on each (the slice
-first) and the project's own checks, and writes `build/signoff/summary.txt`.
+first, on six jobs beside the top's build, which reads only the slice's views
+and GDS) and the project's own checks, and writes `build/signoff/summary.txt`.
+In RL1 the slice took 2 h 31 min to GDS and views, and its sign-off run
+19 minutes; the top takes about three hours more to GDS.
 
 ## Tools
 
