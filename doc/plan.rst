@@ -519,19 +519,24 @@ the APB side next to its ports and gets a small separate tree.
 =================================== ========== ============================================
 figure                              at most    measured
 =================================== ========== ============================================
-spread of the slice taps            15 ps      3.1 ps at SS, 2.8 ps at FF (C5)
-spread of the top's registers       15 ps      159.9 ps at SS, 113.4 ps at FF (C5), missed
+spread of the slice taps            15 ps      8.6 ps at SS, 6.2 ps at FF (C11)
+spread of the top's registers       15 ps      42.9 ps at SS, 39.2 ps at FF (C11), missed;
+                                               C5, before the grouping: 159.9 and 113.4 ps
 port skew of the top                47.2 ps    60.4 ps at SS (T4), missed
-slice insertion delay                          246.7 ps at SS (C5)
-top registers' mean to the taps                3.9 ps, the taps with the slice's insertion
-                                               (C5)
+slice insertion delay                          254.2 ps at SS, 156.0 ps at FF (F6's views)
+top registers' mean to the taps                1.2 ps at SS, 5.1 ps at FF, the taps with
+                                               the slice's insertion (C11)
 mean clock at the port registers               682.7 ps at SS (T4)
 =================================== ========== ============================================
 
-The tree builder's tree over the spine's 450 um of logic is what spreads the
-top's registers. It hangs off the H-tree's centre through a delay branch, which
-brings the registers' mean level with the slice taps but not their spread
-(design review, L5).
+The tree builder's own tree over the spine's 450 um of logic spread the top's
+registers over 159.9 ps (C5). The top's sinks are now grouped by region, each
+group's root fed from its column's branch through a delay chain sized against
+the slice taps (``flow/kendal_mcr/cts.tcl``), which brings every group's mean
+within 12 ps of the taps. What remains is the spread inside the groups below
+the clock gates, whose subtrees the tree builder balances net by net, and the
+chains' step of one buffer (design review, L5; trials CT4 to CT9 in
+``runs/top_closure.rst``).
 
 Power
 -----
