@@ -53,8 +53,8 @@ in the clone, since the sign-off command looks for the locked limits beside
 the checkout and the clone lay elsewhere; S5 passed that item on the same
 files.
 
-The top: runs P14 and C11
--------------------------
+The top: runs P14, C11, G13 and D16
+-----------------------------------
 
 The top was synthesized, floorplanned, gridded and placed in 4 minutes on
 F6's views. Each stage's own report:
@@ -64,6 +64,7 @@ run         cells  area (um2) WNS (ps) TNS (ps)   hold
 =========== ====== ========== ======== ========== =======
 P14 place   30,695 4,241.7    +1.0     0          -30.9
 C11 tree    34,966 4,812.0    -39.5    -1,231.0   +15.8
+G13 global  35,141 4,867.0    -20.3    -132.5     +11.5
 =========== ====== ========== ======== ========== =======
 
 C11's clock (report ``5_cts.clock_taps.txt``): the slice taps with the
@@ -72,3 +73,58 @@ slice's own insertion (254.2 ps at SS, 156.0 ps at FF) lie from 686.9 to
 top's 5,188 registers from 670.7 to 713.6 ps at SS (42.9 ps) and from 412.7
 to 451.9 ps at FF (39.2 ps), their mean 1.2 ps and 5.1 ps before the taps'.
 C9 on F3's views read 41.9 and 35.2 ps.
+
+G13 routed globally with no overflow on any layer (M7 at 17.1% of its
+resource) in 50 minutes, its three repair rounds reading -11.1, -17.0 and
+-19.0 ps on their fresh global routes (G11: -18.1, -25.7 and -23.2 ps). The
+router's own guides put none of the 944 crossings below M7 over a row (worst
+length ratio 2.03 against the Manhattan distance); the rule then held all 944
+on M7 (worst ratio 3.08, ``reports/6_1_crossings.txt``).
+
+D16 routed G13 in detail on 14 threads, bounded to four passes as pinned: the
+router counted 14,523, 2,065, 1,234 and 70 markers (D14 on F3's views: 16,553,
+2,345, 1,520 and 67) in 42.6 minutes, peak memory 18.8 GB, and the crossing
+check found all 944 crossings on M7 over the rows (worst length ratio 1.75).
+The routing session's own reading after extraction was setup +58.3 ps and
+hold -19.6 ps; the ECO stage's fresh session read the same SPEF as setup
+-37.5 ps at SS (``desc_handle[14]``, and the credit input of slice 0), hold
+-2.1 ps at FF, 28 pins over the slew or load limits and 4 clock nets too
+slow, which is the figure the table keeps (G13 read -20.3 ps on its global
+routes). The picture is ``runs/img/top_routed.png``.
+
+Where the 70 markers lie, from ``reports/6_route_drc.rpt`` read against the
+database (the slices span x = 12.096 to 160.326 um in column 0, y = 4.992 to
+118.944 um in the south row and 153.024 to 266.976 um in the north row):
+
+===== ======================================================================
+count place
+===== ======================================================================
+11    M7 shorts at the north row's north pins (y = 266.87 to 266.90 um): a
+      south-row descriptor crossing on its M7 column against the landing of
+      a north-row slice's own descriptor pin (nets with guides 0.6 x 4.6 um)
+6     M7 shorts at the north row's south pins (y = 152.76 to 152.88 um),
+      crossings against the landings of the request pins there
+2     M7 shorts elsewhere (one at the south edge's ``req_handle[129]`` port)
+13    M6 shorts at the slices' west pin edges (x = 11.85 to 11.99 um for
+      column 0, and at x = 160.25 and 319.41 um), on the table-write and
+      read-back nets whose rule gives a column down the channel; 9 on one net
+8     M2 and M3 end-of-line, spacing and shorts in the spine's west end
+      (x below 25 um), beside the west ports
+30    M2 and M3 end-of-line keep-out, spacing and shorts elsewhere in the
+      spine, 5 of them against VDD and 4 against VSS
+===== ======================================================================
+
+The 77 source nets' guides span up to 123 x 7 um in the spine and up to 67 x
+148 um for the table-write nets; the crossings' own guides are 3 to 6 um wide
+and 151 um tall. In D12 and D14 the guides-tiles iteration, which gives each
+net with a marker a worker over its guides, grew by 26 GB within five seconds
+on 14 threads, about 2 GB a worker; on the slice (D15) the same iterations
+added 1.5 GB on eight threads. At that rate six threads would hold
+some 12 GB in those iterations, which this machine has room for; that is the
+next trial for the tail of the top's route.
+
+The ECO pass E7 started on D16 at eight threads. Its repair split four slow
+gated clock nets, repaired 23 slew violations with 10 buffers, brought setup
+from -37.5 to -29.4 ps at SS (5 endpoints left, led by slice 0's credit input)
+and hold from -2.1 to +5.1 ps with 28 buffers, and then began its detailed
+route over the whole die.

@@ -84,6 +84,8 @@ E6  mcr_slice  ECO pass 2   +8.4     0          +3.9  \-       0      3,960     
 S6  mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      signoff_mcr_slice.txt
 P14 kendal_mcr placement    +1.0     0          -30.9 \-       \-     4,242      release.rst
 C11 kendal_mcr clock tree   -39.5    -1,231.0   +15.8 \-       \-     4,812      release.rst
+G13 kendal_mcr global route -20.3    -132.5     +11.5 0        \-     4,867      release.rst
+D16 kendal_mcr detail route -37.5    -185.1     -2.1  0        70     4,867      release.rst
 CT4 kendal_mcr clock tree   -44.1    -627.8     +15.1 \-       \-     4,825      top_closure.rst
 CT5 kendal_mcr clock tree   -44.1    -690.2     +15.3 \-       \-     4,818      top_closure.rst
 CT8 kendal_mcr clock tree   -45.5    -899.4     +13.4 \-       \-     4,826      top_closure.rst
@@ -200,7 +202,7 @@ placement and tree repeated P6 and C1; from global routing on it did not
 repeat the earlier build, and its final F6 (the ECO stage's reading, E6) is
 the slice of S6, its sign-off run in RL1 (SIGNOFF PASS). S6's DRC column is
 the router's count; its lock item was not applicable in the clone (see the
-record). P14 and C11 are the top on F6's views. CT4 to CT9 are trials of the
+record). P14 to D16 are the top on F6's views; D16's timing is the ECO stage's fresh reading of its SPEF and its DRC column the router's count after pass 3 of its pinned four. CT4 to CT9 are trials of the
 clock-tree stage alone on P14's placement against R10's 15 ps; CT6 and CT7
 (the tree builder's ``-balance_levels``) read exactly as CT4 and C11 and have
 no row, and CT9 was stopped when its chains ran away.

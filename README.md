@@ -90,15 +90,21 @@ read from T4 and its databases, and each now has a fix in the flow
   and the taps' clock slew: flat timing on F5 (FL1) read hold -19.1 ps where
   the top on the old views read -11.0 ps.
 
-The top has not yet been built to GDS and signed off with all of these. The
-builds on the corrected views (P12 to D14 on F3's slice, P14 onward in RL1 on
-F6's) routed globally with no overflow and every crossing on M7 by rule, and
-detailed routing fell to 67 markers in four passes (D14), but the router's
-next pass, its first "guides tiles" iteration, grew past the machine's 48 GB
-and was killed (D12, D14); the top's detailed routing is therefore bounded to
-four passes on 14 threads, and its ECO pass to the same bound. RL1's top had
-reached global routing when this was written, and its later stages, the
-top's sign-off run and the project's checks had not run.
+The top has not yet been built to GDS and signed off with all of these. In
+RL1 on F6's views it routed globally with no overflow and every crossing on
+M7 by rule (G13: -20.3 ps), and its detailed routing, pinned at four passes
+on 14 threads, left 70 markers (D16) with all 944 crossings on M7 over the
+rows: 19 M7 shorts where crossing columns meet the pin landings at the north
+row's edges, 13 M6 shorts at the slices' west pins, and 38 M2 and M3 faults
+in the spine (`runs/release.rst`). Read fresh, D16 is -37.5 ps at SS and
+-2.1 ps of hold at FF; its first ECO pass repaired them to -29.4 and +5.1 ps
+before its own detailed route, which had not ended when this status was
+written. The router's passes beyond the fourth are bounded because its first
+"guides tiles" iteration, a worker over each faulty net's guides, grew past
+this machine's 48 GB on 14 threads (D12, D14); the faulty nets' guides span up
+to 67 x 148 um, about 2 GB a worker, so those iterations are next to run on
+fewer threads. The top's final stage, GDS, sign-off run and the project's
+checks on it have not run on the corrected views.
 
 The top registers' spread against the slice taps misses review finding R10's
 15 ps: 42.9 ps at SS and 39.2 ps at FF at the release build's clock-tree
