@@ -128,3 +128,25 @@ gated clock nets, repaired 23 slew violations with 10 buffers, brought setup
 from -37.5 to -29.4 ps at SS (5 endpoints left, led by slice 0's credit input)
 and hold from -2.1 to +5.1 ps with 28 buffers, and then began its detailed
 route over the whole die.
+
+Project checks on F6, run by hand
+---------------------------------
+
+RL1 runs the project's checks only after both levels are built, so three of
+them were run by hand in RL1's clone on what it had built, with the same
+commands as its steps:
+
+* ``python3 scripts/check_floorplan.py mcr_slice build/mcr_slice/final.odb``:
+  every item passed (outline 148.23 x 113.95 um, 1.301:1; utilization 55.0%
+  of the core without fill; seven ``fakeram_256x64``, fixed and facing as
+  planned; 3,917 scan flops, every one on a chain; signals to M6).
+* ``python3 scripts/check_withdrawn_shape.py``: passed on the 21 files it read,
+  the slice's synthesized, final and view netlists, its final DEF and every
+  stage's database, and the top's synthesized netlist and databases up to
+  D16; the top's final files did not exist yet.
+* ``python3 scripts/sim_scan_shift.py mcr_slice --stage final``: the four
+  chains of 979, 979, 979 and 980 flops each returned the pattern after
+  exactly as many cycles as it has flops.
+
+The top's scan shift, flat timing, four-state run, Vt, channels and IR checks
+need the top's final database and were not run.
