@@ -207,38 +207,7 @@ global_route -end_incremental
 global_connect
 # A level's hook may widen the layers for global routing; detailed routing keeps to the top layer.
 set_routing_layers -signal $signal_layers_min-$top_routing_layer -clock $clock_layers_min-$top_routing_layer
-# A pin can still be left without an access point (DRT-1231), which stops detailed routing on a
-# net that this pass did not touch (run E7: g_slice\[3\].u_counters.access_index\[2\]_reg/SE,
-# three minutes into the first pass). The wires of every net on that pin's cell then go too, and
-# the routing runs again, at most five times.
-set route_command [list detailed_route -output_drc $out_dir/reports/${target_db}_drc.rpt -verbose 1]
-for {set attempt 1} {1} {incr attempt} {
-  set route_log ""
-  if {![catch {tee -variable route_log $route_command} message]} {
-    break
-  }
-  if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-    error "detailed routing failed (attempt $attempt): $message"
-  }
-  set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-  set inst [$block findInst $inst_name]
-  if {$inst eq "NULL"} {
-    set inst [$block findInst [string map {\\ {}} $inst_name]]
-  }
-  if {$inst eq "NULL"} {
-    error "detailed routing stopped on $pin_name, whose cell $inst_name is not in the database"
-  }
-  set cleared {}
-  foreach iterm [$inst getITerms] {
-    set net [$iterm getNet]
-    if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-      odb::dbWire_destroy [$net getWire]
-      lappend cleared [$net getName]
-    }
-  }
-  puts "detailed routing stopped on $pin_name without an access point (attempt $attempt); routed again\
-    with the wires of [llength $cleared] nets of its cell cleared: $cleared"
-}
+detailed_route -output_drc $out_dir/reports/${target_db}_drc.rpt -verbose 1
 run_hook eco done
 write_stage $target_db
 
