@@ -126,27 +126,43 @@ next trial for the tail of the top's route.
 The ECO pass E7 started on D16 at eight threads. Its repair split four slow
 gated clock nets, repaired 23 slew violations with 10 buffers, brought setup
 from -37.5 to -29.4 ps at SS (5 endpoints left, led by slice 0's credit input)
-and hold from -2.1 to +5.1 ps with 28 buffers, and then began its detailed
-route over the whole die.
+and hold from -2.1 to +5.1 ps with 28 buffers. Its detailed route over the
+whole die then stopped three minutes into its first pass::
 
-Project checks on F6, run by hand
----------------------------------
+    [ERROR DRT-1231] Pin g_slice\[3\].u_counters.access_index\[2\]_reg/SE does not have access point
+    Error: eco.tcl, 210 DRT-1231
 
-RL1 runs the project's checks only after both levels are built, so three of
-them were run by hand in RL1's clone on what it had built, with the same
-commands as its steps:
+on a top register whose nets the pass had not rerouted. The ECO stage routes
+again the nets of every changed cell and of its neighbours in the same row
+within 0.5 um, which the slice's ECO passes needed; this pin lies outside that
+reach. No database was written, so ``build_top`` failed after 6,758 s.
 
-* ``python3 scripts/check_floorplan.py mcr_slice build/mcr_slice/final.odb``:
-  every item passed (outline 148.23 x 113.95 um, 1.301:1; utilization 55.0%
-  of the core without fill; seven ``fakeram_256x64``, fixed and facing as
-  planned; 3,917 scan flops, every one on a chain; signals to M6).
-* ``python3 scripts/check_withdrawn_shape.py``: passed on the 21 files it read,
-  the slice's synthesized, final and view netlists, its final DEF and every
-  stage's database, and the top's synthesized netlist and databases up to
-  D16; the top's final files did not exist yet.
-* ``python3 scripts/sim_scan_shift.py mcr_slice --stage final``: the four
-  chains of 979, 979, 979 and 980 flops each returned the pattern after
-  exactly as many cycles as it has flops.
+How RL1 ended
+-------------
 
-The top's scan shift, flat timing, four-state run, Vt, channels and IR checks
-need the top's final database and were not run.
+RL1's summary (excerpt in ``runs/release_summary.txt``): 6 steps passed and
+9 failed. ``build_slice``, ``signoff_slice`` (S6, SIGNOFF PASS),
+``four_state``, ``scan_slice`` (four chains of 979 to 980 flops),
+``withdrawn_shape_final`` (21 files of both levels, as far as they were built)
+and ``floorplan_slice`` passed; ``vt`` passed the slice (SLVT 473 of 29,773
+cells, 1.6%) and failed on the top's missing final database. ``build_top``
+failed at E7, and every step that reads the top's final database failed for
+want of it: the top's sign-off run (SIGNOFF FAIL, 5 checks passed: size,
+design, bench, coverage, mutants; the rest errors for the missing files),
+flat timing, the top's scan shift, floorplan, channels, IR sum and IR spread.
+
+E8: the ECO pass with a retry on DRT-1231
+-----------------------------------------
+
+The top's ECO hook (``flow/kendal_mcr/eco.tcl``) now wraps the pass's detailed
+route: when it stops on a pin without an access point, the wires of every net
+on that pin's cell are cleared and the route runs again, at most five times.
+The slice's ECO stages do not read the hook, so their inputs are unchanged.
+E8 ran the top's ECO pass with it on D16's database, outside the build (same
+stage script, eight threads): the repair came out as E7's, the first attempt
+stopped on the same pin, the retry cleared the five nets of that register
+(a clock leaf net among them) and its first pass went past the point where E7
+had stopped. Its count at 10% of that pass read 882 markers, twice E7's 441,
+which suggests the stopped attempt's markers stay in the router's count; the
+pass had not ended when this was written, so whether the retry yields a clean
+database is not known.

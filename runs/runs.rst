@@ -86,6 +86,9 @@ P14 kendal_mcr placement    +1.0     0          -30.9 \-       \-     4,242     
 C11 kendal_mcr clock tree   -39.5    -1,231.0   +15.8 \-       \-     4,812      release.rst
 G13 kendal_mcr global route -20.3    -132.5     +11.5 0        \-     4,867      release.rst
 D16 kendal_mcr detail route -37.5    -185.1     -2.1  0        70     4,867      release.rst
+E7  kendal_mcr ECO pass 1   -29.4    -53.6      +5.1  \-       \-     \-         release.rst
+RL1 both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
+E8  kendal_mcr ECO pass 1   -29.4    -53.6      +5.1  \-       \-     \-         release.rst
 CT4 kendal_mcr clock tree   -44.1    -627.8     +15.1 \-       \-     4,825      top_closure.rst
 CT5 kendal_mcr clock tree   -44.1    -690.2     +15.3 \-       \-     4,818      top_closure.rst
 CT8 kendal_mcr clock tree   -45.5    -899.4     +13.4 \-       \-     4,826      top_closure.rst
@@ -206,3 +209,9 @@ record). P14 to D16 are the top on F6's views; D16's timing is the ECO stage's f
 clock-tree stage alone on P14's placement against R10's 15 ps; CT6 and CT7
 (the tree builder's ``-balance_levels``) read exactly as CT4 and C11 and have
 no row, and CT9 was stopped when its chains ran away.
+
+E7 and E8 give the ECO pass's repair figures before its detailed route; E7's
+route stopped on DRT-1231 and wrote no database, and E8 (the same pass with a
+retry on that error, run outside the build) had not ended when this was
+written. RL1's row is the release build as a whole: 6 steps passed and 9
+failed, every failure after the top's build for want of its final database.

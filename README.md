@@ -40,7 +40,7 @@ congestion map `runs/img/top_spine_congestion.png`.
 | block outline | about 2.4:1 | 2.351:1 (639.90 x 272.16 um), 34 um spine | F4 |
 | block die area (at RTL freeze) | at most 176,000 um2 | 174,155 um2 | F4, F5 |
 | channels between slices | at most 12 um | 10.94 um | F4 |
-| SLVT share | at most 25% | 1.9% slice, 2.3% top | F3, F4 |
+| SLVT share | at most 25% | 1.6% slice, 2.3% top | RL1 on F6, F4 |
 | static IR drop, each level | 1% slice, 2% top | slice 0.65% (S6); top 3.15% VDD, 2.48% VSS (missed; each slice's current enters the analysis at one node, see below), 1.30% and 1.89% with it spread | S6, T3, project analysis |
 | static IR drop, levels summed | 3% per rail | 3.79% VDD, 3.10% VSS (missed; same one-node model), 1.55% and 2.03% with the slices' current spread | T3, F3, project checks |
 | slice clock taps | within 15 ps at SS and FF | 8.6 ps SS, 6.2 ps FF with the slice's insertion | C11 |
@@ -97,9 +97,13 @@ on 14 threads, left 70 markers (D16) with all 944 crossings on M7 over the
 rows: 19 M7 shorts where crossing columns meet the pin landings at the north
 row's edges, 13 M6 shorts at the slices' west pins, and 38 M2 and M3 faults
 in the spine (`runs/release.rst`). Read fresh, D16 is -37.5 ps at SS and
--2.1 ps of hold at FF; its first ECO pass repaired them to -29.4 and +5.1 ps
-before its own detailed route, which had not ended when this status was
-written. The router's passes beyond the fourth are bounded because its first
+-2.1 ps of hold at FF; its first ECO pass (E7) repaired them to -29.4 and
++5.1 ps, and its detailed route then stopped on a top register's pin without
+an access point (DRT-1231), so RL1's top build failed there and its top
+sign-off and top checks failed for want of a final database (6 steps passed,
+9 failed, `runs/release_summary.txt`). The top's ECO hook now clears that
+cell's nets and routes again; in E8 the retry went past the point where E7
+stopped, and that pass had not ended when this status was written. The router's passes beyond the fourth are bounded because its first
 "guides tiles" iteration, a worker over each faulty net's guides, grew past
 this machine's 48 GB on 14 threads (D12, D14); the faulty nets' guides span up
 to 67 x 148 um, about 2 GB a worker, so those iterations are next to run on
