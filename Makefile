@@ -43,8 +43,31 @@ ECO_PASSES_kendal_mcr ?= 1
 eco_bound = $(or $(ECO_PASSES_$(1)),$(ECO_PASSES))
 eco_skipped = $(shell [ $(2) -gt $(call eco_bound,$(1)) ] && echo skipped)
 # A level whose detailed routing is bounded (ROUTE_END_ITER_<level>) is bounded so in its ECO passes too
-eco_iter = $(if $(ROUTE_END_ITER_$(1)),end_iter $(ROUTE_END_ITER_$(1)))
+# and on as many threads: the detailed routing is most of a pass, and from a routed database it
+# routes the whole level again (E8: 30 minutes a pass on 8 threads, against about 11 in D16 on 14).
+eco_iter = $(strip $(if $(ROUTE_END_ITER_$(1)),end_iter $(ROUTE_END_ITER_$(1))) \
+	$(if $(ROUTE_THREADS_$(1)),route_threads $(ROUTE_THREADS_$(1))))
 eco_iter_env = $(if $(ROUTE_END_ITER_$(1)),DETAIL_ROUTE_END_ITER=$(ROUTE_END_ITER_$(1)))
+eco_threads = $(or $(ROUTE_THREADS_$(1)),$(NUM_THREADS))
+
+# ECO pass: level, pass, target stage. Each attempt is a fresh process. One whose detailed
+# routing stops on a pin without an access point (DRT-1231) names the pin's cell in
+# reports/<target>.access_retry.txt and fails; the next attempt clears the wires of the nets of
+# every cell named there ahead of detailed routing (flow/kendal_mcr/eco.tcl). At most five.
+define eco_stage
+	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
+	@rm -f $(BUILD)/$(1)/reports/$(3).access_retry.txt $(BUILD)/$(1)/logs/$(3).attempt*.log
+	@for attempt in 1 2 3 4 5; do \
+	  echo "ECO pass $(2) of $(1), attempt $$attempt"; \
+	  ECO_PASS=$(2) $(call eco_iter_env,$(1)) NUM_THREADS=$(call eco_threads,$(1)) LEVEL=$(1) \
+	    OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(if $(filter mcr_slice,$(1)),$(SLICE_SDC),$(TOP_SDC)) \
+	    $(OPENROAD) -no_init -no_splash -threads $(call eco_threads,$(1)) -exit flow/eco.tcl \
+	    > $(BUILD)/$(1)/logs/$(3).log 2>&1 && exit 0; \
+	  tail -20 $(BUILD)/$(1)/logs/$(3).log; \
+	  cp $(BUILD)/$(1)/logs/$(3).log $(BUILD)/$(1)/logs/$(3).attempt$$attempt.log; \
+	  [ "$$(cat $(BUILD)/$(1)/reports/$(3).access_retry.txt 2>/dev/null | wc -l)" -eq $$attempt ] || exit 1; \
+	done; echo "ECO pass $(2) of $(1): no access point after five attempts"; exit 1
+endef
 
 # ECO pass passed on unchanged: level, source stage, target stage
 define eco_copy
@@ -194,7 +217,7 @@ $(BUILD)/$(1)/.stamps/7_1_eco: FORCE $(BUILD)/$(1)/6_route.odb
 	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(strip $$(call eco_skipped,$(1),1) $$(call eco_iter,$(1))))
 
 $(BUILD)/$(1)/7_1_eco.odb: $(BUILD)/$(1)/.stamps/7_1_eco
-	$$(if $$(call eco_skipped,$(1),1),$$(call eco_copy,$(1),6_route,7_1_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_1_eco,ECO_PASS=1 $$(call eco_iter_env,$(1))))
+	$$(if $$(call eco_skipped,$(1),1),$$(call eco_copy,$(1),6_route,7_1_eco),$$(call eco_stage,$(1),1,7_1_eco))
 	@cat $(BUILD)/$(1)/reports/7_1_eco.summary.txt
 
 $(BUILD)/$(1)/.stamps/7_2_eco: FORCE $(BUILD)/$(1)/7_1_eco.odb
@@ -202,7 +225,7 @@ $(BUILD)/$(1)/.stamps/7_2_eco: FORCE $(BUILD)/$(1)/7_1_eco.odb
 	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(strip $$(call eco_skipped,$(1),2) $$(call eco_iter,$(1))))
 
 $(BUILD)/$(1)/7_2_eco.odb: $(BUILD)/$(1)/.stamps/7_2_eco
-	$$(if $$(call eco_skipped,$(1),2),$$(call eco_copy,$(1),7_1_eco,7_2_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_2_eco,ECO_PASS=2 $$(call eco_iter_env,$(1))))
+	$$(if $$(call eco_skipped,$(1),2),$$(call eco_copy,$(1),7_1_eco,7_2_eco),$$(call eco_stage,$(1),2,7_2_eco))
 	@cat $(BUILD)/$(1)/reports/7_2_eco.summary.txt
 
 $(BUILD)/$(1)/.stamps/7_eco: FORCE $(BUILD)/$(1)/7_2_eco.odb
@@ -210,7 +233,7 @@ $(BUILD)/$(1)/.stamps/7_eco: FORCE $(BUILD)/$(1)/7_2_eco.odb
 	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(strip $$(call eco_skipped,$(1),3) $$(call eco_iter,$(1))))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/.stamps/7_eco
-	$$(if $$(call eco_skipped,$(1),3),$$(call eco_copy,$(1),7_2_eco,7_eco),$$(call openroad_stage,$(1),flow/eco.tcl,7_eco,ECO_PASS=3 $$(call eco_iter_env,$(1))))
+	$$(if $$(call eco_skipped,$(1),3),$$(call eco_copy,$(1),7_2_eco,7_eco),$$(call eco_stage,$(1),3,7_eco))
 	@cat $(BUILD)/$(1)/reports/7_eco.summary.txt
 
 $(BUILD)/$(1)/.stamps/final: FORCE $(BUILD)/$(1)/7_eco.odb

@@ -13,42 +13,60 @@ if {$::hook_step eq "open"} {
   # was killed for memory (49 GB) in its sixth pass, the first "guides tiles" iteration.
   # A pin left without an access point (DRT-1231) stops detailed routing on a net that the pass
   # did not touch (run E7: g_slice\[3\].u_counters.access_index\[2\]_reg/SE, three minutes into
-  # the first pass). The wires of every net on that pin's cell then go too, and the routing runs
-  # again, at most five times.
+  # the first pass). The pass then names the pin's cell in reports/<target>.access_retry.txt and
+  # fails, and the next attempt, a fresh process (Makefile, eco_stage), clears the wires of every
+  # net on the cells named there before routing. Run E8 routed again within one session: the
+  # stopped router's markers stayed counted (882 at 10% of the first pass against E7's 441).
   if {[info commands detailed_route_stock] eq ""} {
     rename detailed_route detailed_route_stock
+    set ::access_cleared 0
     proc detailed_route {args} {
       if {[info exists ::env(DETAIL_ROUTE_END_ITER)]} {
         set args [concat -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) $args]
       }
       set block [ord::get_db_block]
-      for {set attempt 1} {1} {incr attempt} {
-        set route_log ""
-        if {![catch {tee -variable route_log [concat detailed_route_stock $args]} message]} {
-          return
-        }
-        if {$attempt >= 5 || ![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-          error "detailed routing failed (attempt $attempt): $message"
-        }
-        set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-        set inst [$block findInst $inst_name]
-        if {$inst eq "NULL"} {
-          set inst [$block findInst [string map {\\ {}} $inst_name]]
-        }
-        if {$inst eq "NULL"} {
-          error "detailed routing stopped on $pin_name, whose cell $inst_name is not in the database"
-        }
-        set cleared {}
-        foreach iterm [$inst getITerms] {
-          set net [$iterm getNet]
-          if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-            odb::dbWire_destroy [$net getWire]
-            lappend cleared [$net getName]
+      set retry_file $::out_dir/reports/$::target_db.access_retry.txt
+      if {!$::access_cleared && [file exists $retry_file]} {
+        set ::access_cleared 1
+        set f [open $retry_file r]
+        set cells [split [string trim [read $f]] \n]
+        close $f
+        foreach inst_name $cells {
+          set inst [$block findInst $inst_name]
+          if {$inst eq "NULL"} {
+            error "$retry_file names $inst_name, which is not in the database"
           }
+          set cleared {}
+          foreach iterm [$inst getITerms] {
+            set net [$iterm getNet]
+            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
+              odb::dbWire_destroy [$net getWire]
+              lappend cleared [$net getName]
+            }
+          }
+          puts "wires of [llength $cleared] nets of $inst_name cleared before routing: $cleared"
         }
-        puts "detailed routing stopped on $pin_name without an access point (attempt $attempt);\
-          routed again with the wires of [llength $cleared] nets of its cell cleared: $cleared"
       }
+      set route_log ""
+      if {![catch {tee -variable route_log [concat detailed_route_stock $args]} message]} {
+        return
+      }
+      if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
+        error "detailed routing failed: $message"
+      }
+      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        set inst [$block findInst [string map {\\ {}} $inst_name]]
+      }
+      if {$inst eq "NULL"} {
+        error "detailed routing stopped on $pin_name, whose cell $inst_name is not in the database"
+      }
+      set f [open $retry_file a]
+      puts $f [$inst getName]
+      close $f
+      error "detailed routing stopped on $pin_name without an access point; [$inst getName] is\
+        named in $retry_file for the next attempt"
     }
   }
 }
