@@ -230,18 +230,19 @@ $(BUILD)/$(1)/7_2_eco.odb: $(BUILD)/$(1)/.stamps/7_2_eco
 	$$(if $$(call eco_skipped,$(1),2),$$(call eco_copy,$(1),7_1_eco,7_2_eco),$$(call eco_stage,$(1),2,7_2_eco))
 	@cat $(BUILD)/$(1)/reports/7_2_eco.summary.txt
 
-# A level whose detailed routing is bounded takes the third slot for its routing tail
-# (flow/route_tail.tcl) on TAIL_THREADS_<level> threads.
+# A level with TAIL_THREADS_<level> set (one whose detailed routing is bounded) takes the third
+# slot for its routing tail (flow/route_tail.tcl) on that many threads; set it empty to leave
+# the tail out.
 $(BUILD)/$(1)/.stamps/7_eco: FORCE $(BUILD)/$(1)/7_2_eco.odb
-	$$(if $$(ROUTE_END_ITER_$(1)),$$(call stamp,$(BUILD)/$(1)/7_2_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl \
+	$$(if $$(TAIL_THREADS_$(1)),$$(call stamp,$(BUILD)/$(1)/7_2_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl \
 	  flow/route_tail.tcl $$(wildcard flow/$(1)/route_tail.tcl flow/$(1)/crossings.tcl),tail $$(TAIL_THREADS_$(1))), \
 	  $$(call stamp,$(BUILD)/$(1)/7_2_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
 	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(strip $$(call eco_skipped,$(1),3) $$(call eco_iter,$(1)))))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/.stamps/7_eco
-	$$(if $$(ROUTE_END_ITER_$(1)),$$(call openroad_stage,$(1),flow/route_tail.tcl,7_eco,,$$(TAIL_THREADS_$(1))),$$(if \
+	$$(if $$(TAIL_THREADS_$(1)),$$(call openroad_stage,$(1),flow/route_tail.tcl,7_eco,,$$(TAIL_THREADS_$(1))),$$(if \
 	  $$(call eco_skipped,$(1),3),$$(call eco_copy,$(1),7_2_eco,7_eco),$$(call eco_stage,$(1),3,7_eco)))
-	$$(if $$(ROUTE_END_ITER_$(1)),@grep "routing tail:" $(BUILD)/$(1)/logs/7_eco.log | tail -1)
+	$$(if $$(TAIL_THREADS_$(1)),@grep "routing tail:" $(BUILD)/$(1)/logs/7_eco.log | tail -1)
 	@cat $(BUILD)/$(1)/reports/7_eco.summary.txt
 
 $(BUILD)/$(1)/.stamps/final: FORCE $(BUILD)/$(1)/7_eco.odb

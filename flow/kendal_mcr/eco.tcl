@@ -17,6 +17,11 @@ if {$::hook_step eq "open"} {
   # fails, and the next attempt, a fresh process (Makefile, eco_stage), clears the wires of every
   # net on the cells named there before routing. Run E8 routed again within one session: the
   # stopped router's markers stayed counted (882 at 10% of the first pass against E7's 441).
+  # Run E9 (RL2) then stopped on another untouched pin in its third pass
+  # (g_slice\[4\].u_counters.count\[51\]_reg/SI, 40 minutes in), so the pass now routes from
+  # the guides alone, as the route stage does (D16 met no DRT-1231): every signal wire goes
+  # before the first detailed routing, and the guides stay. The router's passes rip every wire
+  # up on a routed database too (E8: 30 minutes for its first), so this costs no extra pass.
   if {[info commands detailed_route_stock] eq ""} {
     rename detailed_route detailed_route_stock
     set ::access_cleared 0
@@ -25,6 +30,16 @@ if {$::hook_step eq "open"} {
         set args [concat -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) $args]
       }
       set block [ord::get_db_block]
+      if {![info exists ::eco_wires_cleared]} {
+        set ::eco_wires_cleared 0
+        foreach net [$block getNets] {
+          if {![$net isSpecial] && [$net getWire] ne "NULL"} {
+            odb::dbWire_destroy [$net getWire]
+            incr ::eco_wires_cleared
+          }
+        }
+        puts "signal wires cleared before detailed routing, guides kept: $::eco_wires_cleared nets"
+      }
       set retry_file $::out_dir/reports/$::target_db.access_retry.txt
       if {!$::access_cleared && [file exists $retry_file]} {
         set ::access_cleared 1
