@@ -50,24 +50,25 @@ eco_iter = $(strip $(if $(ROUTE_END_ITER_$(1)),end_iter $(ROUTE_END_ITER_$(1))) 
 eco_iter_env = $(if $(ROUTE_END_ITER_$(1)),DETAIL_ROUTE_END_ITER=$(ROUTE_END_ITER_$(1)))
 eco_threads = $(or $(ROUTE_THREADS_$(1)),$(NUM_THREADS))
 
-# ECO pass: level, pass, target stage. Each attempt is a fresh process. One whose detailed
-# routing stops on a pin without an access point (DRT-1231) names the pin's cell in
-# reports/<target>.access_retry.txt and fails; the next attempt clears the wires of the nets of
-# every cell named there ahead of detailed routing (flow/kendal_mcr/eco.tcl). At most five.
-define eco_stage
+# A stage that routes a routed database: level, script, target stage, settings, threads. Each
+# attempt is a fresh process. One whose detailed routing stops on a pin without an access point
+# (DRT-1231) names the pin's cell in reports/<target>.access_retry.txt and fails; the next
+# attempt clears the wires of the nets of every cell named there before it routes
+# (flow/access_retry.tcl). At most five attempts, and none after a cell is named twice.
+define retry_stage
 	@mkdir -p $(BUILD)/$(1)/logs $(BUILD)/$(1)/reports
 	@rm -f $(BUILD)/$(1)/reports/$(3).access_retry.txt $(BUILD)/$(1)/logs/$(3).attempt*.log
 	@for attempt in 1 2 3 4 5; do \
-	  echo "ECO pass $(2) of $(1), attempt $$attempt"; \
-	  ECO_PASS=$(2) $(call eco_iter_env,$(1)) NUM_THREADS=$(call eco_threads,$(1)) LEVEL=$(1) \
-	    OUT_DIR=$(BUILD)/$(1) SDC_FILE=$(if $(filter mcr_slice,$(1)),$(SLICE_SDC),$(TOP_SDC)) \
-	    $(OPENROAD) -no_init -no_splash -threads $(call eco_threads,$(1)) -exit flow/eco.tcl \
-	    > $(BUILD)/$(1)/logs/$(3).log 2>&1 && exit 0; \
+	  echo "$(3) of $(1), attempt $$attempt"; \
+	  $(4) NUM_THREADS=$(5) LEVEL=$(1) OUT_DIR=$(BUILD)/$(1) \
+	    SDC_FILE=$(if $(filter mcr_slice,$(1)),$(SLICE_SDC),$(TOP_SDC)) \
+	    $(OPENROAD) -no_init -no_splash -threads $(5) -exit $(2) > $(BUILD)/$(1)/logs/$(3).log 2>&1 && exit 0; \
 	  tail -20 $(BUILD)/$(1)/logs/$(3).log; \
 	  cp $(BUILD)/$(1)/logs/$(3).log $(BUILD)/$(1)/logs/$(3).attempt$$attempt.log; \
 	  [ "$$(cat $(BUILD)/$(1)/reports/$(3).access_retry.txt 2>/dev/null | wc -l)" -eq $$attempt ] || exit 1; \
-	done; echo "ECO pass $(2) of $(1): no access point after five attempts"; exit 1
+	done; echo "$(3) of $(1): no access point after five attempts"; exit 1
 endef
+eco_stage = $(call retry_stage,$(1),flow/eco.tcl,$(3),ECO_PASS=$(2) $(call eco_iter_env,$(1)),$(call eco_threads,$(1)))
 
 # ECO pass passed on unchanged: level, source stage, target stage
 define eco_copy
@@ -240,7 +241,7 @@ $(BUILD)/$(1)/.stamps/7_eco: FORCE $(BUILD)/$(1)/7_2_eco.odb
 	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(strip $$(call eco_skipped,$(1),3) $$(call eco_iter,$(1)))))
 
 $(BUILD)/$(1)/7_eco.odb: $(BUILD)/$(1)/.stamps/7_eco
-	$$(if $$(TAIL_THREADS_$(1)),$$(call openroad_stage,$(1),flow/route_tail.tcl,7_eco,,$$(TAIL_THREADS_$(1))),$$(if \
+	$$(if $$(TAIL_THREADS_$(1)),$$(call retry_stage,$(1),flow/route_tail.tcl,7_eco,,$$(TAIL_THREADS_$(1))),$$(if \
 	  $$(call eco_skipped,$(1),3),$$(call eco_copy,$(1),7_2_eco,7_eco),$$(call eco_stage,$(1),3,7_eco)))
 	$$(if $$(TAIL_THREADS_$(1)),@grep "routing tail:" $(BUILD)/$(1)/logs/7_eco.log | tail -1)
 	@cat $(BUILD)/$(1)/reports/7_eco.summary.txt

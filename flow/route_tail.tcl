@@ -1,6 +1,7 @@
 # Routing tail of a level whose detailed routing is bounded (ROUTE_END_ITER_<level>): the
 # router's later passes on the routed ECO database (7_2_eco), on fewer threads than the bounded
-# passes (TAIL_THREADS_<level>), written as 7_eco.
+# passes (TAIL_THREADS_<level>), written as 7_eco. A pin without an access point stops it as it
+# stops an ECO pass (flow/access_retry.tcl), and the Makefile runs it again.
 #
 # Why: the top's router, left to its own end on 14 threads, was killed for memory (41 to 49 GB
 # on this 48 GB machine, runs D12 and D14) in its first "guides tiles" iteration, which comes
@@ -23,14 +24,17 @@ run_hook route_tail open
 # 0 DRC), follow guides. The costs double every seven steps, as offsets go round, the way the
 # router's own schedule raises them; guides are kept, so that crossings stay on M7.
 set tail_steps [expr {[info exists ::env(TAIL_STEPS)] ? $::env(TAIL_STEPS) : 42}]
+source flow/access_retry.tcl
+set retry_file $out_dir/reports/7_eco.access_retry.txt
 proc tail_step {settings} {
-  set step_log ""
-  tee -variable step_log [concat drt::step_dr $settings]
+  set step_log [route_or_note_access $::retry_file [concat drt::step_dr $settings]]
   set counts [regexp -all -inline {Number of violations = (\d+)} $step_log]
   return [expr {[llength $counts] ? [lindex $counts end] : ""}]
 }
 
-detailed_route -single_step_dr -output_drc $out_dir/reports/7_eco_drc.rpt -verbose 1
+clear_retry_cells $retry_file
+route_or_note_access $retry_file [list detailed_route -single_step_dr \
+  -output_drc $out_dir/reports/7_eco_drc.rpt -verbose 1]
 set markers [tail_step {7 0 8 8 32 8 0.95 3 true}]
 if {$markers eq ""} {
   error "the incremental step reported no marker count"

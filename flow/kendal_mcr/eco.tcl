@@ -11,20 +11,16 @@ if {$::hook_step eq "open"} {
 
   # Detailed routing bounded as in the route stage (DETAIL_ROUTE_END_ITER): run D12's router
   # was killed for memory (49 GB) in its sixth pass, the first "guides tiles" iteration.
-  # A pin left without an access point (DRT-1231) stops detailed routing on a net that the pass
-  # did not touch (run E7: g_slice\[3\].u_counters.access_index\[2\]_reg/SE, three minutes into
-  # the first pass). The pass then names the pin's cell in reports/<target>.access_retry.txt and
-  # fails, and the next attempt, a fresh process (Makefile, eco_stage), clears the wires of every
-  # net on the cells named there before routing. Run E8 routed again within one session: the
-  # stopped router's markers stayed counted (882 at 10% of the first pass against E7's 441).
-  # Run E9 (RL2) then stopped on another untouched pin in its third pass
-  # (g_slice\[4\].u_counters.count\[51\]_reg/SI, 40 minutes in), so the pass now routes from
-  # the guides alone, as the route stage does (D16 met no DRT-1231): every signal wire goes
-  # before the first detailed routing, and the guides stay. The router's passes rip every wire
-  # up on a routed database too (E8: 30 minutes for its first), so this costs no extra pass.
+  # A pin left without an access point (DRT-1231) stops the pass, and a fresh process routes
+  # again with that pin's cell's nets cleared (flow/access_retry.tcl).
+  # Run E9 (RL2) stopped so on two untouched pins, the second 40 minutes in, in its third pass,
+  # so the pass now routes from the guides alone, as the route stage does (D16 met no DRT-1231):
+  # every signal wire goes before the first detailed routing, and the guides stay. The router's
+  # passes rip every wire up on a routed database too (E8: 30 minutes for its first), so this
+  # costs no extra pass.
   if {[info commands detailed_route_stock] eq ""} {
+    source flow/access_retry.tcl
     rename detailed_route detailed_route_stock
-    set ::access_cleared 0
     proc detailed_route {args} {
       if {[info exists ::env(DETAIL_ROUTE_END_ITER)]} {
         set args [concat -droute_end_iter $::env(DETAIL_ROUTE_END_ITER) $args]
@@ -40,48 +36,8 @@ if {$::hook_step eq "open"} {
         }
         puts "signal wires cleared before detailed routing, guides kept: $::eco_wires_cleared nets"
       }
-      set retry_file $::out_dir/reports/$::target_db.access_retry.txt
-      if {!$::access_cleared && [file exists $retry_file]} {
-        set ::access_cleared 1
-        set f [open $retry_file r]
-        set cells [split [string trim [read $f]] \n]
-        close $f
-        foreach inst_name $cells {
-          set inst [$block findInst $inst_name]
-          if {$inst eq "NULL"} {
-            error "$retry_file names $inst_name, which is not in the database"
-          }
-          set cleared {}
-          foreach iterm [$inst getITerms] {
-            set net [$iterm getNet]
-            if {$net ne "NULL" && ![$net isSpecial] && [$net getWire] ne "NULL"} {
-              odb::dbWire_destroy [$net getWire]
-              lappend cleared [$net getName]
-            }
-          }
-          puts "wires of [llength $cleared] nets of $inst_name cleared before routing: $cleared"
-        }
-      }
-      set route_log ""
-      if {![catch {tee -variable route_log [concat detailed_route_stock $args]} message]} {
-        return
-      }
-      if {![regexp {Pin (\S+) does not have access point} $route_log -> pin_name]} {
-        error "detailed routing failed: $message"
-      }
-      set inst_name [string range $pin_name 0 [expr {[string last / $pin_name] - 1}]]
-      set inst [$block findInst $inst_name]
-      if {$inst eq "NULL"} {
-        set inst [$block findInst [string map {\\ {}} $inst_name]]
-      }
-      if {$inst eq "NULL"} {
-        error "detailed routing stopped on $pin_name, whose cell $inst_name is not in the database"
-      }
-      set f [open $retry_file a]
-      puts $f [$inst getName]
-      close $f
-      error "detailed routing stopped on $pin_name without an access point; [$inst getName] is\
-        named in $retry_file for the next attempt"
+      route_or_note_access $::out_dir/reports/$::target_db.access_retry.txt [concat detailed_route_stock $args]
+      return
     }
   }
 }
