@@ -207,11 +207,20 @@ write_timing_model -library_name ${level}_$view -cell_name $level $lib_file
 # missing from every input (run F5: hold 8 to 10 ps short at FF). Each check is rewritten
 # from this session's derated paths, with the input at time zero and no uncertainty, since
 # the top adds its own.
-set_input_delay 0 -clock clk [all_inputs -no_clocks]
+# An input whose SDC delay names a reference pin (the top's APB inputs, on apb_pclk) cannot
+# take a new delay in OpenSTA; it keeps the model's own checks, and the log lists it.
+set rewritten {}
+foreach port [all_inputs -no_clocks] {
+  if {[catch {set_input_delay 0 -clock clk $port}]} {
+    puts "input check kept as modelled: [get_full_name $port]"
+  } else {
+    lappend rewritten $port
+  }
+}
 set_clock_uncertainty 0 [get_clocks clk]
 set period [get_property [get_clocks clk] period]
 set derated {}
-foreach port [all_inputs -no_clocks] {
+foreach port $rewritten {
   set name [get_full_name $port]
   foreach edge {rise fall} {
     set path [find_timing_paths -${edge}_from $port -path_delay min]

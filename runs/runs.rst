@@ -43,7 +43,7 @@ F3  mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966     
 G6  kendal_mcr global route -5.7     -5.7       +7.1  0        \-     4,887      top_route.rst
 D7  kendal_mcr detail route +67.6    0          -26.2 0        7,362  4,887      top_route.rst
 F4  kendal_mcr final        -4.0     -5.2       -3.2  \-       7,362  4,887      top_route.rst
-T3  kendal_mcr sign-off     -4.0     \-         -3.2  \-       \-     \-         signoff_kendal_mcr.txt
+T3  kendal_mcr sign-off     -4.0     \-         -3.2  \-       \-     \-         signoff_kendal_mcr_T3.txt
 P9  kendal_mcr placement    +7.1     0          -21.8 \-       \-     4,245      top_route.rst
 C6  kendal_mcr clock tree   -24.2    -443.0     +15.7 \-       \-     4,886      top_route.rst
 G7a kendal_mcr global route -59.7    \-         +10.6 0        \-     \-         top_route.rst

@@ -440,3 +440,69 @@ None of the trials meets 15 ps, and none is taken into the flow: CT8's
 clock gates and the chains' step; a fix needs the gated subtrees balanced
 together (one tree for each group's gates, or the gates' outputs timed as
 sinks) and a trim element that does not load the column's branch.
+
+The ECO pass's access points and the routing tail (E9, E10, RT1)
+-----------------------------------------------------------------
+
+These runs are stages of RL2 (``runs/release.rst``), the release build
+resumed in RL1's clone on D16's routed database.
+
+E9 ran the top's first ECO pass with the retry as a fresh process: the pass
+names the cell of a pin left without an access point in its retry file and
+fails, and the Makefile runs it again, which clears the wires of that cell's
+nets before routing (``flow/access_retry.tcl``). Attempt 1 stopped where E7
+had, 10% into the first pass; attempt 2 cleared the five nets of
+``g_slice[3].u_counters.access_index[2]_reg`` and went past it with the same
+count at that point (441, where E8's retry in one session had read 882), then
+routed its first two passes (1,901 and 776 markers, 21.3 and 17.7 minutes on
+14 threads) and stopped 30% into the third on another pin that no change had
+touched::
+
+    [ERROR DRT-1231] Pin g_slice\[4\].u_counters.count\[51\]_reg/SI does not have access point
+
+The router's passes on a routed database rip every wire up (E8 and E9 took as
+long a pass as D16 from guides), so the pass now clears every signal wire
+before its detailed routing and keeps the guides, as the route stage routes
+(D16 met no DRT-1231). Attempt 3 was stopped.
+
+E10 is that pass: 38,405 nets' wires cleared, the repair as in E7 (-29.4 ps,
+hold +5.1 ps), then four passes on 14 threads with 14,729, 1,924, 1,398 and 55
+markers in 44.1 minutes (peak 21.0 GB), no DRT-1231, and all 943 crossings on
+M7 over their rows (worst length ratio 1.75). Read fresh: -26.8 ps
+(TNS -50.9 ps) at SS, hold +3.3 ps at FF, 35,183 cells.
+
+RT1 is the routing tail (``flow/route_tail.tcl``) on E10's database, on six
+threads, in single steps of the router (``detailed_route -single_step_dr``
+and ``drt::step_dr``): a trial on a small block first showed that
+``set_thread_count`` between steps does not change the router's threads, and
+that steps in the DRC mode do nothing until a step has found the markers. Its
+steps:
+
+===== ============================== ======== ========= =========
+step  mode                           markers  minutes   peak (GB)
+===== ============================== ======== ========= =========
+0     incremental, offset 0          708      30.9      16.5
+1     DRC, offset -1                 32       36.5      17.3
+2     DRC, offset -2, guides tiles   0        13.3      36.6
+===== ============================== ======== ========= =========
+
+The incremental step did not only find E10's 55 markers: it routed again
+and left 708, which the first DRC step brought to 32. The second was the
+router's guides-tiles iteration, which on 14 threads had been killed at 41 to
+49 GB (D12, D14); on six it peaked at 36.6 GB and left no marker. The
+crossing check then read all 943 crossings on M7 (worst ratio 1.74), and the
+antenna check found nothing (the kit has no rules). Read fresh: -27.1 ps
+(TNS -57.4 ps) at SS, hold +3.5 ps at FF. This is the router's own end with
+no marker, reached for the first time at the top; the tail took 85 minutes
+with its extraction.
+
+T6, the top's sign-off on F7 (the final stage on RT1), passed routing, DRC and
+LVS for the first time (those three checks failed only on their pending rows,
+which nothing failed under any more, and the rows were removed). What stays
+open: setup -23.8 ps at SS on the input ``desc_credit[0]`` into slice 0 and
+-8.0 ps on eight south-row descriptor outputs (R10), 11 pins over the slew
+limit, port skew 47.5 ps against 47.15 ps on one reset-gate register, and the
+IR drop's ``tool:`` row (3.24% and 2.62% at the slices' single nodes). The
+top had one ECO pass, whose repair runs before its route; no repair ran on
+E10's or RT1's routed database, and a second pass (ECO_PASSES_kendal_mcr=2,
+with a second tail) was not run for want of time.

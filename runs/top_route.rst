@@ -364,7 +364,7 @@ T3: the top's sign-off run on F4
 
 T3 is ``signoff run signoff/kendal_mcr.toml --record`` on F4, with the slice's
 views written from its final database and the slice's own run F3 beside it
-(excerpt in ``runs/signoff_kendal_mcr.txt``). It passed 20 checks, among them
+(excerpt in ``runs/signoff_kendal_mcr_T3.txt``). It passed 20 checks, among them
 equiv and crossings, which T2 had failed: the scan entry flops now stand in
 the RTL, and the crossing entry names the core reset's assertion stage. Its
 failures against T2's:
