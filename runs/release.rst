@@ -166,3 +166,52 @@ had stopped. Its count at 10% of that pass read 882 markers, twice E7's 441,
 which suggests the stopped attempt's markers stay in the router's count; the
 pass had not ended when this was written, so whether the retry yields a clean
 database is not known.
+
+RL2: the release build resumed
+------------------------------
+
+RL2 is ``make signoff`` started again at 07:19 in RL1's clone, pulled to
+commit b3cc8c8, with RL1's build folder and the pinned settings. Each stage
+whose inputs' content was unchanged kept RL1's result (the slice to GDS and
+views, the top to D16); the top's ECO pass, its new routing tail, final stage
+and GDS ran, then both sign-off runs and every project check. The commits
+between RL1 and RL2 changed the top's ECO and tail only
+(``flow/kendal_mcr/eco.tcl``, ``flow/route_tail.tcl``,
+``flow/access_retry.tcl``, the Makefile's ``retry_stage``); the slice's stamps
+are unchanged. Two earlier starts of RL2 were stopped by hand: the first
+during E9 (the ECO pass retrying on DRT-1231 in fresh processes, stopped in
+its third attempt), the second two minutes in, to add the retry to the tail.
+The runs are recorded in ``runs/top_closure.rst`` (E9, E10, RT1) and
+``runs/runs.rst``.
+
+RL2's summary (excerpt in ``runs/release_summary.txt``): 12 steps passed and
+3 failed.
+
+* ``build_top`` passed in 7,984 s: E10 (ECO pass, 55 markers after four
+  passes on 14 threads), RT1 (routing tail on six threads, no marker), the
+  final stage F7 (-27.1 ps, hold +3.5 ps before fill) and its GDS.
+* ``signoff_slice`` (S7): SIGNOFF PASS, 27 checks, as S6.
+* ``signoff_top`` (T6, 52 minutes on eight jobs): SIGNOFF FAIL, 21 checks
+  passed. Routing, DRC and LVS passed every item and failed only because their
+  pending rows had nothing under them any more; those rows are removed.
+  Open: setup -23.8 ps at SS (2 endpoints, ``desc_credit[0]`` into slice 0),
+  output setup -8.0 ps (8 of 1,213 port endpoints), 11 pins over the slew
+  limit, port skew 47.5 ps against 47.15 ps (one register), and the IR drop's
+  ``tool:`` row (3.24% and 2.62%). Hold +3.1 ps passed, latency 6 cycles on
+  the RTL and the gate-level netlist, SLVT 2.5%.
+* ``flat_timing`` (FL2) failed: flat setup -21.3 ps at SS (``desc_oif[147]``
+  and the south-row descriptor outputs) and hold -2.1 ps at FF on
+  ``g_slice[6].scan_in_stage[3]_reg/SI`` (-1.5 ps in shift mode), where the
+  top on the slice's views reads -26.1 ps and +3.2 ps: inside the block, flat
+  hold reads about 5 ps worse than the views.
+* ``ir_sum`` failed on the sign-off report's one-node figures (3.89% and
+  3.26%); ``ir_spread`` passed (1.50% on VDD, 1.81% on VSS), which with the
+  slice's own 0.65% and 0.63% sums to 2.15% and 2.44%, within 3%.
+* The scan shift of both levels (34 chains at the top), four-state, Vt,
+  floorplan of both levels, channels and the withdrawn shape on 28 files of
+  both levels (``runs/withdrawn_shape.txt``) passed.
+
+The slice's release bars (S8) ran from the project's root beside the locked
+limits on the same F6: SIGNOFF PASS with 29 checks, the lock and record
+among them (``runs/signoff_mcr_slice_release.txt``). The top's release bars
+were not run, since items stay open on it.

@@ -89,6 +89,14 @@ D16 kendal_mcr detail route -37.5    -185.1     -2.1  0        70     4,867     
 E7  kendal_mcr ECO pass 1   -29.4    -53.6      +5.1  \-       \-     \-         release.rst
 RL1 both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
 E8  kendal_mcr ECO pass 1   -29.4    -53.6      +5.1  \-       \-     \-         release.rst
+E9  kendal_mcr ECO pass 1   -29.4    -53.6      +5.1  \-       \-     \-         top_closure.rst
+E10 kendal_mcr ECO pass 1   -26.8    -50.9      +3.3  \-       55     4,872      top_closure.rst
+RT1 kendal_mcr route tail   -27.1    -57.4      +3.5  \-       0      4,872      top_closure.rst
+S7  mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      release.rst
+S8  mcr_slice  release bars +8.49    0          +3.62 \-       0      3,960      signoff_mcr_slice_release.txt
+T6  kendal_mcr sign-off     -23.8    \-         +3.1  \-       0      4,872      signoff_kendal_mcr.txt
+FL2 both       flat timing  -21.3    \-         -2.1  \-       \-     \-         release.rst
+RL2 both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
 CT4 kendal_mcr clock tree   -44.1    -627.8     +15.1 \-       \-     4,825      top_closure.rst
 CT5 kendal_mcr clock tree   -44.1    -690.2     +15.3 \-       \-     4,818      top_closure.rst
 CT8 kendal_mcr clock tree   -45.5    -899.4     +13.4 \-       \-     4,826      top_closure.rst
@@ -215,3 +223,17 @@ route stopped on DRT-1231 and wrote no database, and E8 (the same pass with a
 retry on that error, run outside the build) had not ended when this was
 written. RL1's row is the release build as a whole: 6 steps passed and 9
 failed, every failure after the top's build for want of its final database.
+
+E9 to RL2 are RL2, ``make signoff`` resumed in RL1's clone at commit b3cc8c8
+(``runs/release.rst``). E9's figures are its repair's, before a detailed route
+that stopped on DRT-1231 in its third pass; E10 routed from the guides alone
+after clearing every signal wire (55 markers after the pinned four passes);
+RT1 is the routing tail on six threads, which ended with no marker, and its
+database went into the final stage (F7). S7 is the slice's sign-off run in
+RL2 on F6 (SIGNOFF PASS, as S6), S8 the slice's release bars run from the
+project's root (SIGNOFF PASS, 29 checks, the lock among them). T6 is the
+top's sign-off on F7 (SIGNOFF FAIL only on three pending rows that nothing
+failed under any more: routing, DRC and LVS passed); its DRC column is RT1's
+router count. FL2 is the project's flat timing on F6 and F7 (hold -2.1 ps at
+FF on a scan entry flop's scan input). RL2's row is the release as a whole.
+
