@@ -223,6 +223,8 @@ final slice netlist in every slice, RTL top F3, gate level 40 of 48    110,261  
 final top netlist of F5, RTL slices         T4, gate level 40 of 48    119,285      6
 RTL                                         S6, bench      10 of 12    29,999       6
 final slice netlist in every slice, RTL top S6, gate level 40 of 48    119,285      6
+RTL                                         T6, bench      10 of 12    29,999       6
+final top netlist of F7, RTL slices         T6, gate level 40 of 48    119,285      6
 =========================================== ============== =========== ============ =========
 
 Every run that prints the figure prints 6, with no spread, and every run
@@ -232,8 +234,10 @@ any netlist, the RTL included, because neither has an uncontended forward to
 time. F3's bench predates the checks that runs B1 and B2 added, which is why
 its ``fence`` and ``rpf`` runs count fewer forwards than T4's and S6's. S6 is
 the slice's sign-off run on F6, the final slice of the release build RL1, whose
-synthesized netlist also gave 6 in 40 of 48 runs. Note that no run
-simulates the two final netlists together. T4's gate-level runs take the slices
+synthesized netlist also gave 6 in 40 of 48 runs; S7 repeated it in RL2.
+T6 is the top's sign-off run on F7, the final top of the release build RL2.
+Note that no run
+simulates the two final netlists together. T4's and T6's gate-level runs take the slices
 from the RTL, as ``signoff/kendal_mcr.toml`` models ``mcr_slice``, and F3's take
 the top from the RTL.
 
@@ -257,9 +261,9 @@ project's withdrawn-shape check (``scripts/check_withdrawn_shape.py``) then
 reads the netlists, DEF files and databases of both levels and fails if any of
 them names ``fakeram_256x128``.
 
-On the final build it passed on all nine files that it reads: the slice's
-synthesized and final netlists, its DEF and database (run F3) and the netlist
-of its views, and the top's synthesized and final netlists, DEF and database
-(run F5, signed off as T4). The excerpt is ``runs/withdrawn_shape.txt``. The
-check reads no LEF, Liberty, SPEF or GDS, so the slice's abstract and timing
-views and the two GDS files were not checked by it.
+On the release build RL2 it passed on all 28 files that it reads: every
+stage database of both levels, the synthesized and final netlists and DEF of
+each, and the netlists of both levels' views (slice F6, top F7). The excerpt
+is ``runs/withdrawn_shape.txt``. The check reads no LEF, Liberty, SPEF or
+GDS, so the abstracts and timing views and the two GDS files were not checked
+by it.

@@ -210,9 +210,11 @@ write_timing_model -library_name ${level}_$view -cell_name $level $lib_file
 # An input whose SDC delay names a reference pin (the top's APB inputs, on apb_pclk) cannot
 # take a new delay in OpenSTA; it keeps the model's own checks, and the log lists it.
 set rewritten {}
+set modelled {}
 foreach port [all_inputs -no_clocks] {
   if {[catch {set_input_delay 0 -clock clk $port}]} {
     puts "input check kept as modelled: [get_full_name $port]"
+    dict set modelled [get_full_name $port] 1
   } else {
     lappend rewritten $port
   }
@@ -248,7 +250,8 @@ foreach line $lines {
     set check ""
   } elseif {[regexp {timing_type : (\w+);} $line -> check]} {
   } elseif {[regexp {(rise|fall)_constraint\(scalar\)} $line -> edge]} {
-  } elseif {$check in {setup_rising hold_rising} && [regexp {^(\s*values\(")[-0-9.]+("\);)$} $line -> head tail]} {
+  } elseif {$check in {setup_rising hold_rising} && ![dict exists $modelled $pin] &&
+            [regexp {^(\s*values\(")[-0-9.]+("\);)$} $line -> head tail]} {
     incr checks
     if {[dict exists $derated $pin $check $edge]} {
       set line [format "%s%.5f%s" $head [dict get $derated $pin $check $edge] $tail]
@@ -263,7 +266,7 @@ if {$rewritten != $checks} {
 set model [open $lib_file w]
 puts -nonewline $model [join $kept \n]
 close $model
-puts "checks rewritten with derates: $rewritten"
+puts "checks rewritten with derates: $rewritten; inputs whose checks stay as modelled: [dict size $modelled]"
 
 # A placed level has no clock tree yet, and the model's clock-tree-path arcs then carry only
 # the clock gates' delay. With ideal clocks at the top, the timer subtracts that latency
