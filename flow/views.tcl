@@ -244,6 +244,7 @@ set check ""
 set edge ""
 set checks 0
 set rewritten 0
+set unrewritten {}
 set kept {}
 foreach line $lines {
   if {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
@@ -256,17 +257,25 @@ foreach line $lines {
     if {[dict exists $derated $pin $check $edge]} {
       set line [format "%s%.5f%s" $head [dict get $derated $pin $check $edge] $tail]
       incr rewritten
+    } else {
+      dict set unrewritten $pin 1
     }
   }
   lappend kept $line
 }
-if {$rewritten != $checks} {
+# A check with no derated figure (an input that no single path leaves, such as the top's
+# resets, timed by set_max_delay alone) keeps the model's figure, and the log lists its input;
+# a model with no check rewritten stops the stage.
+foreach pin [dict keys $unrewritten] {
+  puts "check kept as modelled, no derated path: $pin"
+}
+if {$rewritten == 0} {
   error "derated figures for $rewritten of the model's $checks check values"
 }
 set model [open $lib_file w]
 puts -nonewline $model [join $kept \n]
 close $model
-puts "checks rewritten with derates: $rewritten; inputs whose checks stay as modelled: [dict size $modelled]"
+puts "checks rewritten with derates: $rewritten of $checks; inputs whose checks stay as modelled: [dict size $modelled] with a reference pin, [dict size $unrewritten] with no derated path"
 
 # A placed level has no clock tree yet, and the model's clock-tree-path arcs then carry only
 # the clock gates' delay. With ideal clocks at the top, the timer subtracts that latency
