@@ -395,4 +395,6 @@ project's flat timing across the hierarchy (FL2: -21.3 ps setup at SS,
 -2.1 ps hold at FF on ``g_slice[6].scan_in_stage[3]_reg/SI``). The top's
 views are written with the APB inputs' checks as the timing model gives
 them, without the derated rewrite that the other inputs get, since their
-input delays name a reference pin (``flow/views.tcl``).
+input delays name a reference pin, and with ``scan_en`` and ``test_mode``'s
+checks as modelled, since no single path leaves them in the functional mode
+(``flow/views.tcl``; 3,796 of 3,804 check values rewritten at SS).

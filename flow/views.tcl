@@ -263,9 +263,9 @@ foreach line $lines {
   }
   lappend kept $line
 }
-# A check with no derated figure (an input that no single path leaves, such as the top's
-# resets, timed by set_max_delay alone) keeps the model's figure, and the log lists its input;
-# a model with no check rewritten stops the stage.
+# A check with no derated figure (an input that no single path leaves in this mode: the top's
+# scan_en and test_mode, F7's views) keeps the model's figure, and the log lists its input; a
+# model with no check rewritten stops the stage.
 foreach pin [dict keys $unrewritten] {
   puts "check kept as modelled, no derated path: $pin"
 }
