@@ -215,3 +215,19 @@ The slice's release bars (S8) ran from the project's root beside the locked
 limits on the same F6: SIGNOFF PASS with 29 checks, the lock and record
 among them (``runs/signoff_mcr_slice_release.txt``). The top's release bars
 were not run, since items stay open on it.
+
+Hand-off views (HO1)
+--------------------
+
+``make handoff`` in RL2's clone, after RL2, wrote every view of both levels
+into ``build/handoff/``: for ``mcr_slice`` the final database and GDS, the
+abstract, the netlist, Liberty and SPEF at SS, TT and FF and both SDC files
+(copied from F6's views); for ``kendal_mcr`` the same from F7, its abstract
+and netlist by ``flow/handoff.tcl`` and each corner's Liberty and SPEF in an
+OpenROAD session of its own from the SDC without its driving cell. Its first
+two starts stopped on the top's APB inputs, whose input delays name a
+reference pin, which OpenSTA cannot replace for the derated rewrite of the
+model's checks; those inputs, and ``scan_en`` and ``test_mode`` (no single
+path in the functional mode), now keep the model's checks, and the log lists
+them (3,796 of 3,804 check values rewritten at SS). The views were not read
+back by a top-level timing run here.

@@ -97,6 +97,7 @@ S8  mcr_slice  release bars +8.49    0          +3.62 \-       0      3,960     
 T6  kendal_mcr sign-off     -23.8    \-         +3.1  \-       0      4,872      signoff_kendal_mcr.txt
 FL2 both       flat timing  -21.3    \-         -2.1  \-       \-     \-         release.rst
 RL2 both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
+HO1 both       hand-off     \-       \-         \-    \-       \-     \-         release.rst
 CT4 kendal_mcr clock tree   -44.1    -627.8     +15.1 \-       \-     4,825      top_closure.rst
 CT5 kendal_mcr clock tree   -44.1    -690.2     +15.3 \-       \-     4,818      top_closure.rst
 CT8 kendal_mcr clock tree   -45.5    -899.4     +13.4 \-       \-     4,826      top_closure.rst
@@ -235,5 +236,4 @@ project's root (SIGNOFF PASS, 29 checks, the lock among them). T6 is the
 top's sign-off on F7 (SIGNOFF FAIL only on three pending rows that nothing
 failed under any more: routing, DRC and LVS passed); its DRC column is RT1's
 router count. FL2 is the project's flat timing on F6 and F7 (hold -2.1 ps at
-FF on a scan entry flop's scan input). RL2's row is the release as a whole.
-
+FF on a scan entry flop's scan input). RL2's row is the release as a whole. HO1 is ``make handoff`` after RL2 in the same clone.

@@ -92,6 +92,12 @@ open on the top, each row in `signoff/pending`:
   scan entry flop's scan input, about 5 ps worse inside the block than the
   views read; and the IR sum on the one-node figures.
 
+`make handoff` wrote the views of both levels from F6 and F7 (HO1,
+`runs/release.rst`). Release 1.0 is not cut: the top is not signed off, and
+no single `make signoff` from a clean checkout has run through: RL1 (a clean
+clone of 8658a47) stopped at the top's ECO pass, and RL2 resumed it in the
+same clone at b3cc8c8 with the fixes to that pass and the routing tail.
+
 The fixes that got the top here, read from T4 and the later runs, are in
 `runs/top_closure.rst`: the slice's abstract covers the outline on M1 to M6
 with the obstruction's design-rule width stated (A1), the top's M7 straps are
