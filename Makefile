@@ -38,8 +38,9 @@ SLICE_HANDOFF := $(SLICE_VIEWS) $(foreach corner,SS TT FF,$(SLICE)/views/mcr_sli
 # ECO_PASSES_<level> bounds one level: the slice's sign-off (run F1) came after two passes.
 ECO_PASSES ?= 3
 ECO_PASSES_mcr_slice ?= 2
-# The top's build of run F6 had one ECO pass.
-ECO_PASSES_kendal_mcr ?= 1
+# The top's builds of runs F6 and F7 had one ECO pass; the second (run E11) makes the edits
+# that T6's paths asked for (flow/kendal_mcr/eco.tcl) and repairs with its margins.
+ECO_PASSES_kendal_mcr ?= 2
 eco_bound = $(or $(ECO_PASSES_$(1)),$(ECO_PASSES))
 eco_skipped = $(shell [ $(2) -gt $(call eco_bound,$(1)) ] && echo skipped)
 # A level whose detailed routing is bounded (ROUTE_END_ITER_<level>) is bounded so in its ECO passes too
