@@ -1,0 +1,84 @@
+# kendal_mcr final-stage steps
+
+# Hold by Vt on the capture clock
+# The routed database can keep a hold miss that the last ECO pass's repair had cleared before
+# its route: run E11 repaired hold to +7.4 ps and read -5.0 ps at FF once routed, on one scan
+# input (u_broadcast.g_column[2].upstream_op[1]_reg/SI), launched from the region group
+# clk_region_0_south_1 and captured 57 ps later from clk_region_0_south_2. A swap between the
+# kit's LVT and SLVT flavours keeps a cell's outline and pins, so it needs no routing: the
+# buffers on the capture clock path, from the leaf up, are swapped to SLVT one at a time, the
+# earlier capture taking the miss away, until hold at FF reaches the target. A swap that would
+# lower the setup WNS at SS by more than 0.1 ps, or leave hold no better, is undone, and the stage stops when no
+# buffer is left to swap. Timing is read from the tail's parasitics, which a swap leaves valid.
+if {$::hook_step eq "open"} {
+  set hold_target 3
+  set swap_limit 24
+  foreach corner {SS FF} {
+    read_spef -corner $corner $out_dir/7_eco.spef
+  }
+  set ::free_test_pins 0
+  read_sdc $sdc_file
+  set_propagated_clock [all_clocks]
+  set db [ord::get_db]
+  set block [ord::get_db_block]
+  set setup_start [sta::worst_slack_scene SS max]
+  set hold_start [sta::worst_slack_scene FF min]
+  puts [format "hold by Vt: setup %.2f ps at SS, hold %.2f ps at FF before" \
+    [expr {1e12 * $setup_start}] [expr {1e12 * $hold_start}]]
+  set swaps 0
+  set tried {}
+  while {[sta::worst_slack_scene FF min] < 1e-12 * $hold_target && $swaps < $swap_limit} {
+    set path [lindex [find_timing_paths -path_delay min -corner FF -sort_by_slack] 0]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set owner [string range $endpoint 0 [expr {[string last / $endpoint] - 1}]]
+    set clock_pin [get_pins -quiet $owner/CLK]
+    if {$clock_pin eq ""} {
+      set clock_pin [get_pins -quiet $owner/clk]
+    }
+    if {$clock_pin eq ""} {
+      puts "hold by Vt: $endpoint has no clock pin named CLK or clk; stopped"
+      break
+    }
+    # The capture clock path's cells, leaf first, that have an SLVT twin of the same outline
+    set candidates {}
+    set net [get_nets -of_objects $clock_pin]
+    while {$net ne ""} {
+      set driver [lindex [get_pins -quiet -of_objects $net -filter "direction==output"] 0]
+      if {$driver eq ""} {
+        break
+      }
+      set name [get_full_name [get_cells -of_objects $driver]]
+      set inst [$block findInst $name]
+      set master [$inst getMaster]
+      set twin [$db findMaster [regsub {_L$} [$master getName] _SL]]
+      if {[string match *_L [$master getName]] && $twin ne "NULL" && [$twin getWidth] == [$master getWidth] &&
+          [$twin getHeight] == [$master getHeight] && ![dict exists $tried $name]} {
+        lappend candidates $inst
+      }
+      set input [lindex [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"] 0]
+      set net [expr {$input eq "" ? "" : [get_nets -quiet -of_objects $input]}]
+    }
+    if {![llength $candidates]} {
+      puts "hold by Vt: no LVT cell left on the capture clock path of $endpoint; stopped"
+      break
+    }
+    set inst [lindex $candidates 0]
+    set old [$inst getMaster]
+    set hold_before [sta::worst_slack_scene FF min]
+    dict set tried [$inst getName] 1
+    $inst swapMaster [$db findMaster [regsub {_L$} [$old getName] _SL]]
+    set setup [sta::worst_slack_scene SS max]
+    set hold [sta::worst_slack_scene FF min]
+    if {$setup < $setup_start - 1e-13 || $hold <= $hold_before} {
+      $inst swapMaster $old
+      puts [format "hold by Vt: %s to SLVT undone (setup %.2f ps, hold %.2f ps)" [$inst getName] \
+        [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
+      continue
+    }
+    incr swaps
+    puts [format "hold by Vt: %s to SLVT for %s: setup %.2f ps at SS, hold %.2f ps at FF" [$inst getName] \
+      $endpoint [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
+  }
+  puts [format "hold by Vt: %d cells swapped; setup %.2f ps at SS, hold %.2f ps at FF after" $swaps \
+    [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::worst_slack_scene FF min]}]]
+}
