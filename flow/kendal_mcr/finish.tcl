@@ -10,7 +10,15 @@
 # earlier capture taking the miss away, until hold at FF reaches the target. A swap that would
 # lower the setup WNS at SS by more than 0.1 ps, or leave hold no better, is undone, and the stage stops when no
 # buffer is left to swap. Timing is read from the tail's parasitics, which a swap leaves valid.
+#
+# Setup by Vt on the data path
+# The routing tail can lengthen a path that the ECO pass had left passing: RT2 took the
+# output desc_oif[322] from +2.0 to -4.9 ps at SS (a south-row crossing to the north edge).
+# The same swap, on the worst setup path's own cells from the endpoint back, runs first, until
+# setup at SS reaches its target; a swap that would take hold at FF below its target (or below
+# where it stood, if lower) or leave setup no better is undone.
 if {$::hook_step eq "open"} {
+  set setup_target 2
   set hold_target 3
   set swap_limit 24
   foreach corner {SS FF} {
@@ -21,6 +29,64 @@ if {$::hook_step eq "open"} {
   set_propagated_clock [all_clocks]
   set db [ord::get_db]
   set block [ord::get_db_block]
+
+  proc slvt_twin {inst} {
+    set master [$inst getMaster]
+    if {![string match *_L [$master getName]]} {
+      return NULL
+    }
+    set twin [[ord::get_db] findMaster [regsub {_L$} [$master getName] _SL]]
+    if {$twin eq "NULL" || [$twin getWidth] != [$master getWidth] || [$twin getHeight] != [$master getHeight]} {
+      return NULL
+    }
+    return $twin
+  }
+
+  set setup_start [sta::worst_slack_scene SS max]
+  set hold_floor [expr {min([sta::worst_slack_scene FF min], 1e-12 * $hold_target)}]
+  puts [format "setup by Vt: setup %.2f ps at SS, hold %.2f ps at FF before" \
+    [expr {1e12 * $setup_start}] [expr {1e12 * [sta::worst_slack_scene FF min]}]]
+  set swaps 0
+  set tried {}
+  while {[sta::worst_slack_scene SS max] < 1e-12 * $setup_target && $swaps < $swap_limit} {
+    set path [lindex [find_timing_paths -path_delay max -corner SS -sort_by_slack] 0]
+    set endpoint [get_full_name [get_property $path endpoint]]
+    set candidates {}
+    foreach point [lreverse [get_property $path points]] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set inst [$block findInst [get_full_name $cell]]
+      if {$inst ne "NULL" && [slvt_twin $inst] ne "NULL" && ![dict exists $tried [$inst getName]]} {
+        lappend candidates $inst
+      }
+    }
+    if {![llength $candidates]} {
+      puts "setup by Vt: no LVT cell left on the path to $endpoint; stopped"
+      break
+    }
+    set inst [lindex $candidates 0]
+    set old [$inst getMaster]
+    set setup_before [sta::worst_slack_scene SS max]
+    dict set tried [$inst getName] 1
+    $inst swapMaster [slvt_twin $inst]
+    set setup [sta::worst_slack_scene SS max]
+    set hold [sta::worst_slack_scene FF min]
+    if {$hold < $hold_floor || $setup <= $setup_before} {
+      $inst swapMaster $old
+      puts [format "setup by Vt: %s to SLVT undone (setup %.2f ps, hold %.2f ps)" [$inst getName] \
+        [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
+      continue
+    }
+    incr swaps
+    puts [format "setup by Vt: %s to SLVT for %s: setup %.2f ps at SS, hold %.2f ps at FF" [$inst getName] \
+      $endpoint [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
+  }
+  puts [format "setup by Vt: %d cells swapped; setup %.2f ps at SS, hold %.2f ps at FF after" $swaps \
+    [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::worst_slack_scene FF min]}]]
+
   set setup_start [sta::worst_slack_scene SS max]
   set hold_start [sta::worst_slack_scene FF min]
   puts [format "hold by Vt: setup %.2f ps at SS, hold %.2f ps at FF before" \
@@ -49,10 +115,7 @@ if {$::hook_step eq "open"} {
       }
       set name [get_full_name [get_cells -of_objects $driver]]
       set inst [$block findInst $name]
-      set master [$inst getMaster]
-      set twin [$db findMaster [regsub {_L$} [$master getName] _SL]]
-      if {[string match *_L [$master getName]] && $twin ne "NULL" && [$twin getWidth] == [$master getWidth] &&
-          [$twin getHeight] == [$master getHeight] && ![dict exists $tried $name]} {
+      if {[slvt_twin $inst] ne "NULL" && ![dict exists $tried $name]} {
         lappend candidates $inst
       }
       set input [lindex [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"] 0]
@@ -66,7 +129,7 @@ if {$::hook_step eq "open"} {
     set old [$inst getMaster]
     set hold_before [sta::worst_slack_scene FF min]
     dict set tried [$inst getName] 1
-    $inst swapMaster [$db findMaster [regsub {_L$} [$old getName] _SL]]
+    $inst swapMaster [slvt_twin $inst]
     set setup [sta::worst_slack_scene SS max]
     set hold [sta::worst_slack_scene FF min]
     if {$setup < $setup_start - 1e-13 || $hold <= $hold_before} {
