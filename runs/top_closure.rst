@@ -506,3 +506,64 @@ IR drop's ``tool:`` row (3.24% and 2.62% at the slices' single nodes). The
 top had one ECO pass, whose repair runs before its route; no repair ran on
 E10's or RT1's routed database, and a second pass (ECO_PASSES_kendal_mcr=2,
 with a second tail) was not run for want of time.
+
+The second ECO pass, its tail and the final stage's Vt swaps (E11, RT2, F8)
+----------------------------------------------------------------------------
+
+T6's paths gave the causes. The input ``desc_credit[0]`` had no buffer at its
+pin: the port's own driver (the SDC's BUFx4) drove 127 um of M7 over the north
+row, 36.4 fF, with 160.8 ps of slew at the far end and 85.1 ps of delay. The
+port-skew miss was slice 0's north port gate, behind the registers' mean by
+47.5 ps at SS in sign-off: the delay chains of the reset stages and port gates
+have one length for every slice, balanced at placement, and routed, slice 0's
+stood 35.3 ps behind the mean at SS, slices 4, 5 and 1 29.3, 23.9 and 19.4 ps.
+The slew misses were BUFx2 cells from placement's repair driving a table-write
+net to the west pins of slices 0 and 4, 150 um apart, that E10's route had
+lengthened. The eight output misses were south-row crossings to the north
+edge, 1 to 8 ps short.
+
+The second pass (``ECO_PASSES_kendal_mcr = 2``) makes the edits in the top's
+ECO hook (``flow/kendal_mcr/eco.tcl``), once the incremental global route has
+started, so that they are legalized, routed and timed like the pass's own
+repairs; the first pass is as E10 ran it. The hook changed after E10 only in
+what the second pass does, so E10's database stood for the first pass: its
+stage stamp was written again for the new hook by the Makefile's own stamp
+command rather than by routing it again (a clean build runs the first pass
+with the same code). E11, from E10's database (read: -21.7 ps at SS, hold
+-0.1 ps at FF, 11 slew pins, one slow clock net):
+
+* the chains of slices 0, 1, 4 and 5 lost their last buffer (a step of 33.8 to
+  35.7 ps), since each stood behind the mean by more than half a step;
+* ``desc_credit[0]`` (-21.7 ps) and ``desc_credit[1]`` (-0.9 ps), whose pins
+  lie 127.1 and 125.3 um from their loads, got a BUFx12f beside the pin;
+* slew and load repair at a 20% margin: 154 violations, 31 cells resized and
+  73 buffers in 124 nets; one slow clock net split;
+* setup repair (margin 10 ps): 31 cells resized, -10.0 to +10.2 ps on the
+  estimate; hold repair to 12 ps: 363 endpoints from -33.5 ps (scan inputs
+  that the shortened chains now launched into earlier), 262 buffers, to
+  +7.4 ps; 525 cells legalized (at most 28.8 um);
+* 2,448 nets of 1,253 changed or neighbouring cells routed again; the 943
+  crossings' guides stayed on M7, so none needed the rule again.
+
+Its detailed route counted 14,861, 1,926, 1,419 and 67 markers in 47.5
+minutes (peak 21.2 GB), with no DRT-1231, and all 943 crossings lay on M7
+(worst ratio 1.74). Read fresh: setup +2.0 ps (TNS 0) at SS, hold -5.0 ps at
+FF on one scan input (``u_broadcast.g_column[2].upstream_op[1]_reg/SI``,
+launched from the region group ``clk_region_0_south_1`` and captured 57 ps
+later from ``clk_region_0_south_2``), 35,646 cells, 4,906.8 um2.
+
+RT2, the tail on E11, counted 725, 30 and 0 markers in steps of 34.7, 38.7 and
+14.8 minutes (peak 33.5 GB); the 943 crossings stayed on M7 (worst ratio
+1.75). Read fresh: setup -4.9 ps at SS on ``desc_oif[322]``, hold -4.6 ps.
+
+The final stage now swaps cells between the kit's LVT and SLVT flavours, which
+keep a cell's outline and pins and need no routing (the top's hook
+``flow/kendal_mcr/finish.tcl``): first on the worst setup path's own cells from
+the endpoint back, then on the capture clock path of the worst hold endpoint
+from the leaf up, each swap undone if it costs the other check. Its first run
+on RT2 had only the hold step and left setup at -4.9 ps; with both steps, F8:
+four setup swaps (``output11690`` and ``place9564`` on ``desc_oif[322]``, two
+gates before ``punt_source[27]_reg`` and ``punt_group[15]_reg``) took setup
+from -4.93 to +2.03 ps, and seven hold swaps on the branch of
+``clk_region_0_south_2`` took hold from -4.57 to +3.25 ps. F8's own reading
+after extraction: setup +2.0 ps at SS, hold +3.2 ps at FF.

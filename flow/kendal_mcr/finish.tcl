@@ -42,6 +42,26 @@ if {$::hook_step eq "open"} {
     return $twin
   }
 
+  # One swap to SLVT, kept when the check it serves (setup or hold) improves and the other
+  # check stays at or above its floor; returns 1 when kept
+  proc swap_to_slvt {inst check floor label endpoint} {
+    set old [$inst getMaster]
+    set before [expr {$check eq "setup" ? [sta::worst_slack_scene SS max] : [sta::worst_slack_scene FF min]}]
+    $inst swapMaster [slvt_twin $inst]
+    set setup [sta::worst_slack_scene SS max]
+    set hold [sta::worst_slack_scene FF min]
+    lassign [expr {$check eq "setup" ? [list $setup $hold] : [list $hold $setup]}] served other
+    if {$other < $floor || $served <= $before} {
+      $inst swapMaster $old
+      puts [format "%s: %s to SLVT undone (setup %.2f ps, hold %.2f ps)" $label [$inst getName] \
+        [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
+      return 0
+    }
+    puts [format "%s: %s to SLVT for %s: setup %.2f ps at SS, hold %.2f ps at FF" $label [$inst getName] \
+      $endpoint [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
+    return 1
+  }
+
   set setup_start [sta::worst_slack_scene SS max]
   set hold_floor [expr {min([sta::worst_slack_scene FF min], 1e-12 * $hold_target)}]
   puts [format "setup by Vt: setup %.2f ps at SS, hold %.2f ps at FF before" \
@@ -68,21 +88,8 @@ if {$::hook_step eq "open"} {
       break
     }
     set inst [lindex $candidates 0]
-    set old [$inst getMaster]
-    set setup_before [sta::worst_slack_scene SS max]
     dict set tried [$inst getName] 1
-    $inst swapMaster [slvt_twin $inst]
-    set setup [sta::worst_slack_scene SS max]
-    set hold [sta::worst_slack_scene FF min]
-    if {$hold < $hold_floor || $setup <= $setup_before} {
-      $inst swapMaster $old
-      puts [format "setup by Vt: %s to SLVT undone (setup %.2f ps, hold %.2f ps)" [$inst getName] \
-        [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
-      continue
-    }
-    incr swaps
-    puts [format "setup by Vt: %s to SLVT for %s: setup %.2f ps at SS, hold %.2f ps at FF" [$inst getName] \
-      $endpoint [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
+    incr swaps [swap_to_slvt $inst setup $hold_floor "setup by Vt" $endpoint]
   }
   puts [format "setup by Vt: %d cells swapped; setup %.2f ps at SS, hold %.2f ps at FF after" $swaps \
     [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::worst_slack_scene FF min]}]]
@@ -126,21 +133,8 @@ if {$::hook_step eq "open"} {
       break
     }
     set inst [lindex $candidates 0]
-    set old [$inst getMaster]
-    set hold_before [sta::worst_slack_scene FF min]
     dict set tried [$inst getName] 1
-    $inst swapMaster [slvt_twin $inst]
-    set setup [sta::worst_slack_scene SS max]
-    set hold [sta::worst_slack_scene FF min]
-    if {$setup < $setup_start - 1e-13 || $hold <= $hold_before} {
-      $inst swapMaster $old
-      puts [format "hold by Vt: %s to SLVT undone (setup %.2f ps, hold %.2f ps)" [$inst getName] \
-        [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
-      continue
-    }
-    incr swaps
-    puts [format "hold by Vt: %s to SLVT for %s: setup %.2f ps at SS, hold %.2f ps at FF" [$inst getName] \
-      $endpoint [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
+    incr swaps [swap_to_slvt $inst hold [expr {$setup_start - 1e-13}] "hold by Vt" $endpoint]
   }
   puts [format "hold by Vt: %d cells swapped; setup %.2f ps at SS, hold %.2f ps at FF after" $swaps \
     [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::worst_slack_scene FF min]}]]
