@@ -225,6 +225,7 @@ RTL                                         S6, bench      10 of 12    29,999   
 final slice netlist in every slice, RTL top S6, gate level 40 of 48    119,285      6
 RTL                                         T6, bench      10 of 12    29,999       6
 final top netlist of F7, RTL slices         T6, gate level 40 of 48    119,285      6
+final top netlist of F8, RTL slices         T7, gate level 48 of 48    not counted  6
 =========================================== ============== =========== ============ =========
 
 Every run that prints the figure prints 6, with no spread, and every run
@@ -236,6 +237,10 @@ its ``fence`` and ``rpf`` runs count fewer forwards than T4's and S6's. S6 is
 the slice's sign-off run on F6, the final slice of the release build RL1, whose
 synthesized netlist also gave 6 in 40 of 48 runs; S7 repeated it in RL2.
 T6 is the top's sign-off run on F7, the final top of the release build RL2.
+T7 is the top's sign-off run on F8, the final top after the second ECO pass
+(RL3): all 48 gate-level runs (12 tests from four starting states) passed,
+and its figures read a latency of 6 cycles at least and at most; the forwards
+and the runs that print the figure were not tallied for it.
 Note that no run
 simulates the two final netlists together. T4's and T6's gate-level runs take the slices
 from the RTL, as ``signoff/kendal_mcr.toml`` models ``mcr_slice``, and F3's take
@@ -261,9 +266,10 @@ project's withdrawn-shape check (``scripts/check_withdrawn_shape.py``) then
 reads the netlists, DEF files and databases of both levels and fails if any of
 them names ``fakeram_256x128``.
 
-On the release build RL2 it passed on all 28 files that it reads: every
+On the release build RL3 it passed on all 28 files that it reads: every
 stage database of both levels, the synthesized and final netlists and DEF of
-each, and the netlists of both levels' views (slice F6, top F7). The excerpt
+each, and the netlists of both levels' views (slice F6, top F8; RL2 on F7
+alike). The excerpt
 is ``runs/withdrawn_shape.txt``. The check reads no LEF, Liberty, SPEF or
 GDS, so the abstracts and timing views and the two GDS files were not checked
 by it.

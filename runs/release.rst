@@ -231,3 +231,59 @@ model's checks; those inputs, and ``scan_en`` and ``test_mode`` (no single
 path in the functional mode), now keep the model's checks, and the log lists
 them (3,796 of 3,804 check values rewritten at SS). The views were not read
 back by a top-level timing run here.
+
+RL3: the release build resumed after the top's second ECO pass
+--------------------------------------------------------------
+
+RL3 is ``make signoff`` (``bash scripts/ci.sh release``) in RL2's clone with
+the tree of commit 51d3697, started at 17:32 once E11 (the top's second ECO
+pass), RT2 (its tail) and the final stage had run there (``runs/top_closure.rst``).
+Before E11, ``make slice-views`` wrote the slice's views again, since the
+views script had changed after RL2: the abstract, netlist and Liberty files
+came out byte for byte as before (the SPEF files differ in their header's
+date only), so no stage of the top saw a change. The first pass's stamp was
+written again for the new ECO hook, whose first-pass path is unchanged (see
+E11). The final stage ran twice: its first run on RT2 had the hold step only
+and read setup -4.9 ps; the setup step was added and the stage ran again
+before the top's sign-off started, which read the second run's files (F8).
+
+RL3's summary (excerpt in ``runs/release_summary.txt``): 12 steps passed and
+3 failed.
+
+* ``signoff_slice``: SIGNOFF PASS, 27 checks, as S6 and S7.
+* ``signoff_top`` (T7, 46 minutes on eight jobs): SIGNOFF FAIL, 24 checks
+  passed. Slack, clocks and electrical passed every item and failed only on
+  their pending rows, under which nothing failed any more: setup +0.64 ps at
+  SS (``punt_ready`` into ``punt_group[16]_reg``), the outputs +13.1 ps, hold
+  +3.25 ps at FF, port skew 38.3 ps against 47.15 ps, clock slew 34.8 ps,
+  slew at most 0.313 ns against 0.32 ns. Open: the IR drop's ``tool:`` row
+  (3.24% and 2.62%, tried again with signoff 1.6d). Routing, DRC (258 rules)
+  and LVS passed; latency 6 cycles on the RTL and the gate-level netlist;
+  power 387.9 mW; 35,646 cells, 4,906.8 um2.
+* ``flat_timing`` (FL3) failed on setup only: -4.2 ps at SS in the functional
+  mode on ``desc_oif[322]`` (-1.35 ps on ``desc_oif[261]``, -1.01 ps on
+  ``desc_oif[361]``), where the top on the slice's views reads +1.1 ps; the
+  flat reading puts those outputs' required time at 1,038.2 ps against
+  1,055.0 ps on the views. Flat hold passes (+3.2 ps at FF; FL2: -2.1 ps), and
+  the shift mode passes.
+* ``ir_sum`` failed on the sign-off report's one-node figures (3.89% and
+  3.26%); ``ir_spread`` passed (1.50% on VDD, 1.91% on VSS), which with the
+  slice's own 0.65% and 0.63% sums to 2.15% and 2.54%.
+* The scan shift of both levels, four-state, Vt (SLVT 2.7% at the top, 967
+  of 35,646 cells), floorplans, channels and the withdrawn shape on 28 files
+  of both levels (``runs/withdrawn_shape.txt``) passed.
+
+T8 ran ``signoff run signoff/kendal_mcr.toml --only slack,electrical,clocks``
+on F8 from a clone of the project with the three rows removed (its own
+output folder): the three passed (SIGNOFF PARTIAL, as ``--only`` gives). T9
+is the top's whole sign-off run again on F8 from that clone, with the rows
+removed (``runs/signoff_kendal_mcr.txt``).
+
+Hand-off views (HO2)
+--------------------
+
+``make handoff`` in the same clone after F8 wrote the top's views from F8
+(its abstract, netlist, and Liberty and SPEF at SS, TT and FF, each corner in
+a session of its own; 3,796 of 3,804 check values rewritten with derates at
+each corner, as HO1) and copied the slice's from F6, into ``build/handoff/``.
+The views were not read back by a top-level timing run here.

@@ -98,6 +98,15 @@ T6  kendal_mcr sign-off     -23.8    \-         +3.1  \-       0      4,872     
 FL2 both       flat timing  -21.3    \-         -2.1  \-       \-     \-         release.rst
 RL2 both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
 HO1 both       hand-off     \-       \-         \-    \-       \-     \-         release.rst
+E11 kendal_mcr ECO pass 2   +2.0     0          -5.0  \-       67     4,907      top_closure.rst
+RT2 kendal_mcr route tail   -4.9     -4.9       -4.6  \-       0      4,907      top_closure.rst
+F8  kendal_mcr final        +2.0     0          +3.2  \-       0      4,907      top_closure.rst
+T7  kendal_mcr sign-off     +0.64    0          +3.25 \-       0      4,907      release.rst
+FL3 both       flat timing  -4.2     \-         +3.2  \-       \-     \-         release.rst
+RL3 both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
+HO2 both       hand-off     \-       \-         \-    \-       \-     \-         release.rst
+T8  kendal_mcr sign-off     +0.64    0          +3.25 \-       \-     \-         release.rst
+T9  kendal_mcr sign-off     +0.64    0          +3.25 \-       0      4,907      signoff_kendal_mcr.txt
 CT4 kendal_mcr clock tree   -44.1    -627.8     +15.1 \-       \-     4,825      top_closure.rst
 CT5 kendal_mcr clock tree   -44.1    -690.2     +15.3 \-       \-     4,818      top_closure.rst
 CT8 kendal_mcr clock tree   -45.5    -899.4     +13.4 \-       \-     4,826      top_closure.rst
@@ -237,3 +246,19 @@ top's sign-off on F7 (SIGNOFF FAIL only on three pending rows that nothing
 failed under any more: routing, DRC and LVS passed); its DRC column is RT1's
 router count. FL2 is the project's flat timing on F6 and F7 (hold -2.1 ps at
 FF on a scan entry flop's scan input). RL2's row is the release as a whole. HO1 is ``make handoff`` after RL2 in the same clone.
+
+E11 is the top's second ECO pass, in RL2's clone with the tree of commit
+51d3697: the edits that T6's paths asked for (shorter delay chains for four
+slices' reset stages and port gates, buffers beside two input pins, slew
+repair with a margin, hold to 12 ps) and a route from the guides. RT2 is its
+tail (no marker at the router's end). F8 is the final stage on RT2 with the
+LVT-to-SLVT swaps for setup (four cells) and hold (seven clock buffers); its
+row is the stage's own reading after extraction.
+T7 is the top's sign-off on F8 in RL3 (every check passed but the IR drop's
+``tool:`` item; slack, clocks and electrical failed only on their pending
+rows, which are removed); FL3 the project's flat timing on F8 and F6 (setup
+-4.2 ps at SS on three south-row outputs, hold passes); RL3's row is the
+release as a whole (12 steps passed, 3 failed); HO2 ``make handoff`` on F8.
+T8 is ``--only slack,electrical,clocks`` with those rows removed, T9 the whole
+top sign-off with them removed, both on F8 from a clone of the project beside
+RL3's build folder.

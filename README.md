@@ -18,7 +18,7 @@ The picture is the routed slice of the release build (run D15 in `runs/runs.rst`
 (*,G) and OIF macros in grey, cells coloured by unit, the M5 and M6 straps in
 tan. The top's routed picture is `runs/img/top_routed.png` (D16, the route
 stage of the release build; the ECO pass and the tail routed it again from the
-same guides, and no picture of F7 was drawn) and its global-route congestion map `runs/img/top_spine_congestion.png`.
+same guides, and no picture of F7 or F8 was drawn) and its global-route congestion map `runs/img/top_spine_congestion.png`.
 
 ## Targets
 
@@ -27,28 +27,29 @@ same guides, and no picture of F7 was drawn) and its global-route congestion map
 | core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +8.49 ps (sign-off) | S6 on F6 (S5 on F3: +0.58 ps) |
 | hold, slice, all corners | >= 0 | +3.62 ps (sign-off) | S6 on F6 (S5 on F3: +2.44 ps) |
 | slice die area (at RTL freeze) | at most 17,000 um2 | 16,891 um2 (sign-off goal) | S5, S6 |
-| core clock, top at SS | 943 ps, WNS >= 0 | -23.8 ps (sign-off, 2 of 12,734 endpoints: `desc_credit[0]` into slice 0; missed) | T6 on F7 (RL2) |
-| south-row descriptor outputs at SS (R10) | 613 ps outside, WNS >= 0 | -8.0 ps (sign-off, 8 of 1,213 port endpoints; missed) | T6 on F7 |
-| hold, top | >= 0 | +3.1 ps (sign-off) | T6 on F7 |
-| routing, DRC and LVS, top | no marker, no judged DRC rule, no short or open | router: 0 markers at its own end; sign-off routing, DRC and LVS pass | RT1, T6 |
-| flat timing across the hierarchy, SS and FF | WNS >= 0 | setup -21.3 ps at SS, hold -2.1 ps at FF (missed; the views read -26.1 and +3.2 ps) | FL2 on F7 and F6 (RL2), project check |
+| core clock, top at SS | 943 ps, WNS >= 0 | +0.64 ps (sign-off; T6 on F7: -23.8 ps) | T7 on F8 (RL3), T8 |
+| south-row descriptor outputs at SS (R10) | 613 ps outside, WNS >= 0 | +13.1 ps (sign-off, `desc_oif[322]`); flat timing -4.2 ps (missed, see below) | T7 on F8, FL3 |
+| hold, top | >= 0 | +3.25 ps (sign-off) | T7 on F8 |
+| routing, DRC and LVS, top | no marker, no judged DRC rule, no short or open | router: 0 markers at its own end; sign-off routing, DRC and LVS pass | RT2, T7 |
+| flat timing across the hierarchy, SS and FF | WNS >= 0 | setup -4.2 ps at SS on three south-row outputs (missed), hold +3.2 ps at FF; the views read +1.1 and +3.2 ps | FL3 on F8 and F6 (RL3), project check |
 | lookups per cycle, slowest slice | 1.0 | 1.0 | bench workload |
 | blocks per cycle, slowest slice | 1.0 | 1.0 | bench workload |
-| latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run, on the RTL and on both final netlists | bench and gate-level runs of S7 (F6) and T6 (F7) |
-| withdrawn 256x128 shape | no instance at any level | none in the 28 netlists, DEFs and databases of F6 and F7 (`runs/withdrawn_shape.txt`) | `scripts/check_withdrawn_shape.py` in RL2 |
+| latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run, on the RTL and on both final netlists | bench and gate-level runs of RL3's slice sign-off (F6) and T7 (F8) |
+| withdrawn 256x128 shape | no instance at any level | none in the 28 netlists, DEFs and databases of F6 and F8 (`runs/withdrawn_shape.txt`) | `scripts/check_withdrawn_shape.py` in RL3 |
 | slice cells | about 25,000 (range entries 8 to 24) | 24,861 synthesized at 21 entries, 29,773 final without fill | S6, E6 (F6) |
-| top cells | about 14,000 | 25,459 synthesized, 35,183 routed without fill | T6, RT1 (F7) |
+| top cells | about 14,000 | 25,459 synthesized, 35,646 routed without fill | T7, F8 |
 | slice outline and utilization | 1.3:1 at 53% | 1.301:1, 55.0% final (fill left out) | F6 |
 | block outline | about 2.4:1 | 2.351:1 (639.90 x 272.16 um), 34 um spine | F4 |
 | block die area (at RTL freeze) | at most 176,000 um2 | 174,155 um2 (sign-off goal) | T6 on F7 |
 | channels between slices | at most 12 um | 10.94 um | F4 |
-| SLVT share | at most 25% | 1.6% slice, 2.5% top | RL2 on F6 and F7 |
-| static IR drop, each level | 1% slice, 2% top | slice 0.65% (S6, S7); top 3.24% VDD, 2.62% VSS (missed; each slice's current enters the analysis at one node, see below), 1.50% and 1.81% with it spread | S7, T6, project analysis in RL2 |
-| static IR drop, levels summed | 3% per rail | 3.89% VDD, 3.26% VSS (missed; same one-node model), 2.15% and 2.44% with the slices' current spread | RL2, project checks |
+| SLVT share | at most 25% | 1.6% slice, 2.7% top | RL3 on F6 and F8 |
+| static IR drop, each level | 1% slice, 2% top | slice 0.65% (S6, S7); top 3.24% VDD, 2.62% VSS (missed; each slice's current enters the analysis at one node, see below), 1.50% and 1.91% with it spread | S7, T7, project analysis in RL3 |
+| static IR drop, levels summed | 3% per rail | 3.89% VDD, 3.26% VSS (missed; same one-node model), 2.15% and 2.54% with the slices' current spread | RL3, project checks |
 | slice clock taps | within 15 ps at SS and FF | 8.6 ps SS, 6.2 ps FF with the slice's insertion | C11 |
 | top registers with the taps | within 15 ps at SS and FF | 42.9 ps SS, 39.2 ps FF at the clock-tree stage (missed; three kinds of trial, best 37.9 ps at SS, see `runs/top_closure.rst`) | C11, CT4 to CT9 |
-| port skew, top | at most 47.2 ps (47.15) | 47.5 ps at SS, one of 253 port registers (missed by 0.35 ps; T4: 60.4 ps) | T6 |
-| power, bench workload at TT | | slice 47.3 mW, block 387.9 mW (estimates: typical-only SRAM views) | S7, T6 |
+| port skew, top | at most 47.2 ps (47.15) | 38.3 ps at SS (T6: 47.5 ps) | T7 |
+| slew, top | at most 0.32 ns | 0.313 ns, no pin over (T6: 11 pins, 0.363 ns) | T7 |
+| power, bench workload at TT | | slice 47.3 mW, block 387.9 mW (estimates: typical-only SRAM views) | S7, T7 |
 | coverage, lines and branches | 90% | 99.4% and 98.4%; in CI | T3 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | B1 |
 | mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | B2 |
@@ -56,53 +57,62 @@ same guides, and no picture of F7 was drawn) and its global-route congestion map
 
 ## Status
 
-**The slice is signed off; the block is not.** The figures come from RL2,
-`make signoff` resumed at commit b3cc8c8 in the clone where RL1 (a clean
-checkout of 8658a47) had stopped (`runs/release.rst`, summary excerpt
-`runs/release_summary.txt`), and from the runs named in the table and in
-`runs/runs.rst`. RL2: 12 steps passed, 3 failed (the top's sign-off, flat
-timing, the IR sum).
+**The slice is signed off; the block is not, and what it lacks is the IR
+drop's `tool:` item and the project's flat timing.** The figures come from
+RL3, `make signoff` resumed in the release build's clone with the tree of
+commit 51d3697 after the top's second ECO pass (`runs/release.rst`, summary
+excerpt `runs/release_summary.txt`), and from the runs named in the table and
+in `runs/runs.rst`. RL3: 12 steps passed, 3 failed (the top's sign-off on
+three pending rows that nothing failed under any more, flat timing, the IR
+sum).
 
-The slice gave SIGNOFF PASS on its final database F6 in S6 (RL1), again in S7
-(RL2), and under the release bars in S8 from the project's root beside the
-locked limits (29 checks, the lock among them;
+The slice gave SIGNOFF PASS on its final database F6 in S6 (RL1), in S7
+(RL2), in RL3, and under the release bars in S8 from the project's root beside
+the locked limits (29 checks, the lock among them;
 `runs/signoff_mcr_slice_release.txt`): setup +8.49 ps, hold +3.62 ps, die
 16,891 um2 against 17,000. The slice rebuilt in RL1 repeats the earlier
 slice's placement and tree but not its route (F3, signed off as F1 and S5 at
 +0.58 ps): the cause of that difference was not found, and both builds pass.
 
-The top's sign-off T6 on F7 (`runs/signoff_kendal_mcr.txt`) passed 21 checks,
-routing, DRC and LVS among them for the first time, and hold (+3.1 ps). Its
-detailed routing reached the router's own end with no marker: the route stage
-and the ECO pass run four passes on 14 threads, and the routing tail (RT1,
-`flow/route_tail.tcl`) runs the router's later passes as single steps on six
-threads, where its guides-tiles iteration peaked at 36.6 GB (on 14 threads it
-had passed this machine's 48 GB). The ECO pass routes from the guides with
-every signal wire cleared, since on a routed database the router stopped on
-untouched pins without an access point (DRT-1231, runs E7 and E9). What stays
-open on the top, each row in `signoff/pending`:
+The top's sign-off T7 on F8 passed every check but the IR drop: setup
++0.64 ps and hold +3.25 ps at every corner of both modes, the south-row
+outputs +13.1 ps, port skew 38.3 ps, no pin over the slew limit, routing, DRC
+and LVS. It failed only on the pending rows of slack, clocks and electrical,
+under which nothing failed any more; those rows are removed, and T8 (`--only
+slack,electrical,clocks` with the rows gone) passed the three. T9 is the full
+run with the rows gone (`runs/signoff_kendal_mcr.txt`). What closed the top
+since T6 (`runs/top_closure.rst`): a second ECO pass (E11) that shortened the
+delay chains of four slices' reset stages and port gates, put a buffer beside
+the two input pins that drove a crossing unbuffered, repaired slew with a
+margin and hold to 12 ps, and routed from the guides; its tail (RT2) ended
+with no marker; and the final stage's swaps between LVT and SLVT cells, which
+need no routing, for the last setup miss (four cells) and hold miss (seven
+clock buffers). What stays open on the top, each row in `signoff/pending`:
 
-* setup -23.8 ps at SS on the input `desc_credit[0]` into slice 0 (2
-  endpoints) and -8.0 ps on eight south-row descriptor outputs (R10); the top
-  had one ECO pass, and no repair ran on its routed database after the route;
-* 11 pins over the 0.32 ns slew limit (worst 0.363 ns);
-* port skew 47.5 ps against 47.15 ps on one reset-gate register;
 * the IR drop as a `tool:` item (below);
-* the project's flat timing (FL2): setup -21.3 ps, hold -2.1 ps at FF on a
-  scan entry flop's scan input, about 5 ps worse inside the block than the
-  views read; and the IR sum on the one-node figures.
+* the project's flat timing (FL3): setup -4.2 ps at SS on `desc_oif[322]`
+  (-1.35 and -1.01 ps on two more south-row outputs), where the top on the
+  slice's views reads +1.1 ps and sign-off +13.1 ps: the flat reading puts the
+  outputs' required time 16.8 ps earlier. Hold passes flat (+3.2 ps at FF;
+  FL2: -2.1 ps);
+* the IR sum on the one-node figures;
+* review finding R10's 15 ps for the top registers against the slice taps
+  (below).
 
-`make handoff` wrote the views of both levels from F6 and F7 (HO1,
+`make handoff` wrote the views of both levels from F6 and F8 (HO2,
 `runs/release.rst`). Release 1.0 is not cut: the top is not signed off, and
-no single `make signoff` from a clean checkout has run through: RL1 (a clean
-clone of 8658a47) stopped at the top's ECO pass, and RL2 resumed it in the
-same clone at b3cc8c8 with the fixes to that pass and the routing tail.
+no single `make signoff` from a clean checkout has run through. From the
+stage times measured in RL1 to RL3, such a run takes about nine hours (the
+slice 2 h 31 min to GDS and views, the top about 5 h 30 min with its two ECO
+passes and the tail, the top's sign-off 52 minutes and the checks after it
+20 minutes), more than a working session here (eight hours, with six to land
+its results).
 
 The fixes that got the top here, read from T4 and the later runs, are in
 `runs/top_closure.rst`: the slice's abstract covers the outline on M1 to M6
 with the obstruction's design-rule width stated (A1), the top's M7 straps are
 cut at the slices' pin edges, every crossing of a slice row is held on M7 by
-rule in a column clear of the supply straps (X2; 943 crossings on M7 in RT1),
+rule in a column clear of the supply straps (X2; 943 crossings on M7 in RT2),
 the top's clock sinks are grouped by region, and the slice's views carry its
 OCV in their input checks and the taps' clock slew.
 
@@ -113,16 +123,16 @@ and the tree builder's level balancing (CT4 to CT9), reached 37.9 ps at best;
 what limits it is the subtrees below different clock gates, which the tree
 builder balances net by net, and the chains' step of one buffer, about 24 ps.
 
-The top's IR drop (T6 on F7: 3.24% on VDD and 2.62% on VSS against 2%; T3
-and T4 read 3.15%) stays a `tool:` item, tried again in T6 with signoff 1.6d:
+The top's IR drop (T6 on F7 and T7 on F8: 3.24% on VDD and 2.62% on VSS against 2%; T3
+and T4 read 3.15%) stays a `tool:` item, tried again in T7 with signoff 1.6d:
 the sign-off command's analysis puts each slice's whole current into the one
 grid node nearest the slice's centre, so the figure follows how far that centre
 lies from an M7 strap rather than the grid over the slice's area. The
 project's own analysis stands in (`scripts/ir_spread.py`, `bash scripts/ci.sh
-ir_spread`): on F7 in RL2, with each slice's current spread over the 2,268
+ir_spread`): on F8 in RL3, with each slice's current spread over the 2,268
 crossings of the top's M7 straps with the slices' M6 supply straps, it reads
-1.50% on VDD and 1.81% on VSS, and with the slice's own drop the levels sum to
-2.15% and 2.44%, within 3%. It was seen to fail on a bad input
+1.50% on VDD and 1.91% on VSS (F7 in RL2: 1.50% and 1.81%), and with the slice's own drop the levels sum to
+2.15% and 2.54%, within 3%. It was seen to fail on a bad input
 (`tests/cases/bad_ir_spread`). The project's IR sum check reads the sign-off
 report as it is and fails at 3.89%.
 
@@ -132,9 +142,9 @@ it. Coverage, in CI, is 99.4% of lines and 98.4% of branches at the top and
 100% of both in the slice (runs B1 and B2). The review's fallback for the
 south-row descriptor outputs (R10: one spine register on every descriptor path,
 latency 7) is not taken: they met their budget after the clock tree (C5), and
-sign-off read -0.4 ps on one of 1,213 port endpoints (T3) and -8.0 ps on eight
-(T6, one ECO pass, no repair after the route), a miss that layout repair, not
-the RTL, is to close. F5's -102.8 ps on the same outputs comes from one crossing routed round
+sign-off read -0.4 ps on one of 1,213 port endpoints (T3), -8.0 ps on eight
+(T6, one ECO pass) and +13.1 ps after the second pass (T7), so layout repair,
+not the RTL, closed it; flat timing still reads -4.2 ps on three of them (FL3). F5's -102.8 ps on the same outputs comes from one crossing routed round
 a slice on the thin layers (232 um of wire for 150 um), a routing fault. A later RTL change needs a reason from a report, a review or a failing
 test; should a fully routed and repaired top miss R10, that report is the
 reason for the fallback.
@@ -177,7 +187,7 @@ slice stage, `ROUTE_END_ITER_<level>=N` stops a level's detailed routing after
 pass N, `ROUTE_THREADS_<level>=N` runs its detailed routing on N threads, and
 `ECO_PASSES=N` runs only the first N of the three ECO passes
 (`ECO_PASSES_mcr_slice` defaults to 2, the passes that the signed-off slice
-had, and `ECO_PASSES_kendal_mcr` to 1). The top's detailed routing is pinned
+had, and `ECO_PASSES_kendal_mcr` to 2: the second pass makes the top's edits from sign-off's paths, run E11). The top's detailed routing is pinned
 at 14 threads and four passes (`ROUTE_THREADS_kendal_mcr=14`,
 `ROUTE_END_ITER_kendal_mcr=3`, bounding its ECO pass too): in runs D12 and D14
 the router's first guides-tiles iteration came on the pass after its markers
@@ -188,7 +198,7 @@ those run as the routing tail in the third ECO slot (`flow/route_tail.tcl`,
 of the router on six threads, which in RL2 ended with no marker. A stage that
 routes a routed database (the ECO passes, the tail) runs again in a fresh
 process when the router stops on a pin without an access point (DRT-1231),
-with that pin's cell's nets cleared, at most five times. `make handoff` writes the hand-off views of both levels from their final
+with that pin's cell's nets cleared, at most five times. The top's final stage swaps cells between the LVT and SLVT flavours, which share outlines and pins, for the routed database's last setup and hold misses (`flow/kendal_mcr/finish.tcl`, F8). `make handoff` writes the hand-off views of both levels from their final
 databases into `build/handoff/` (`doc/integration.rst` lists them). `make signoff` rebuilds both levels to
 GDS from a clean checkout, runs the sign-off command on each (the slice
 first, on six jobs beside the top's build, which reads only the slice's views
