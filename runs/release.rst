@@ -277,7 +277,9 @@ T8 ran ``signoff run signoff/kendal_mcr.toml --only slack,electrical,clocks``
 on F8 from a clone of the project with the three rows removed (its own
 output folder): the three passed (SIGNOFF PARTIAL, as ``--only`` gives). T9
 is the top's whole sign-off run again on F8 from that clone, with the rows
-removed (``runs/signoff_kendal_mcr.txt``).
+removed (``--record``, 51 minutes; ``runs/signoff_kendal_mcr.txt``): SIGNOFF
+OPEN, 27 checks passed, the IR drop's ``tool:`` item open (3.24% and 2.62%),
+the same figures as T7. Its recorded figures are in ``runs/signoff.csv``.
 
 Hand-off views (HO2)
 --------------------

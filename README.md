@@ -27,7 +27,7 @@ same guides, and no picture of F7 or F8 was drawn) and its global-route congesti
 | core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +8.49 ps (sign-off) | S6 on F6 (S5 on F3: +0.58 ps) |
 | hold, slice, all corners | >= 0 | +3.62 ps (sign-off) | S6 on F6 (S5 on F3: +2.44 ps) |
 | slice die area (at RTL freeze) | at most 17,000 um2 | 16,891 um2 (sign-off goal) | S5, S6 |
-| core clock, top at SS | 943 ps, WNS >= 0 | +0.64 ps (sign-off; T6 on F7: -23.8 ps) | T7 on F8 (RL3), T8 |
+| core clock, top at SS | 943 ps, WNS >= 0 | +0.64 ps (sign-off; T6 on F7: -23.8 ps) | T7 on F8 (RL3), T8, T9 |
 | south-row descriptor outputs at SS (R10) | 613 ps outside, WNS >= 0 | +13.1 ps (sign-off, `desc_oif[322]`); flat timing -4.2 ps (missed, see below) | T7 on F8, FL3 |
 | hold, top | >= 0 | +3.25 ps (sign-off) | T7 on F8 |
 | routing, DRC and LVS, top | no marker, no judged DRC rule, no short or open | router: 0 markers at its own end; sign-off routing, DRC and LVS pass | RT2, T7 |
@@ -79,8 +79,9 @@ The top's sign-off T7 on F8 passed every check but the IR drop: setup
 outputs +13.1 ps, port skew 38.3 ps, no pin over the slew limit, routing, DRC
 and LVS. It failed only on the pending rows of slack, clocks and electrical,
 under which nothing failed any more; those rows are removed, and T8 (`--only
-slack,electrical,clocks` with the rows gone) passed the three. T9 is the full
-run with the rows gone (`runs/signoff_kendal_mcr.txt`). What closed the top
+slack,electrical,clocks` with the rows gone) passed the three. T9, the whole run
+with the rows gone, gave SIGNOFF OPEN: 27 checks passed, the IR drop open
+(`runs/signoff_kendal_mcr.txt`). What closed the top
 since T6 (`runs/top_closure.rst`): a second ECO pass (E11) that shortened the
 delay chains of four slices' reset stages and port gates, put a buffer beside
 the two input pins that drove a crossing unbuffered, repaired slew with a
