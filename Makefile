@@ -111,7 +111,7 @@ endef
 .PHONY: all ci-flow slice-synth slice-floorplan slice-pdn slice-place slice-views slice-ci slice-congestion \
 	top-synth top-floorplan top-pdn top-place top-congestion clean-slice clean-top FORCE \
 	slice-cts slice-global slice-route slice-eco slice-final slice-gds \
-	top-cts top-global top-route top-eco top-final top-gds
+	top-cts top-global top-route top-eco top-final top-gds top-picture
 FORCE:
 
 all: top-place
@@ -136,6 +136,7 @@ top-global: $(TOP)/6_1_global.odb
 top-route: $(TOP)/6_route.odb
 top-eco: $(TOP)/7_eco.odb
 top-final: $(TOP)/final.odb
+top-picture: $(TOP)/kendal_mcr.7_eco.png
 top-gds: $(TOP)/final.gds
 
 # Slice synthesis
@@ -265,6 +266,10 @@ endef
 
 $(eval $(call back_end,mcr_slice,$(SLICE_SDC)))
 $(eval $(call back_end,kendal_mcr,$(TOP_SDC),$(SLICE_VIEWS) flow/kendal_mcr/clock_taps.tcl))
+
+# Picture of the top's routed database, from which the final stage writes its own
+$(TOP)/kendal_mcr.7_eco.png: $(TOP)/7_eco.odb flow/picture.tcl flow/shapes.tcl flow/image.py
+	$(call openroad_stage,kendal_mcr,flow/picture.tcl,picture,PICTURE_DB=7_eco)
 
 # CI: the slice through placement with its gate, and the top's synthesis
 ci-flow: slice-ci top-synth
