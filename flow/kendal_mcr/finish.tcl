@@ -17,10 +17,24 @@
 # The same swap, on the worst setup path's own cells from the endpoint back, runs first, until
 # setup at SS reaches its target; a swap that would take hold at FF below its target (or below
 # where it stood, if lower) or leave setup no better is undone.
+#
+# Slice inputs reached by a slow slew
+# The slice's timing model reads an input's setup optimistically when a slow slew reaches its
+# pin: on F9, g_slice[0].u_slice/tbl_valid, driven by an INVx2 over 31 fF of the table-write
+# broadcast, saw 291 ps of slew and read +32.8 ps on the views, but -2.7 ps flat (run FL4,
+# inside the slice at oif_cmd_wdata[62]_reg, through its input fanout tree), 35.5 ps apart.
+# Between the two steps above, each slice input with more than slow_input_slew of slew and
+# less than slow_input_room of slack at SS gets the top's cells on its worst path swapped to
+# SLVT, from the pin back; a swap is kept when the pin's slack improves, the setup WNS at SS
+# stays at or above where it stood, and hold at FF at or above its target (or where it stood,
+# if lower). A flat trial on F9's netlist with two such swaps (that INVx2 and the broadcast
+# register that drives it) read that path at +50.2 ps and the level's flat WNS at +3.4 ps.
 if {$::hook_step eq "open"} {
   set setup_target 2
   set hold_target 3
   set swap_limit 24
+  set slow_input_slew 200
+  set slow_input_room 100
   foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/7_eco.spef
   }
@@ -42,16 +56,30 @@ if {$::hook_step eq "open"} {
     return $twin
   }
 
-  # One swap to SLVT, kept when the check it serves (setup or hold) improves and the other
-  # check stays at or above its floor; returns 1 when kept
-  proc swap_to_slvt {inst check floor label endpoint} {
+  # What a swap serves: setup (the WNS at SS), hold (the WNS at FF), or one pin's setup slack
+  proc served_slack {served} {
+    switch -- $served {
+      setup {
+        return [sta::worst_slack_scene SS max]
+      }
+      hold {
+        return [sta::worst_slack_scene FF min]
+      }
+      default {
+        return [expr {1e-12 * [get_property $served slack_max]}]
+      }
+    }
+  }
+
+  # One swap to SLVT, kept when what it serves improves and setup at SS and hold at FF stay at
+  # or above their floors; returns 1 when kept
+  proc swap_to_slvt {inst served setup_floor hold_floor label endpoint} {
     set old [$inst getMaster]
-    set before [expr {$check eq "setup" ? [sta::worst_slack_scene SS max] : [sta::worst_slack_scene FF min]}]
+    set before [served_slack $served]
     $inst swapMaster [slvt_twin $inst]
     set setup [sta::worst_slack_scene SS max]
     set hold [sta::worst_slack_scene FF min]
-    lassign [expr {$check eq "setup" ? [list $setup $hold] : [list $hold $setup]}] served other
-    if {$other < $floor || $served <= $before} {
+    if {$setup < $setup_floor || $hold < $hold_floor || [served_slack $served] <= $before} {
       $inst swapMaster $old
       puts [format "%s: %s to SLVT undone (setup %.2f ps, hold %.2f ps)" $label [$inst getName] \
         [expr {1e12 * $setup}] [expr {1e12 * $hold}]]
@@ -89,10 +117,44 @@ if {$::hook_step eq "open"} {
     }
     set inst [lindex $candidates 0]
     dict set tried [$inst getName] 1
-    incr swaps [swap_to_slvt $inst setup $hold_floor "setup by Vt" $endpoint]
+    incr swaps [swap_to_slvt $inst setup -1 $hold_floor "setup by Vt" $endpoint]
   }
   puts [format "setup by Vt: %d cells swapped; setup %.2f ps at SS, hold %.2f ps at FF after" $swaps \
     [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::worst_slack_scene FF min]}]]
+
+  # Slice inputs reached by a slow slew, by Vt on the top's cells of their paths
+  set slow_pins {}
+  foreach pin [get_pins -of_objects [get_cells -filter "ref_name==mcr_slice" *] -filter "direction==input"] {
+    set slew [get_property $pin slew_max]
+    set slack [get_property $pin slack_max]
+    if {[string is double -strict $slew] && [string is double -strict $slack] && $slew > $slow_input_slew &&
+        $slack < $slow_input_room} {
+      lappend slow_pins $pin
+    }
+  }
+  set floor_setup [sta::worst_slack_scene SS max]
+  set floor_hold [expr {min([sta::worst_slack_scene FF min], 1e-12 * $hold_target)}]
+  set swaps 0
+  foreach pin $slow_pins {
+    set name [get_full_name $pin]
+    puts [format "slow slice inputs: %s, %.1f ps of slew, %.2f ps of slack at SS before" $name \
+      [get_property $pin slew_max] [get_property $pin slack_max]]
+    set path [lindex [find_timing_paths -to $pin -path_delay max -corner SS] 0]
+    foreach point [lreverse [get_property $path points]] {
+      set driver [get_property $point pin]
+      if {[get_property $driver direction] ne "output" || [get_cells -quiet -of_objects $driver] eq ""} {
+        continue
+      }
+      set inst [[sta::sta_to_db_pin $driver] getInst]
+      if {![[$inst getMaster] isBlock] && [slvt_twin $inst] ne "NULL"} {
+        incr swaps [swap_to_slvt $inst $pin $floor_setup $floor_hold "slow slice inputs" $name]
+      }
+    }
+    puts [format "slow slice inputs: %s, %.2f ps of slack at SS after" $name [get_property $pin slack_max]]
+  }
+  puts [format "slow slice inputs: %d pins, %d cells swapped; setup %.2f ps at SS, hold %.2f ps at FF after" \
+    [llength $slow_pins] $swaps [expr {1e12 * [sta::worst_slack_scene SS max]}] \
+    [expr {1e12 * [sta::worst_slack_scene FF min]}]]
 
   set setup_start [sta::worst_slack_scene SS max]
   set hold_start [sta::worst_slack_scene FF min]
@@ -134,7 +196,7 @@ if {$::hook_step eq "open"} {
     }
     set inst [lindex $candidates 0]
     dict set tried [$inst getName] 1
-    incr swaps [swap_to_slvt $inst hold [expr {$setup_start - 1e-13}] "hold by Vt" $endpoint]
+    incr swaps [swap_to_slvt $inst hold [expr {$setup_start - 1e-13}] -1 "hold by Vt" $endpoint]
   }
   puts [format "hold by Vt: %d cells swapped; setup %.2f ps at SS, hold %.2f ps at FF after" $swaps \
     [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::worst_slack_scene FF min]}]]
