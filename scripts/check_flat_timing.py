@@ -1,5 +1,6 @@
 #!/usr/bin/env python3
-"""Setup and hold of kendal_mcr across the hierarchy are met in every mode at SS and FF."""
+"""Setup and hold of kendal_mcr across the hierarchy are met in every mode at SS and FF, and no cell
+pin is over its slew or capacitance limit."""
 
 import argparse
 import os
@@ -10,6 +11,8 @@ RUNS = [("flat", "func", "SS"), ("flat", "func", "FF"), ("flat", "shift", "SS"),
         ("top", "func", "SS"), ("top", "func", "FF")]
 FIRST = re.compile(r"^(\w+) timing in (\w+) at (\w+): worst setup (-?[\d.]+|INF|-INF) ps, "
                    r"worst hold (-?[\d.]+|INF|-INF) ps$")
+SECOND = re.compile(r"^(\w+) electrical in (\w+) at (\w+): (\d+) pins over their slew limit \(worst by ([\d.]+) ps\), "
+                    r"(\d+) over their capacitance limit \(worst by ([\d.]+) fF\)$")
 
 
 def main():
@@ -24,22 +27,36 @@ def main():
         try:
             with open(path) as handle:
                 line = handle.readline().strip()
+                second = handle.readline().strip()
         except OSError as error:
             print(f"FAIL {name}: {error}")
-            failures += 1
+            failures += 2
             continue
         match = FIRST.match(line)
         if match is None or match.group(1, 2, 3) != (view, mode, corner):
             print(f"FAIL {name}: cannot read the first line of {path}: {line!r}")
             failures += 1
+        else:
+            setup, hold = (float(value) for value in match.group(4, 5))
+            text = f"setup {setup:.1f} ps, hold {hold:.1f} ps (at least 0 each)"
+            if setup < 0 or hold < 0:
+                print(f"FAIL {name}: {text}")
+                failures += 1
+            else:
+                print(f"PASS {name}: {text}")
+        match = SECOND.match(second)
+        if match is None or match.group(1, 2, 3) != (view, mode, corner):
+            print(f"FAIL {name} electrical: cannot read the second line of {path}: {second!r}")
+            failures += 1
             continue
-        setup, hold = (float(value) for value in match.group(4, 5))
-        text = f"setup {setup:.1f} ps, hold {hold:.1f} ps (at least 0 each)"
-        if setup < 0 or hold < 0:
-            print(f"FAIL {name}: {text}")
+        slew, capacitance = int(match.group(4)), int(match.group(6))
+        text = (f"{slew} pins over their slew limit (worst by {float(match.group(5)):.1f} ps), {capacitance} over "
+                f"their capacitance limit (worst by {float(match.group(7)):.1f} fF) (none of either)")
+        if slew or capacitance:
+            print(f"FAIL {name} electrical: {text}")
             failures += 1
         else:
-            print(f"PASS {name}: {text}")
+            print(f"PASS {name} electrical: {text}")
     return 1 if failures else 0
 
 

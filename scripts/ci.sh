@@ -99,6 +99,8 @@ EOF
     python3 scripts/check_ir_sum.py --top $cases/bad_ir/top --block $cases/bad_ir/block || status=1
 
   fails_on flat_timing "flat/func/FF: setup 40.1 ps, hold -6.4 ps" python3 scripts/check_flat_timing.py --reports $cases/bad_flat_timing || status=1
+  fails_on flat_electrical "flat/func/SS electrical: 3 pins over their slew limit" \
+    python3 scripts/check_flat_timing.py --reports $cases/bad_flat_electrical || status=1
 
   rm -rf "$scratch"
   return $status

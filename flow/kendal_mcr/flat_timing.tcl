@@ -51,9 +51,35 @@ if {$view eq "flat"} {
 }
 set_propagated_clock [all_clocks]
 
+# Slew and load limits of every cell pin: sign-off reads the slices by their timing models,
+# whose input pins carry no limit, so only the flat run sees the slices' own input cells.
+set electrical [file rootname $report].electrical.txt
+report_check_types -max_slew -max_capacitance -violators > $electrical
+set channel [open $electrical r]
+set section ""
+set over [dict create slew 0 capacitance 0]
+set worst [dict create slew 0.0 capacitance 0.0]
+foreach line [split [read $channel] "\n"] {
+  if {[regexp {^max (slew|capacitance)$} $line -> section]} {
+    continue
+  }
+  if {[string first VIOLATED $line] < 0} {
+    continue
+  }
+  if {$section eq "" || ![regexp {^\S+\s+[-\d.]+\s+[-\d.]+\s+([-\d.]+) \(VIOLATED\)$} $line -> slack]} {
+    error "cannot read this line of $electrical: $line"
+  }
+  dict incr over $section
+  dict set worst $section [expr {max([dict get $worst $section], -$slack)}]
+}
+close $channel
+
 set channel [open $report w]
 puts $channel [format "%s timing in %s at %s: worst setup %.1f ps, worst hold %.1f ps" $view $mode $corner \
   [expr {1e12 * [sta::worst_slack_cmd max]}] [expr {1e12 * [sta::worst_slack_cmd min]}]]
+puts $channel [format "%s electrical in %s at %s: %d pins over their slew limit (worst by %.1f ps), %d over their capacitance limit (worst by %.1f fF)" \
+  $view $mode $corner [dict get $over slew] [dict get $worst slew] [dict get $over capacitance] \
+  [dict get $worst capacitance]]
 close $channel
 
 # South-row descriptors: the desc_* bits of slices 0 to 3
