@@ -241,6 +241,9 @@ T7 is the top's sign-off run on F8, the final top after the second ECO pass
 (RL3): all 48 gate-level runs (12 tests from four starting states) passed,
 and its figures read a latency of 6 cycles at least and at most; the forwards
 and the runs that print the figure were not tallied for it.
+T10, the top's sign-off run on F10, passed its bench and its gate-level runs
+(16 and 24 items) with a latency of 6 cycles and no spread; its runs were not
+tallied here either.
 Note that no run
 simulates the two final netlists together. T4's and T6's gate-level runs take the slices
 from the RTL, as ``signoff/kendal_mcr.toml`` models ``mcr_slice``, and F3's take

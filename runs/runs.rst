@@ -111,6 +111,13 @@ CT4 kendal_mcr clock tree   -44.1    -627.8     +15.1 \-       \-     4,825     
 CT5 kendal_mcr clock tree   -44.1    -690.2     +15.3 \-       \-     4,818      top_closure.rst
 CT8 kendal_mcr clock tree   -45.5    -899.4     +13.4 \-       \-     4,826      top_closure.rst
 CT9 kendal_mcr clock tree   \-       \-         \-    \-       \-     \-         top_closure.rst
+IR1 kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         top_closure.rst
+RT3 kendal_mcr route tail   +1.4     0          -4.6  \-       0      4,921      top_closure.rst
+F9  kendal_mcr final        +2.1     0          +3.2  \-       0      4,921      top_closure.rst
+FL4 both       flat timing  -2.7     \-         +3.2  \-       \-     \-         top_closure.rst
+F10 kendal_mcr final        +2.1     0          +3.2  \-       0      4,921      top_closure.rst
+FL5 both       flat timing  +3.4     \-         +3.2  \-       \-     \-         top_closure.rst
+T10 kendal_mcr sign-off     +2.13    0          +3.25 \-       0      4,921      signoff_kendal_mcr.txt
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -262,3 +269,12 @@ release as a whole (12 steps passed, 3 failed); HO2 ``make handoff`` on F8.
 T8 is ``--only slack,electrical,clocks`` with those rows removed, T9 the whole
 top sign-off with them removed, both on F8 from a clone of the project beside
 RL3's build folder.
+
+IR1 is the IR item alone on F8, tried again (no figure column applies; 3.24%
+and 2.62% as T7). RT3 is the tail on E11 with the hook's edits for the
+outputs' flat reading; F9 the final stage on it, FL4 flat timing on F9 (setup
+-2.7 ps inside slice 0, behind a slice input that a slow slew reaches), F10
+the final stage with the swaps for such inputs, FL5 flat timing on F10 (timing
+passes; the slew part fails on 54 of the slices' input cells), and T10 the
+top's sign-off on F10 (SIGNOFF OPEN, only the IR drop's ``tool:`` item open).
+RT3 to T10 are in ``top_closure.rst``.

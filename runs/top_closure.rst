@@ -567,3 +567,79 @@ gates before ``punt_source[27]_reg`` and ``punt_group[15]_reg``) took setup
 from -4.93 to +2.03 ps, and seven hold swaps on the branch of
 ``clk_region_0_south_2`` took hold from -4.57 to +3.25 ps. F8's own reading
 after extraction: setup +2.0 ps at SS, hold +3.2 ps at FF.
+
+Outputs with room for the flat reading, slice inputs by Vt (RT3, F9, F10)
+--------------------------------------------------------------------------
+
+FL3 read three south-row outputs 4.2, 1.35 and 1.01 ps short flat where the
+top on the slice's views read them +13.1 ps and more. A single-corner session
+on F8 at SS (the sign-off reading) and FL3's flat report put every output's
+flat slack 17.3 ps below its views slack: the flat layout's mean clock
+arrival, from which the port budgets count, takes in the slices' own
+registers, which the tree clocks about 17 ps before the top's, so the
+required time comes that much earlier (1,038.2 ps against 1,055.0). The
+paths, read on F8: a BUFx3 in the spine drove the crossing's 40 fF of M7 with
+130 to 165 ps of slew (26 ps in the cell, 70 ps on the wire, 58 ps in the far
+buffer), and a BUFx2 drove the port (28 to 35 ps).
+
+The top's routing-tail hook (``flow/kendal_mcr/route_tail.tcl``) now edits
+E11's database before the tail routes: each output under 40 ps at SS (the
+flat reading's 17.3 ps and as much again for the tail, which moved
+``desc_oif[322]`` by 22.8 ps in RT2) gets, on its worst path's own cells, a
+BUFx12f for a buffer that slews over 60 ps and for a weaker port buffer, and
+SLVT for LVT. RT3: 59 outputs, 154 cells changed (78 resized), at most 1.4 um
+of legalization, 222 nets routed again; timed on the old wires, the worst of
+the 59 went from 14.4 to 15.2 ps (``desc_handle[17]``, whose path had nothing
+left to change) and most gained 20 to 50 ps; the paths that gained least are
+limited by the crossing's wire. The tail counted 859, 40 and 0 markers in
+steps of 34.5, 40.1 and 12.2 minutes (90 minutes in all, peak 40.2 GB, the
+highest yet on this 48 GB machine); the 943 crossings stayed on M7 (worst
+ratio 1.75). Read fresh: setup +1.4 ps at SS, hold -4.6 ps at FF (the scan
+input that F8's hold swaps mended). F9, the final stage on RT3: two setup
+swaps, seven hold swaps, setup +2.1 ps, hold +3.2 ps. The picture
+``runs/img/top_routed_RT3.png`` is RT3's database (``make top-picture``).
+
+FL4, flat timing on F9: the outputs passed (worst ``desc_oif[261]`` +3.4 ps,
+limited by its crossing's wire), but setup missed by 2.7 ps inside slice 0
+(``oif_cmd_wdata[62]_reg``), launched by the top's table-write broadcast
+register ``u_broadcast.g_column[1].upstream_valid_reg`` through an INVx2
+driving 31 fF to ``g_slice[0].u_slice/tbl_valid``. The views read that pin at
++32.8 ps: with 291 ps of slew at the pin, the slice's timing model reads its
+setup 35.5 ps optimistic. A flat trial with the INVx2 and the register in
+SLVT read the path at +50.2 ps and the level's flat WNS at +3.4 ps. The
+final stage now swaps, between its setup and hold steps, the top's cells on
+the worst path into each slice input with over 200 ps of slew and under
+100 ps of slack at SS, each swap kept only if the pin's slack improves and
+setup and hold keep their floors. F10: six pins, nine swaps (slices 0 to 3's
+``tbl_valid``; slice 0's pin from +32.8 to +84.3 ps on the views, and slice
+4's with it, since the two share the broadcast register), setup +2.1 ps, hold
++3.2 ps after the hold step.
+
+FL5, flat timing on F10 with the script that also judges slew and load:
+setup and hold pass in every mode (flat +3.4 ps at SS, +3.2 ps hold at FF;
+the views +1.0 and +3.2 ps). The electrical part fails: 54 pins over the
+kit's 320 ps slew limit at SS (worst by 202.4 ps) and 4 at FF, every one an
+input cell of a slice (hold buffers at ``tbl_wdata`` pins). The slice's
+timing model carries no slew limit on its input pins, so neither the ECO
+passes' slew repair nor sign-off's electrical check sees the slew that the
+top brings to them: 201 slice pins read over 250 ps on F10's views (up to
+522 ps at ``g_slice[0].u_slice/tbl_wdata[70]``), all fed by the table-write
+broadcast, whose BUFx2 and BUFx3 from placement's repair, and INVx2, drive the
+west pins of two slices 150 um apart. Those pins had 180 to 226 ps of hold
+slack at FF.
+
+T10, the top's sign-off on F10 (``bash scripts/ci.sh signoff_top`` in the
+release build's clone at commit 28033b5, 95 minutes on four jobs, most of it
+DRC; ``runs/signoff_kendal_mcr.txt``): SIGNOFF OPEN, 27 checks passed, the IR
+drop's ``tool:`` item open with the same figures (3.24% and 2.62%). Setup
++2.13 ps at SS (``punt_ready`` to ``punt_group[16]_reg``), the outputs
++19.2 ps (``desc_oif[261]``; T7 on F8: +13.1 ps), hold +3.25 ps at FF, port
+skew 38.3 ps, clock slew 34.8 ps, no pin over the slew limit (worst 0.313 ns),
+routing, DRC and LVS pass; cell area 4,920.8 um2. A first T10 on F9 was
+stopped in its thirteenth minute when FL4 found the miss above, and left no
+result. IR1 is the IR item alone (``--only ir``, its own output folder) on F8,
+tried again after the tool notes were revised: the same 3.24% and 2.62%, the
+slices' current still at one node each. The same clone's checks on F10 passed:
+scan shift of the top, four-state, Vt (SLVT 3.1% at the top, 1,115 of 35,646
+cells), withdrawn shape, floorplan, channels and the IR spread (1.51% on VDD,
+1.91% on VSS); the IR sum on T10's report fails at 3.89% and 3.26% as before.

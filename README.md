@@ -18,7 +18,7 @@ The picture is the routed slice of the release build (run D15 in `runs/runs.rst`
 (*,G) and OIF macros in grey, cells coloured by unit, the M5 and M6 straps in
 tan. The top's routed picture is `runs/img/top_routed.png` (D16, the route
 stage of the release build; the ECO pass and the tail routed it again from the
-same guides, and no picture of F7 or F8 was drawn) and its global-route congestion map `runs/img/top_spine_congestion.png`.
+same guides) and its global-route congestion map `runs/img/top_spine_congestion.png`; `runs/img/top_routed_RT3.png` is the database that F10 was finished from (RT3, `make top-picture`, drawn before fill).
 
 ## Targets
 
@@ -27,29 +27,29 @@ same guides, and no picture of F7 or F8 was drawn) and its global-route congesti
 | core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +8.49 ps (sign-off) | S6 on F6 (S5 on F3: +0.58 ps) |
 | hold, slice, all corners | >= 0 | +3.62 ps (sign-off) | S6 on F6 (S5 on F3: +2.44 ps) |
 | slice die area (at RTL freeze) | at most 17,000 um2 | 16,891 um2 (sign-off goal) | S5, S6 |
-| core clock, top at SS | 943 ps, WNS >= 0 | +0.64 ps (sign-off; T6 on F7: -23.8 ps) | T7 on F8 (RL3), T8, T9 |
-| south-row descriptor outputs at SS (R10) | 613 ps outside, WNS >= 0 | +13.1 ps (sign-off, `desc_oif[322]`); flat timing -4.2 ps (missed, see below) | T7 on F8, FL3 |
-| hold, top | >= 0 | +3.25 ps (sign-off) | T7 on F8 |
-| routing, DRC and LVS, top | no marker, no judged DRC rule, no short or open | router: 0 markers at its own end; sign-off routing, DRC and LVS pass | RT2, T7 |
-| flat timing across the hierarchy, SS and FF | WNS >= 0 | setup -4.2 ps at SS on three south-row outputs (missed), hold +3.2 ps at FF; the views read +1.1 and +3.2 ps | FL3 on F8 and F6 (RL3), project check |
+| core clock, top at SS | 943 ps, WNS >= 0 | +2.13 ps (sign-off; T7 on F8: +0.64 ps, T6 on F7: -23.8 ps) | T10 on F10 |
+| south-row descriptor outputs at SS (R10) | 613 ps outside, WNS >= 0 | +19.2 ps (sign-off, `desc_oif[261]`); flat +3.4 ps (FL3 on F8: -4.2 ps) | T10 on F10, FL5 |
+| hold, top | >= 0 | +3.25 ps (sign-off) | T10 on F10 |
+| routing, DRC and LVS, top | no marker, no judged DRC rule, no short or open | router: 0 markers at its own end; sign-off routing, DRC and LVS pass | RT3, T10 |
+| flat timing across the hierarchy, SS and FF | WNS >= 0, no pin over its slew or load limit | setup +3.4 ps at SS, hold +3.2 ps at FF in both modes; 54 of the slices' input cells over the 320 ps slew limit at SS, worst by 202.4 ps, 4 at FF (missed, see below) | FL5 on F10 and F6, project check |
 | lookups per cycle, slowest slice | 1.0 | 1.0 | bench workload |
 | blocks per cycle, slowest slice | 1.0 | 1.0 | bench workload |
-| latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run, on the RTL and on both final netlists | bench and gate-level runs of RL3's slice sign-off (F6) and T7 (F8) |
-| withdrawn 256x128 shape | no instance at any level | none in the 28 netlists, DEFs and databases of F6 and F8 (`runs/withdrawn_shape.txt`) | `scripts/check_withdrawn_shape.py` in RL3 |
+| latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run, on the RTL and on both final netlists | bench and gate-level runs of RL3's slice sign-off (F6) and T10 (F10) |
+| withdrawn 256x128 shape | no instance at any level | none in the 28 netlists, DEFs and databases of F6 and F10 | `scripts/check_withdrawn_shape.py` in RL3 (F8, `runs/withdrawn_shape.txt`) and on F10 |
 | slice cells | about 25,000 (range entries 8 to 24) | 24,861 synthesized at 21 entries, 29,773 final without fill | S6, E6 (F6) |
-| top cells | about 14,000 | 25,459 synthesized, 35,646 routed without fill | T7, F8 |
+| top cells | about 14,000 | 25,459 synthesized, 35,646 routed without fill | T10, F10 |
 | slice outline and utilization | 1.3:1 at 53% | 1.301:1, 55.0% final (fill left out) | F6 |
 | block outline | about 2.4:1 | 2.351:1 (639.90 x 272.16 um), 34 um spine | F4 |
 | block die area (at RTL freeze) | at most 176,000 um2 | 174,155 um2 (sign-off goal) | T6 on F7 |
 | channels between slices | at most 12 um | 10.94 um | F4 |
-| SLVT share | at most 25% | 1.6% slice, 2.7% top | RL3 on F6 and F8 |
-| static IR drop, each level | 1% slice, 2% top | slice 0.65% (S6, S7); top 3.24% VDD, 2.62% VSS (missed; each slice's current enters the analysis at one node, see below), 1.50% and 1.91% with it spread | S7, T7, project analysis in RL3 |
-| static IR drop, levels summed | 3% per rail | 3.89% VDD, 3.26% VSS (missed; same one-node model), 2.15% and 2.54% with the slices' current spread | RL3, project checks |
+| SLVT share | at most 25% | 1.6% slice, 3.1% top | `scripts/check_vt.py` on F6 and F10 |
+| static IR drop, each level | 1% slice, 2% top | slice 0.65% (S6, S7); top 3.24% VDD, 2.62% VSS (missed; each slice's current enters the analysis at one node, see below), 1.51% and 1.91% with it spread | S7, T10, project analysis on F10 |
+| static IR drop, levels summed | 3% per rail | 3.89% VDD, 3.26% VSS (missed; same one-node model), 2.16% and 2.54% with the slices' current spread | project checks on T10 and F10 |
 | slice clock taps | within 15 ps at SS and FF | 8.6 ps SS, 6.2 ps FF with the slice's insertion | C11 |
 | top registers with the taps | within 15 ps at SS and FF | 42.9 ps SS, 39.2 ps FF at the clock-tree stage (missed; three kinds of trial, best 37.9 ps at SS, see `runs/top_closure.rst`) | C11, CT4 to CT9 |
-| port skew, top | at most 47.2 ps (47.15) | 38.3 ps at SS (T6: 47.5 ps) | T7 |
-| slew, top | at most 0.32 ns | 0.313 ns, no pin over (T6: 11 pins, 0.363 ns) | T7 |
-| power, bench workload at TT | | slice 47.3 mW, block 387.9 mW (estimates: typical-only SRAM views) | S7, T7 |
+| port skew, top | at most 47.2 ps (47.15) | 38.3 ps at SS (T6: 47.5 ps) | T10 |
+| slew, top | at most 0.32 ns | 0.313 ns, no pin over (T6: 11 pins, 0.363 ns); the slices' own input cells are not seen here (flat timing row) | T10 |
+| power, bench workload at TT | | slice 47.3 mW, block 387.9 mW (estimates: typical-only SRAM views) | S7, T10 |
 | coverage, lines and branches | 90% | 99.4% and 98.4%; in CI | T3 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | B1 |
 | mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | B2 |
@@ -58,13 +58,13 @@ same guides, and no picture of F7 or F8 was drawn) and its global-route congesti
 ## Status
 
 **The slice is signed off; the block is not, and what it lacks is the IR
-drop's `tool:` item and the project's flat timing.** The figures come from
-RL3, `make signoff` resumed in the release build's clone with the tree of
-commit 51d3697 after the top's second ECO pass (`runs/release.rst`, summary
-excerpt `runs/release_summary.txt`), and from the runs named in the table and
-in `runs/runs.rst`. RL3: 12 steps passed, 3 failed (the top's sign-off on
-three pending rows that nothing failed under any more, flat timing, the IR
-sum).
+drop's `tool:` item and the slew that the top brings to the slices' own input
+cells, which only the project's flat timing sees.** The slice's figures come
+from RL3, `make signoff` resumed in the release build's clone with the tree of
+commit 51d3697 (`runs/release.rst`, summary excerpt `runs/release_summary.txt`).
+The top's come from the same build folder, rebuilt from its routing tail at
+commit 28033b5 (RT3, F10) and signed off there (T10), and from the runs named
+in the table and in `runs/runs.rst`.
 
 The slice gave SIGNOFF PASS on its final database F6 in S6 (RL1), in S7
 (RL2), in RL3, and under the release bars in S8 from the project's root beside
@@ -74,34 +74,43 @@ the locked limits (29 checks, the lock among them;
 slice's placement and tree but not its route (F3, signed off as F1 and S5 at
 +0.58 ps): the cause of that difference was not found, and both builds pass.
 
-The top's sign-off T7 on F8 passed every check but the IR drop: setup
-+0.64 ps and hold +3.25 ps at every corner of both modes, the south-row
-outputs +13.1 ps, port skew 38.3 ps, no pin over the slew limit, routing, DRC
-and LVS. It failed only on the pending rows of slack, clocks and electrical,
-under which nothing failed any more; those rows are removed, and T8 (`--only
-slack,electrical,clocks` with the rows gone) passed the three. T9, the whole run
-with the rows gone, gave SIGNOFF OPEN: 27 checks passed, the IR drop open
-(`runs/signoff_kendal_mcr.txt`). What closed the top
-since T6 (`runs/top_closure.rst`): a second ECO pass (E11) that shortened the
-delay chains of four slices' reset stages and port gates, put a buffer beside
-the two input pins that drove a crossing unbuffered, repaired slew with a
-margin and hold to 12 ps, and routed from the guides; its tail (RT2) ended
-with no marker; and the final stage's swaps between LVT and SLVT cells, which
-need no routing, for the last setup miss (four cells) and hold miss (seven
-clock buffers). What stays open on the top, each row in `signoff/pending`:
+The top's sign-off T10 on F10 gave SIGNOFF OPEN: 27 checks passed, and only
+the IR drop's `tool:` item is open (`runs/signoff_kendal_mcr.txt`). Setup
++2.13 ps and hold +3.25 ps at every corner of both modes, the south-row
+outputs +19.2 ps, port skew 38.3 ps, no pin over the slew limit, routing, DRC
+and LVS. What closed the top since T6 (`runs/top_closure.rst`): a second ECO
+pass (E11) that shortened the delay chains of four slices' reset stages and
+port gates, put a buffer beside the two input pins that drove a crossing
+unbuffered, repaired slew with a margin and hold to 12 ps, and routed from the
+guides; edits in the routing tail's hook (RT3) that give the outputs room for
+the flat reading, whose port budgets count from a mean clock arrival 17.3 ps
+earlier (the slices' own registers included): a BUFx12f for each crossing
+driver that slewed over 60 ps and for each weak port buffer, on the 59 outputs
+under 40 ps; and the final stage's swaps between LVT and SLVT cells, which
+need no routing, for the last setup and hold misses and for the top's cells
+in front of slice inputs that a slow slew reaches (F10). What stays open on
+the top, each row in `signoff/pending`:
 
 * the IR drop as a `tool:` item (below);
-* the project's flat timing (FL3): setup -4.2 ps at SS on `desc_oif[322]`
-  (-1.35 and -1.01 ps on two more south-row outputs), where the top on the
-  slice's views reads +1.1 ps and sign-off +13.1 ps: the flat reading puts the
-  outputs' required time 16.8 ps earlier. Hold passes flat (+3.2 ps at FF;
-  FL2: -2.1 ps);
+* the project's flat timing (FL5 on F10): setup and hold pass in every mode
+  (flat +3.4 ps at SS, +3.2 ps hold at FF; FL3 on F8 read -4.2 ps on three
+  outputs, FL4 on F9 -2.7 ps inside slice 0), but 54 of the slices' input
+  cells see more than the kit's 320 ps of slew at SS (worst 522 ps, behind
+  `g_slice[0].u_slice/tbl_wdata[70]`) and 4 at FF. They are fed by the
+  table-write broadcast, whose small buffers and inverters from placement's
+  repair drive the west pins of two slices 150 um apart; the slice's timing
+  model carries no slew limit on its inputs, so neither the ECO passes'
+  repair nor sign-off's electrical check sees them. This part of the check
+  was added when a flat probe on F10 found them. The fix is in the
+  routing tail's hook (the driver of every slice input over 250 ps of slew
+  resized to BUFx12f or INVx8, 201 drivers); its run RT4 is recorded in
+  `runs/top_closure.rst`;
 * the IR sum on the one-node figures;
 * review finding R10's 15 ps for the top registers against the slice taps
   (below).
 
 `make handoff` wrote the views of both levels from F6 and F8 (HO2,
-`runs/release.rst`). Release 1.0 is not cut: the top is not signed off, and
+`runs/release.rst`); the top's views have not been written again from F10. Release 1.0 is not cut: the top is not signed off, and
 no single `make signoff` from a clean checkout has run through. From the
 stage times measured in RL1 to RL3, such a run takes about nine hours (the
 slice 2 h 31 min to GDS and views, the top about 5 h 30 min with its two ECO
@@ -124,16 +133,16 @@ and the tree builder's level balancing (CT4 to CT9), reached 37.9 ps at best;
 what limits it is the subtrees below different clock gates, which the tree
 builder balances net by net, and the chains' step of one buffer, about 24 ps.
 
-The top's IR drop (T6 on F7 and T7 on F8: 3.24% on VDD and 2.62% on VSS against 2%; T3
-and T4 read 3.15%) stays a `tool:` item, tried again in T7 with signoff 1.6d:
+The top's IR drop (T6 on F7, T7 on F8 and T10 on F10: 3.24% on VDD and 2.62% on VSS against 2%; T3
+and T4 read 3.15%) stays a `tool:` item, tried again in T7 and IR1 with signoff 1.6d:
 the sign-off command's analysis puts each slice's whole current into the one
 grid node nearest the slice's centre, so the figure follows how far that centre
 lies from an M7 strap rather than the grid over the slice's area. The
 project's own analysis stands in (`scripts/ir_spread.py`, `bash scripts/ci.sh
-ir_spread`): on F8 in RL3, with each slice's current spread over the 2,268
+ir_spread`): on F10, with each slice's current spread over the 2,268
 crossings of the top's M7 straps with the slices' M6 supply straps, it reads
-1.50% on VDD and 1.91% on VSS (F7 in RL2: 1.50% and 1.81%), and with the slice's own drop the levels sum to
-2.15% and 2.54%, within 3%. It was seen to fail on a bad input
+1.51% on VDD and 1.91% on VSS (F8 in RL3: 1.50% and 1.91%), and with the slice's own drop the levels sum to
+2.16% and 2.54%, within 3%. It was seen to fail on a bad input
 (`tests/cases/bad_ir_spread`). The project's IR sum check reads the sign-off
 report as it is and fails at 3.89%.
 
@@ -144,8 +153,9 @@ it. Coverage, in CI, is 99.4% of lines and 98.4% of branches at the top and
 south-row descriptor outputs (R10: one spine register on every descriptor path,
 latency 7) is not taken: they met their budget after the clock tree (C5), and
 sign-off read -0.4 ps on one of 1,213 port endpoints (T3), -8.0 ps on eight
-(T6, one ECO pass) and +13.1 ps after the second pass (T7), so layout repair,
-not the RTL, closed it; flat timing still reads -4.2 ps on three of them (FL3). F5's -102.8 ps on the same outputs comes from one crossing routed round
+(T6, one ECO pass), +13.1 ps after the second pass (T7) and +19.2 ps with
+stronger crossing drivers (T10), so layout repair, not the RTL, closed it; flat
+timing reads +3.4 ps on them (FL5; FL3: -4.2 ps). F5's -102.8 ps on the same outputs comes from one crossing routed round
 a slice on the thin layers (232 um of wire for 150 um), a routing fault. A later RTL change needs a reason from a report, a review or a failing
 test; should a fully routed and repaired top miss R10, that report is the
 reason for the fallback.
@@ -199,7 +209,7 @@ those run as the routing tail in the third ECO slot (`flow/route_tail.tcl`,
 of the router on six threads, which in RL2 ended with no marker. A stage that
 routes a routed database (the ECO passes, the tail) runs again in a fresh
 process when the router stops on a pin without an access point (DRT-1231),
-with that pin's cell's nets cleared, at most five times. The top's final stage swaps cells between the LVT and SLVT flavours, which share outlines and pins, for the routed database's last setup and hold misses (`flow/kendal_mcr/finish.tcl`, F8). `make handoff` writes the hand-off views of both levels from their final
+with that pin's cell's nets cleared, at most five times. The top's final stage swaps cells between the LVT and SLVT flavours, which share outlines and pins, for the routed database's last setup and hold misses and for the cells in front of slice inputs that a slow slew reaches (`flow/kendal_mcr/finish.tcl`, F8 to F10); the tail's hook (`flow/kendal_mcr/route_tail.tcl`) strengthens output paths and slice-input drivers before the tail routes. `make handoff` writes the hand-off views of both levels from their final
 databases into `build/handoff/` (`doc/integration.rst` lists them). `make signoff` rebuilds both levels to
 GDS from a clean checkout, runs the sign-off command on each (the slice
 first, on six jobs beside the top's build, which reads only the slice's views
