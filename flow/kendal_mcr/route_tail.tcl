@@ -19,20 +19,9 @@
 # tail's own passes. A trial of these edits on E11's database, timed on its old wires, took
 # 59 outputs under 40 ps to 15.2 ps and more (154 cells, 78 of them resized, 1.4 um of
 # legalization at most); the paths that gained least are limited by the crossing's wire.
-#
-# Slice inputs reached by a slow slew
-# The slice's timing model carries no slew limit on its inputs, so neither the ECO passes'
-# repair nor sign-off sees the slew that reaches a slice's own input cells. Flat timing on F10
-# found 54 of them over the kit's 320 ps at SS (up to 522 ps at g_slice[0]'s tbl_wdata[70]),
-# all fed by the table-write broadcast, whose BUFx2 and BUFx3 from placement's repair drive the
-# west pins of two slices 150 um apart (201 slice pins over 250 ps on F10's views). Before the
-# tail routes, the driver of every slice input over slice_input_slew at SS, a buffer or an
-# inverter, is resized to BUFx12f or INVx8, which leaves room for the wire inside the slice;
-# on F10 those pins had 180 to 226 ps of hold slack at FF to give up.
 if {$::hook_step eq "open"} {
   set output_room 40
   set drive_slew_limit 60
-  set slice_input_slew 250
   foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/7_2_eco.spef
   }
@@ -43,17 +32,16 @@ if {$::hook_step eq "open"} {
   set ::free_test_pins 0
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
-  set size_order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24
-    INVx1 INVx2 INVx3 INVx4 INVx5 INVx6 INVx8 INVx11 INVx13}
+  set buffer_order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
 
-  # The master of inst's Vt flavour and kind (buffer or inverter) at least as strong as size;
-  # NULL if inst is of another kind or already as strong
-  proc stronger_cell {inst size} {
+  # The master of inst's Vt flavour at least as strong as size (a BUFx name); NULL if inst is
+  # no buffer of the list
+  proc stronger_buffer {inst size} {
     set name [[$inst getMaster] getName]
-    if {![regexp {^((BUF|INV)x[0-9]+f?)_ASAP7_75t_(S?L)$} $name -> own kind vt] || ![string match $kind* $size]} {
+    if {![regexp {^(BUFx[0-9]+f?)_ASAP7_75t_(S?L)$} $name -> own vt]} {
       return NULL
     }
-    if {[lsearch $::size_order $own] >= [lsearch $::size_order $size]} {
+    if {[lsearch $::buffer_order $own] >= [lsearch $::buffer_order $size]} {
       return NULL
     }
     return [[ord::get_db] findMaster ${size}_ASAP7_75t_$vt]
@@ -94,9 +82,9 @@ if {$::hook_step eq "open"} {
       set net [$iterm getNet]
       set master NULL
       if {[llength [$net getBTerms]]} {
-        set master [stronger_cell $inst BUFx12f]
+        set master [stronger_buffer $inst BUFx12f]
       } elseif {[get_property $pin slew_max] > $drive_slew_limit} {
-        set master [stronger_cell $inst BUFx12f]
+        set master [stronger_buffer $inst BUFx12f]
       }
       if {$master ne "NULL"} {
         $inst swapMaster $master
@@ -110,34 +98,6 @@ if {$::hook_step eq "open"} {
           [[$inst getMaster] getName]]
       }
     }
-  }
-
-  # Slice inputs reached by a slow slew: the driver of each such pin's net, a buffer or an
-  # inverter, is resized to BUFx12f or INVx8 of its flavour.
-  foreach pin [get_pins -of_objects [get_cells -filter "ref_name==mcr_slice" *] -filter "direction==input"] {
-    set slew [get_property $pin slew_max]
-    if {![string is double -strict $slew] || $slew <= $slice_input_slew} {
-      continue
-    }
-    set name [get_full_name $pin]
-    set driver [lindex [get_pins -quiet -of_objects [get_nets -of_objects $pin] -filter "direction==output"] 0]
-    if {$driver eq ""} {
-      puts [format "slow slice inputs: %s (%.0f ps) is driven by a port; kept" $name $slew]
-      continue
-    }
-    set inst [[sta::sta_to_db_pin $driver] getInst]
-    if {[dict exists $changed [$inst getName]]} {
-      continue
-    }
-    set old [[$inst getMaster] getName]
-    set master [stronger_cell $inst [expr {[string match INV* $old] ? "INVx8" : "BUFx12f"}]]
-    if {$master eq "NULL"} {
-      puts [format "slow slice inputs: %s (%.0f ps): %s %s kept" $name $slew [$inst getName] $old]
-      continue
-    }
-    $inst swapMaster $master
-    dict set changed [$inst getName] $old
-    puts [format "slow slice inputs: %s (%.0f ps): %s %s to %s" $name $slew [$inst getName] $old [$master getName]]
   }
 
   # Legalization moves only the resized cells.
@@ -190,7 +150,7 @@ if {$::hook_step eq "open"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "output room and slow slice inputs: [dict size $changed] cells changed, [llength $boxes] resized or moved, [dict size $nets] nets to route again"
+  puts "output room: [dict size $changed] cells changed, [llength $boxes] resized or moved, [dict size $nets] nets to route again"
   global_route -end_incremental
   set left [report_crossings guides $out_dir/reports/7_eco_crossings_guides.txt]
   foreach crossing [crossing_nets] {
