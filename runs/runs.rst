@@ -118,6 +118,10 @@ FL4 both       flat timing  -2.7     \-         +3.2  \-       \-     \-        
 F10 kendal_mcr final        +2.1     0          +3.2  \-       0      4,921      top_closure.rst
 FL5 both       flat timing  +3.4     \-         +3.2  \-       \-     \-         top_closure.rst
 T10 kendal_mcr sign-off     +2.13    0          +3.25 \-       0      4,921      signoff_kendal_mcr.txt
+RT4 kendal_mcr route tail   +1.7     0          -3.5  \-       0      4,947      top_closure.rst
+F11 kendal_mcr final        +2.5     0          +3.1  \-       0      4,947      top_closure.rst
+FL6 both       flat timing  -10.1    \-         +3.1  \-       \-     \-         top_closure.rst
+T11 kendal_mcr sign-off     +2.42    0          +3.10 \-       0      4,947      top_closure.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -277,4 +281,10 @@ outputs' flat reading; F9 the final stage on it, FL4 flat timing on F9 (setup
 the final stage with the swaps for such inputs, FL5 flat timing on F10 (timing
 passes; the slew part fails on 54 of the slices' input cells), and T10 the
 top's sign-off on F10 (SIGNOFF OPEN, only the IR drop's ``tool:`` item open).
-RT3 to T10 are in ``top_closure.rst``.
+RT3 to T10 are in ``top_closure.rst``. RT4 is the tail again, in a copy of the
+release build folder, with a rule that resized the drivers of slow slice
+inputs; F11 its final stage, FL6 flat timing on it (setup -10.1 ps on an
+output, 8 slew pins), T11 sign-off on F11 without DRC, the bench, coverage,
+mutants and the RTL checks (21 passed; the IR drop open; goals failed for
+want of the bench's figures).
+The rule was taken out again, and the release build holds F10.

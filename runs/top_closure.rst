@@ -643,3 +643,34 @@ slices' current still at one node each. The same clone's checks on F10 passed:
 scan shift of the top, four-state, Vt (SLVT 3.1% at the top, 1,115 of 35,646
 cells), withdrawn shape, floorplan, channels and the IR spread (1.51% on VDD,
 1.91% on VSS); the IR sum on T10's report fails at 3.89% and 3.26% as before.
+
+RT4: drivers of the slow slice inputs resized (tried, not kept)
+----------------------------------------------------------------
+
+RT4 ran the tail again on E11's database, in a copy of the release build
+folder, with a second rule in the hook: the driver of every slice input that
+more than 250 ps of slew reached at SS (a buffer or an inverter) resized to
+BUFx12f or INVx8. 201 drivers were resized (57 BUFx2, 25 BUFx3, 110 INVx2 and
+a few more), 355 cells changed with the outputs' rule, at most 1.4 um of
+legalization, 1,053 nets routed again. The tail counted 5,273, 159, 56 and 0
+markers (37.3, 43.2, 2.0 and 18.5 minutes, peak 38.5 GB); all 943 crossings on
+M7. Read fresh: setup +1.7 ps at SS, hold -3.5 ps at FF; F11, its final stage:
+one setup swap, seven for three slow slice inputs, five hold swaps, setup
++2.5 ps, hold +3.1 ps. FL6, flat timing on F11: the slices' input cells over
+the slew limit fell from 54 to 8 at SS (worst by 74.5 ps from 202.4, still on
+slice 0's ``tbl_wdata`` inputs) and from 4 to 3 at FF, but setup missed flat
+by 10.1 ps at SS on ``desc_handle[91]`` (-0.4 ps on ``desc_oif[261]``): the
+outputs' flat required time came 7 ps earlier than on F10 (1,031.1 ps against
+1,038.3) and the tail's new route lengthened that output's path by 13 ps. T11,
+the top's sign-off on F11 with DRC, the bench, coverage, mutants and the RTL
+checks left out (``--only``, its own output folder, 20 minutes): SIGNOFF
+FAIL, 21 checks passed (setup +2.42 ps, hold +3.10 ps, routing and LVS
+among them), the IR drop's ``tool:`` item open, and ``goals`` failed because
+the bench that measures four of its figures had been left out of the run. Since F11 misses flat setup and
+still has slew misses, the rule was taken out again and the flow builds F10;
+RT4 is the first attempt at the slices' input slew. What it shows: resizing
+the driver alone leaves the longest broadcast nets over the limit, and the
+tail's reroute moves the outputs by more than the room left for it, so a next
+attempt needs a buffer at the far slice's pin (or the limit in the slice's
+views, so that the ECO pass's slew repair sees it) and more room on the
+outputs.

@@ -63,8 +63,10 @@ cells, which only the project's flat timing sees.** The slice's figures come
 from RL3, `make signoff` resumed in the release build's clone with the tree of
 commit 51d3697 (`runs/release.rst`, summary excerpt `runs/release_summary.txt`).
 The top's come from the same build folder, rebuilt from its routing tail at
-commit 28033b5 (RT3, F10) and signed off there (T10), and from the runs named
-in the table and in `runs/runs.rst`.
+commit 28033b5 (RT3, F10) and signed off there (T10); the flow at the
+commit that records them builds the same F10 (every stage's stamp in that
+build folder is unchanged by it). The rest come from the runs named in the
+table and in `runs/runs.rst`.
 
 The slice gave SIGNOFF PASS on its final database F6 in S6 (RL1), in S7
 (RL2), in RL3, and under the release bars in S8 from the project's root beside
@@ -101,10 +103,11 @@ the top, each row in `signoff/pending`:
   repair drive the west pins of two slices 150 um apart; the slice's timing
   model carries no slew limit on its inputs, so neither the ECO passes'
   repair nor sign-off's electrical check sees them. This part of the check
-  was added when a flat probe on F10 found them. The fix is in the
-  routing tail's hook (the driver of every slice input over 250 ps of slew
-  resized to BUFx12f or INVx8, 201 drivers); its run RT4 is recorded in
-  `runs/top_closure.rst`;
+  was added when a flat probe on F10 found them. One attempt so far: RT4
+  resized the driver of every slice input over 250 ps of slew (201 drivers)
+  before the tail, which left 8 pins over at SS (worst by 74.5 ps) but moved
+  an output to -10.1 ps flat (FL6 on F11); it was taken out again
+  (`runs/top_closure.rst`);
 * the IR sum on the one-node figures;
 * review finding R10's 15 ps for the top registers against the slice taps
   (below).
@@ -209,7 +212,7 @@ those run as the routing tail in the third ECO slot (`flow/route_tail.tcl`,
 of the router on six threads, which in RL2 ended with no marker. A stage that
 routes a routed database (the ECO passes, the tail) runs again in a fresh
 process when the router stops on a pin without an access point (DRT-1231),
-with that pin's cell's nets cleared, at most five times. The top's final stage swaps cells between the LVT and SLVT flavours, which share outlines and pins, for the routed database's last setup and hold misses and for the cells in front of slice inputs that a slow slew reaches (`flow/kendal_mcr/finish.tcl`, F8 to F10); the tail's hook (`flow/kendal_mcr/route_tail.tcl`) strengthens output paths and slice-input drivers before the tail routes. `make handoff` writes the hand-off views of both levels from their final
+with that pin's cell's nets cleared, at most five times. The top's final stage swaps cells between the LVT and SLVT flavours, which share outlines and pins, for the routed database's last setup and hold misses and for the cells in front of slice inputs that a slow slew reaches (`flow/kendal_mcr/finish.tcl`, F8 to F10); the tail's hook (`flow/kendal_mcr/route_tail.tcl`) strengthens the output paths before the tail routes. `make handoff` writes the hand-off views of both levels from their final
 databases into `build/handoff/` (`doc/integration.rst` lists them). `make signoff` rebuilds both levels to
 GDS from a clean checkout, runs the sign-off command on each (the slice
 first, on six jobs beside the top's build, which reads only the slice's views
