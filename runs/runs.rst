@@ -122,6 +122,7 @@ RT4 kendal_mcr route tail   +1.7     0          -3.5  \-       0      4,947     
 F11 kendal_mcr final        +2.5     0          +3.1  \-       0      4,947      top_closure.rst
 FL6 both       flat timing  -10.1    \-         +3.1  \-       \-     \-         top_closure.rst
 T11 kendal_mcr sign-off     +2.42    0          +3.10 \-       0      4,947      top_closure.rst
+HO3 kendal_mcr hand-off     \-       \-         \-    \-       \-     \-         top_closure.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -287,4 +288,5 @@ inputs; F11 its final stage, FL6 flat timing on it (setup -10.1 ps on an
 output, 8 slew pins), T11 sign-off on F11 without DRC, the bench, coverage,
 mutants and the RTL checks (21 passed; the IR drop open; goals failed for
 want of the bench's figures).
-The rule was taken out again, and the release build holds F10.
+The rule was taken out again, and the release build holds F10. HO3 is ``make
+handoff`` on F10 in the release build folder (the top's views written again).

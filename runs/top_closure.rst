@@ -674,3 +674,9 @@ tail's reroute moves the outputs by more than the room left for it, so a next
 attempt needs a buffer at the far slice's pin (or the limit in the slice's
 views, so that the ECO pass's slew repair sees it) and more room on the
 outputs.
+
+HO3: ``make handoff`` in the release build folder after RT4 was set aside
+wrote the top's hand-off views again from F10 (its abstract, netlist, and
+Liberty and SPEF at SS, TT and FF, each corner in a session of its own; 3,796
+of 3,804 check values rewritten with derates at each corner, as HO2) and kept
+the slice's from F6. They were not read back by a top-level timing run.

@@ -113,7 +113,9 @@ the top, each row in `signoff/pending`:
   (below).
 
 `make handoff` wrote the views of both levels from F6 and F8 (HO2,
-`runs/release.rst`); the top's views have not been written again from F10. Release 1.0 is not cut: the top is not signed off, and
+`runs/release.rst`) and the top's again from F10 (HO3, each corner in a
+session of its own, 3,796 of 3,804 check values rewritten with derates); they
+were not read back by a top-level timing run. Release 1.0 is not cut: the top is not signed off, and
 no single `make signoff` from a clean checkout has run through. From the
 stage times measured in RL1 to RL3, such a run takes about nine hours (the
 slice 2 h 31 min to GDS and views, the top about 5 h 30 min with its two ECO
