@@ -123,6 +123,11 @@ F11 kendal_mcr final        +2.5     0          +3.1  \-       0      4,947     
 FL6 both       flat timing  -10.1    \-         +3.1  \-       \-     \-         top_closure.rst
 T11 kendal_mcr sign-off     +2.42    0          +3.10 \-       0      4,947      top_closure.rst
 HO3 kendal_mcr hand-off     \-       \-         \-    \-       \-     \-         top_closure.rst
+IR2 kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         top_closure.rst
+RT5 kendal_mcr route tail   -4.1     -13.2      +0.7  \-       0      4,947      top_closure.rst
+F12 kendal_mcr final        +2.1     0          +3.2  \-       0      4,947      top_closure.rst
+FL7 both       flat timing  -11.2    \-         +3.2  \-       \-     \-         top_closure.rst
+T12 kendal_mcr sign-off     +1.92    0          +3.17 \-       0      4,947      top_closure.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -290,3 +295,9 @@ mutants and the RTL checks (21 passed; the IR drop open; goals failed for
 want of the bench's figures).
 The rule was taken out again, and the release build holds F10. HO3 is ``make
 handoff`` on F10 in the release build folder (the top's views written again).
+IR2 is the IR item alone on F10, tried again (3.24% and 2.62%, as T10). RT5
+is the tail again, in the same copy of the release build folder, with the
+resizer's design repair under a slew limit of 250 ps that reaches the slices'
+inputs; F12 its final stage, FL7 flat timing on F12 (no pin over its slew
+limit; setup -11.2 ps on an output) and T12 the top's sign-off on F12. The
+repair was not kept either, and the release build still holds F10.

@@ -680,3 +680,84 @@ wrote the top's hand-off views again from F10 (its abstract, netlist, and
 Liberty and SPEF at SS, TT and FF, each corner in a session of its own; 3,796
 of 3,804 check values rewritten with derates at each corner, as HO2) and kept
 the slice's from F6. They were not read back by a top-level timing run.
+
+IR2: the IR item tried again
+----------------------------
+
+IR2 is the IR item alone (``--only ir``, its own output folder, 685 s) on F10
+with signoff 1.6d, tried again since every ``tool:`` row is to be tried again
+when the tool notes change: the same 3.24% on VDD and 2.62% on VSS, the worst
+nodes still the slices' centres (``g_slice[4]`` at (86.211, 209.001) um,
+22.7 mV; ``g_slice[7]`` at (563.715, 208.617) um, 18.4 mV on VSS). The row
+stands.
+
+RT5: the slices' input slew repaired in the routing tail (tried, not kept)
+--------------------------------------------------------------------------
+
+What RT4 left was read on F10 first. The broadcast net into
+``g_slice[0].u_slice/tbl_wdata[70]`` (``net8740``) runs from its BUFx3 in the
+spine at (70, 145) um to the west pins of slices 0 and 4 at (12, 34) and
+(12, 182) um: 43.6 fF of wire, 145 um of it on M3 and 33 um on M2 down the west
+margin. The wire alone takes 170.7 ps and turns the BUFx3's 201 ps of slew
+into 522 ps at the far pin. Of the 297 slice inputs over 250 ps on F10 (test
+pins apart), 151 are driven by an INVx2, 97 by a BUFx2 and 43 by a BUFx3. On
+the nets read (``net8740``, and ``net8781`` with 92 um of M3 and 20 of M2),
+most of the slew comes from the thin layers' resistance, which a stronger
+driver does not remove; that fits RT4, which left 8 pins over the limit.
+
+RT5 tightens the level's slew limit to 250 ps for the tail's session
+(``set_max_transition`` on the design, which reaches the slices' input pins,
+whose model has no limit of its own) and runs the resizer's design repair
+before the tail routes, after the outputs' rule of RT3; new and resized cells
+are legalized with every other cell locked, and every net whose pins changed
+is routed again with the neighbours' nets. A trial of the edits on E11's
+database, timed on its old wires and the repair's estimates: 303 slice input
+pins over 250 ps before, 6 after (the ``test_mode`` pins of six slices,
+which every mode holds constant and to which nothing in the slice's netlist
+is connected), 223 nets repaired with
+356 buffers and 8 resized cells, 518 cells changed in all, 24.3 um of
+legalization at most, 1,190 nets to route again. The tail counted 7,672
+markers after its incremental step, then 144, 52, 2 and 0 after nine steps
+(95 minutes, the router's peak 36.5 GB); the 942 crossings stayed on M7 (worst
+ratio 1.73). Read fresh: setup -4.1 ps at SS, hold +0.7 ps at FF. F12, its
+final stage: 13 setup swaps, no slice input left over 200 ps of slew with
+under 100 ps of slack, 3 hold swaps; setup +2.12 ps at SS, hold +3.17 ps at
+FF.
+
+FL7, flat timing on F12 with F6's slice: the electrical part passes in every
+mode and corner (no pin over its slew or load limit; FL5 on F10: 54 at SS and
+4 at FF). Hold passes (+3.2 ps at FF), and so does setup inside the slices,
+but two outputs miss flat at SS: ``desc_handle[90]`` by 11.2 ps and
+``desc_handle[91]`` by 3.9 ps (the top on the slice's views reads +1.5 ps).
+Read against F10 in the same kind of session: ``desc_handle[90]``, launched
+in slice 3 and leaving at the north edge, ends in a net that runs up the
+channel between slices 6 and 7 on M3 and M2 (92 um of M3 and 62 um of M2;
+F10: 99 and 61) to its port buffer, and that arc went from 75.6 to 111.4 ps;
+the channel now also holds the repair's buffers and nets for the west pins of
+slices 3 and 7. And the flat required time came 6.2 ps earlier (1,032.1 ps
+against 1,038.3): the port budgets count from the mean clock arrival, which
+fell from 733.7 to 726.3 ps as the tail's routing changed the clock tree's
+wires (the H-tree root 233.5 to 228.4 ps, the tap of slice 0 496.2 to
+479.8 ps, of slice 3 483.4 to 481.7 ps).
+
+T12, the top's sign-off on F12 (``bash scripts/ci.sh signoff_top`` in the
+copy of the release build folder, 92 minutes on four jobs): SIGNOFF OPEN, 27
+checks passed, only the IR drop's ``tool:`` item open (3.24% and 2.62%, as
+before). Setup +1.92 ps at SS, hold +3.17 ps at FF, port skew 32.2 ps, clock
+slew 35.4 ps, worst pin slew 0.300 ns, routing, DRC and LVS pass, cell area
+4,946.9 um2; the outputs +2.78 ps on ``desc_handle[90]`` (T10 on F10:
++19.2 ps on ``desc_oif[261]``), the same loss that FL7 reads flat. The same
+copy's checks on F12: scan shift, four-state, Vt (SLVT 4.1% at the top, 1,469
+of 36,002 cells), withdrawn shape, floorplan, channels and the IR spread
+(1.51% on VDD, 1.89% on VSS) pass; the IR sum on T12's report fails at 3.89%
+and 3.26% as before.
+
+RT5 is the second attempt at the slices' input slew, and it was taken out
+again, since F12 misses flat setup on two outputs where F10 passes; the flow
+builds F10. What it shows: the repair itself closes the slew (no pin over its
+limit flat), but its buffers and nets go into the margin and the channels
+that also carry outputs on M2 and M3, and the tail's routing moves the clock
+tree's wires by several picoseconds. A next attempt needs those outputs'
+last nets held on the upper layers by rule, as the crossings are over the
+rows, or the repair's new cells kept out of the channels that outputs use,
+and the flat reading of the outputs taken again after the tail.

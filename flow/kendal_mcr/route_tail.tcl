@@ -19,23 +19,9 @@
 # tail's own passes. A trial of these edits on E11's database, timed on its old wires, took
 # 59 outputs under 40 ps to 15.2 ps and more (154 cells, 78 of them resized, 1.4 um of
 # legalization at most); the paths that gained least are limited by the crossing's wire.
-#
-# Slice inputs reached by a slow slew
-# The slice's timing model carries no slew limit on its inputs, so neither the ECO passes'
-# repair nor sign-off sees the slew that reaches a slice's own input cells. Flat timing on F10
-# found 54 of them over the kit's 320 ps at SS (up to 522 ps at g_slice[0]'s tbl_wdata[70]),
-# all on the table-write broadcast. Its nets run from the spine to the west pins of two slices
-# of a column, 150 um apart; read on F10, tbl_wdata[70]'s net has 43.6 fF of wire, 145 um of it
-# on M3 and 33 on M2 down the west margin, and the wire alone takes 170.7 ps and turns the
-# BUFx3's 201 ps into 522 ps at the pin. Resizing the drivers (run RT4) left 8 pins over the
-# limit, since the wire's own resistance stays. Here the level's slew limit is tightened to
-# slice_input_slew for the session, which reaches the slices' input pins too, and the
-# resizer's design repair buffers and resizes on those nets; the limit leaves room for the
-# wire inside the slice and for the tail's own routing.
 if {$::hook_step eq "open"} {
   set output_room 40
   set drive_slew_limit 60
-  set slice_input_slew 250
   foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/7_2_eco.spef
   }
@@ -47,30 +33,6 @@ if {$::hook_step eq "open"} {
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
   set buffer_order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
-
-  # Places, masters and net pins before the edits
-  foreach inst [$block getInsts] {
-    set place([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
-  }
-  foreach net [$block getNets] {
-    set terms {}
-    foreach iterm [$net getITerms] {
-      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    set net_terms([$net getName]) [lsort $terms]
-  }
-
-  # Slice input pins over a slew at SS, {slew pin}
-  proc slow_slice_inputs {limit} {
-    set slow {}
-    foreach pin [get_pins -of_objects [get_cells -filter "ref_name==mcr_slice" *] -filter "direction==input"] {
-      set slew [get_property $pin slew_max]
-      if {[string is double -strict $slew] && $slew > $limit} {
-        lappend slow [list $slew [get_full_name $pin]]
-      }
-    }
-    return [lsort -real -decreasing -index 0 $slow]
-  }
 
   # The master of inst's Vt flavour at least as strong as size (a BUFx name); NULL if inst is
   # no buffer of the list
@@ -138,32 +100,17 @@ if {$::hook_step eq "open"} {
     }
   }
 
-  # Slice inputs: the level's slew limit tightened for this session, and the design repair
-  set slow [slow_slice_inputs $slice_input_slew]
-  puts [format "slow slice inputs: %d pins over %d ps at SS before the repair, worst %s" [llength $slow] \
-    $slice_input_slew [lindex $slow 0]]
-  set_max_transition $slice_input_slew [current_design]
-  repair_design
-  set slow [slow_slice_inputs $slice_input_slew]
-  puts [format "slow slice inputs: %d pins over %d ps at SS after the repair, worst %s" [llength $slow] \
-    $slice_input_slew [lindex $slow 0]]
-  # Back to the kit's own limit for the rest of the session
-  set_max_transition 320 [current_design]
-
-  # New and resized cells are legalized with every other cell locked.
+  # Legalization moves only the resized cells.
   set locked {}
-  set edited {}
   foreach inst [$block getInsts] {
-    set name [$inst getName]
-    if {![info exists place($name)]} {
-      dict set edited $name new
-    } elseif {[lindex $place($name) 1] ne [[$inst getMaster] getName]} {
-      dict set edited $name [lindex $place($name) 1]
-    }
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $edited $name]} {
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
+  }
+  foreach inst [dict keys $changed] {
+    set box [[$block findInst $inst] getBBox]
+    dict set before $inst [list [$box xMin] [$box yMin]]
   }
   detailed_placement
   foreach inst $locked {
@@ -171,19 +118,15 @@ if {$::hook_step eq "open"} {
   }
   check_placement -verbose
 
-  # Nets of new, resized or moved cells, of the cells within half a micron of them in their
-  # rows, and of every net whose pins changed; a swap of Vt alone keeps the outline and the pins.
+  # Nets of resized cells and of the cells within half a micron of them in their rows; a swap
+  # of Vt alone keeps the outline and the pins.
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round(0.5 * $dbu)}]
   set boxes {}
-  set added 0
-  dict for {name old} $edited {
+  dict for {name old} $changed {
     set inst [$block findInst $name]
-    if {$old eq "new"} {
-      incr added
-      lappend boxes [$inst getBBox]
-    } elseif {[regsub {_S?L$} $old {}] ne [regsub {_S?L$} [[$inst getMaster] getName] {}] ||
-        [lindex $place($name) 0] ne [$inst getLocation]} {
+    if {[regsub {_S?L$} $old {} ] ne [regsub {_S?L$} [[$inst getMaster] getName] {}] ||
+        [dict get $before $name] ne [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]} {
       lappend boxes [$inst getBBox]
     }
   }
@@ -202,24 +145,12 @@ if {$::hook_step eq "open"} {
       }
     }
   }
-  foreach net [$block getNets] {
-    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
-      continue
-    }
-    set terms {}
-    foreach iterm [$net getITerms] {
-      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
-    }
-    if {![info exists net_terms([$net getName])] || $net_terms([$net getName]) ne [lsort $terms]} {
-      dict set nets [$net getName] $net
-    }
-  }
   foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "output room and slow slice inputs: [dict size $edited] cells changed, $added of them new, [llength $boxes] new, resized or moved, [dict size $nets] nets to route again"
+  puts "output room: [dict size $changed] cells changed, [llength $boxes] resized or moved, [dict size $nets] nets to route again"
   global_route -end_incremental
   set left [report_crossings guides $out_dir/reports/7_eco_crossings_guides.txt]
   foreach crossing [crossing_nets] {

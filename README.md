@@ -103,11 +103,19 @@ the top, each row in `signoff/pending`:
   repair drive the west pins of two slices 150 um apart; the slice's timing
   model carries no slew limit on its inputs, so neither the ECO passes'
   repair nor sign-off's electrical check sees them. This part of the check
-  was added when a flat probe on F10 found them. One attempt so far: RT4
-  resized the driver of every slice input over 250 ps of slew (201 drivers)
-  before the tail, which left 8 pins over at SS (worst by 74.5 ps) but moved
-  an output to -10.1 ps flat (FL6 on F11); it was taken out again
-  (`runs/top_closure.rst`);
+  was added when a flat probe on F10 found them. Two attempts so far, each
+  taken out again (`runs/top_closure.rst`): RT4 resized the driver of every
+  slice input over 250 ps of slew (201 drivers) before the tail, which left 8
+  pins over at SS (worst by 74.5 ps) but moved an output to -10.1 ps flat
+  (FL6 on F11); RT5 ran the resizer's design repair before the tail under a
+  slew limit of 250 ps that reaches the slices' inputs (356 buffers on 223
+  nets, whose thin-layer wires down the margins were the cause), which left
+  no pin over its limit in any mode or corner but moved `desc_handle[90]` to
+  -11.2 ps flat (FL7 on F12): its last net runs up the channel between slices
+  6 and 7 on M3 and M2 beside the repair's new nets and went from 75.6 to
+  111.4 ps, and the tail's routing of the clock tree moved the flat
+  reference 6.2 ps earlier. The top's sign-off on F12 (T12) gave SIGNOFF
+  OPEN with only the IR drop's `tool:` item open, its outputs at +2.78 ps;
 * the IR sum on the one-node figures;
 * review finding R10's 15 ps for the top registers against the slice taps
   (below).
@@ -139,7 +147,7 @@ what limits it is the subtrees below different clock gates, which the tree
 builder balances net by net, and the chains' step of one buffer, about 24 ps.
 
 The top's IR drop (T6 on F7, T7 on F8 and T10 on F10: 3.24% on VDD and 2.62% on VSS against 2%; T3
-and T4 read 3.15%) stays a `tool:` item, tried again in T7 and IR1 with signoff 1.6d:
+and T4 read 3.15%) stays a `tool:` item, tried again in T7, IR1 and IR2 (on F10) with signoff 1.6d:
 the sign-off command's analysis puts each slice's whole current into the one
 grid node nearest the slice's centre, so the figure follows how far that centre
 lies from an M7 strap rather than the grid over the slice's area. The
