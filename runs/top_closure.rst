@@ -757,7 +757,11 @@ again, since F12 misses flat setup on two outputs where F10 passes; the flow
 builds F10. What it shows: the repair itself closes the slew (no pin over its
 limit flat), but its buffers and nets go into the margin and the channels
 that also carry outputs on M2 and M3, and the tail's routing moves the clock
-tree's wires by several picoseconds. A next attempt needs those outputs'
-last nets held on the upper layers by rule, as the crossings are over the
-rows, or the repair's new cells kept out of the channels that outputs use,
-and the flat reading of the outputs taken again after the tail.
+tree's wires by several picoseconds. In RT5 the outputs' rule read the
+outputs on E11's wires, before the repair's nets existed, so it could not
+give room for them. A next attempt: the same session limit in the second ECO
+pass, whose route starts from the guides with every signal wire removed, so
+that the repair's nets are routed with the rest and the tail's outputs' rule
+reads the outputs on those wires; and the outputs' last nets in the margin
+and the channels held on the upper layers, as the crossings are over the
+rows. It reruns the second ECO pass, the tail and the final stage.
