@@ -242,9 +242,9 @@ Static drop as measured (the top's figure is open, see the open items):
 level                            VDD            VSS            run
 ================================ ============== ============== ==================
 slice, sign-off analysis         0.65%          0.63%          F3 (4.52 and 4.40 mV of 0.7 V)
-top, sign-off analysis           3.24%          2.62%          T10 (the slices' current at one node each)
-top, the project's analysis      1.51%          1.91%          on F10 (10.6 and 13.4 mV)
-levels summed (project)          2.16%          2.54%          F10 and S7
+top, sign-off analysis           3.24%          2.62%          T14 (the slices' current at one node each)
+top, the project's analysis      1.51%          1.89%          on F14 (10.6 and 13.2 mV)
+levels summed (project)          2.16%          2.52%          F14 and S7
 ================================ ============== ============== ==================
 
 Hand-off views
@@ -357,7 +357,7 @@ Figures
 -------
 
 Each figure names its run (``runs/runs.rst``). The top's figures are from its
-latest sign-off run T10, on the final database F10 of the release build, or
+latest sign-off run T14, on the final database F14 of the release build, or
 from RL1's clock-tree stage C11, until the top is signed off.
 
 ================================= ==========================================================
@@ -366,14 +366,16 @@ figure                            value
 lookups a cycle, each slice       1.0 (bench run workload, RTL)
 blocks a cycle, each slice        1.0 (bench run workload, RTL)
 uncontended latency               6 cycles in every bench run, on the RTL and on the final
-                                  netlists (S7 on F6, T7 on F8, T10 on F10; ``doc/memory_map.rst``)
-setup and hold slack, slice       +8.49 ps at SS, +3.62 ps (sign-off S6 on F6)
-setup and hold slack, top         +2.13 ps at SS, the outputs +19.2 ps; hold +3.25 ps
-                                  (T10 on F10); flat: +3.4 ps and +3.2 ps (FL5)
+                                  netlists (S7 and S9 on F6, T10 on F10, T14 on F14;
+                                  ``doc/memory_map.rst``)
+setup and hold slack, slice       +8.49 ps at SS, +3.62 ps (sign-off S6 and S9 on F6)
+setup and hold slack, top         +2.91 ps at SS, the outputs +20.4 ps; hold +3.04 ps
+                                  (T14 on F14); flat: +4.7 ps and +3.0 ps, no pin over its
+                                  slew or load limit (FL9)
 clock insertion, ``clk`` port to  690.0 ps at SS and 426.2 ps at FF on average; to the
 the top's registers               slices' flops, taps and the slice's own insertion,
                                   691.2 and 431.2 ps (C11, placement parasitics)
-power at the workload, TT         47.3 mW a slice (S7), 387.9 mW the block (T10); estimates,
+power at the workload, TT         47.3 mW a slice (S7), 387.9 mW the block (T14); estimates,
                                   since the SRAM views are typical only
 static IR drop                    see Power above
 ================================= ==========================================================
@@ -382,18 +384,16 @@ Open items
 ----------
 
 The block is not signed off. ``signoff/pending`` lists every item that the
-top's latest sign-off run T10 (on F10) and the project's checks left open,
+top's latest sign-off run T14 (on F14) and the project's checks left open,
 each with its figure. Setup, hold, port skew, slew, routing, DRC and LVS pass
-there. Open: the top's IR drop, which the sign-off command's analysis reads
-at 3.24% with each slice's current at one node (the project's own analysis:
-1.51% on VDD and 1.91% on VSS); the project's flat timing across the
-hierarchy, whose timing passes (FL5: +3.4 ps at SS, hold +3.2 ps at FF) but
-which finds 54 of the slices' input cells over the kit's 320 ps slew limit at
-SS (up to 522 ps, on the table-write inputs ``tbl_wdata`` of slices 0 and 4
-above all), a slew that the slice's timing model, with no limit on its input
-pins, hides from the top's repair and from sign-off: an integrator reading
-the slice by its views should hold each slice input to 250 ps; the IR sum on
-the one-node figures; and the top registers' spread against the slice taps
+there, and so does the project's flat timing across the hierarchy (FL9: +4.7 ps
+at SS, hold +3.0 ps at FF, no pin over its slew or load limit). The slice's
+timing model carries no slew limit on its input pins: the top repairs their slew
+against 250 ps in its routing tail (RT6), and an integrator reading
+the slice by its views should do the same. Open: the
+top's IR drop, which the sign-off command's analysis reads at 3.24% with each
+slice's current at one node (the project's own analysis: 1.51% on VDD and
+1.89% on VSS); the IR sum on the one-node figures; and the top registers' spread against the slice taps
 (42.9 ps at SS against review finding R10's 15 ps, C11). The top's
 views are written with the APB inputs' checks as the timing model gives
 them, without the derated rewrite that the other inputs get, since their

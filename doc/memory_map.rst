@@ -243,7 +243,10 @@ and its figures read a latency of 6 cycles at least and at most; the forwards
 and the runs that print the figure were not tallied for it.
 T10, the top's sign-off run on F10, passed its bench and its gate-level runs
 (16 and 24 items) with a latency of 6 cycles and no spread; its runs were not
-tallied here either.
+tallied here either. T14, the top's sign-off run on F14, and S9, the slice's on
+F6 again, passed their benches and gate-level runs (16 and 24, 15 and 24
+items) with the same figures (``bench_latency_cycles=6``,
+``latency_spread_cycles=0``); their runs were not tallied either.
 Note that no run
 simulates the two final netlists together. T4's and T6's gate-level runs take the slices
 from the RTL, as ``signoff/kendal_mcr.toml`` models ``mcr_slice``, and F3's take

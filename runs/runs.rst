@@ -128,6 +128,14 @@ RT5 kendal_mcr route tail   -4.1     -13.2      +0.7  \-       0      4,947     
 F12 kendal_mcr final        +2.1     0          +3.2  \-       0      4,947      top_closure.rst
 FL7 both       flat timing  -11.2    \-         +3.2  \-       \-     \-         top_closure.rst
 T12 kendal_mcr sign-off     +1.92    0          +3.17 \-       0      4,947      top_closure.rst
+RT6 kendal_mcr route tail   -3.9     -10.9      +0.8  \-       0      4,947      top_closure.rst
+F13 kendal_mcr final        +2.7     0          +3.0  \-       0      4,947      top_closure.rst
+FL8 both       flat timing  -0.5     \-         +3.0  \-       \-     \-         top_closure.rst
+F14 kendal_mcr final        +2.7     0          +3.0  \-       0      4,947      top_closure.rst
+FL9 both       flat timing  +4.7     \-         +3.0  \-       \-     \-         top_closure.rst
+S9  mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      top_closure.rst
+T14 kendal_mcr sign-off     +2.91    0          +3.04 \-       0      4,947      signoff_kendal_mcr.txt
+HO4 kendal_mcr hand-off     \-       \-         \-    \-       \-     \-         top_closure.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -301,3 +309,13 @@ resizer's design repair under a slew limit of 250 ps that reaches the slices'
 inputs; F12 its final stage, FL7 flat timing on F12 (no pin over its slew
 limit; setup -11.2 ps on an output) and T12 the top's sign-off on F12. The
 repair was not kept either, and the release build still holds F10.
+RT6 is the tail again, in a copy of the release build folder, with RT5's
+repair and a rule that holds the outputs' last nets from a channel on M7; F13
+its final stage, FL8 flat timing on F13 (no pin over its slew limit; setup
+-0.5 ps on one output). F14 is the final stage again on RT6's database with a
+step that swaps the launching slice's clock tap to SLVT for an output that the
+flat reading puts under the setup target; FL9 flat timing on F14 (every mode
+and corner passes), S9 the slice's sign-off on F6 again in the same folder
+(SIGNOFF PASS) and T14 the top's sign-off on F14 (SIGNOFF OPEN, only the IR
+drop's ``tool:`` item open); HO4 ``make handoff`` on F14 there. That folder
+is now the release build's.

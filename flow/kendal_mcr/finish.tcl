@@ -29,8 +29,24 @@
 # stays at or above where it stood, and hold at FF at or above its target (or where it stood,
 # if lower). A flat trial on F9's netlist with two such swaps (that INVx2 and the broadcast
 # register that drives it) read that path at +50.2 ps and the level's flat WNS at +3.4 ps.
+#
+# Outputs by Vt on the launching slice's clock tap
+# Flat timing reads every output below the top on the slice's views, since the flat layout's
+# mean clock arrival, from which the port budgets count, takes in the slices' own registers
+# (17.3 ps on F8, run FL3; 15.6 ps on F13, where desc_oif[261] read +15.1 ps on the views and
+# -0.5 ps flat in run FL8). The top's cells on such a path are already SLVT and BUFx12f or
+# stronger (the routing tail's outputs' rule), and the rest of the delay is the crossing's
+# wire. After the setup step, each output under flat_output_offset + setup_target on the views
+# at SS whose worst path starts in a slice gets that slice's clock tap (the top's last clock
+# buffer before the slice's clock pin) swapped to SLVT, so that the slice's registers launch
+# earlier; a swap is kept when the output's slack improves, the setup WNS at SS stays at or
+# above where it stood, and hold at FF at or above its target (or where it stood, if lower).
+# A flat trial on F13 with slice 2's tap in SLVT read desc_oif[261] at +9.1 ps, the level's
+# flat setup WNS from -0.5 to +5.7 ps at SS, flat hold 15.6 to 11.0 ps at SS and 3.0 ps at FF
+# unchanged (the SDC's reference register chosen before the swap).
 if {$::hook_step eq "open"} {
   set setup_target 2
+  set flat_output_offset 17.3
   set hold_target 3
   set swap_limit 24
   set slow_input_slew 200
@@ -120,6 +136,43 @@ if {$::hook_step eq "open"} {
     incr swaps [swap_to_slvt $inst setup -1 $hold_floor "setup by Vt" $endpoint]
   }
   puts [format "setup by Vt: %d cells swapped; setup %.2f ps at SS, hold %.2f ps at FF after" $swaps \
+    [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::worst_slack_scene FF min]}]]
+
+  # Outputs that the flat reading puts under the setup target, by Vt on the launching slice's
+  # clock tap
+  set floor_setup [sta::worst_slack_scene SS max]
+  set floor_hold [expr {min([sta::worst_slack_scene FF min], 1e-12 * $hold_target)}]
+  set swaps 0
+  set short_ports {}
+  foreach port [get_ports -filter "direction==output" *] {
+    set slack [get_property $port slack_max]
+    if {[string is double -strict $slack] && $slack < $flat_output_offset + $setup_target} {
+      lappend short_ports [list $slack $port]
+    }
+  }
+  foreach entry [lsort -real -index 0 $short_ports] {
+    lassign $entry slack port
+    set name [get_full_name $port]
+    set path [lindex [find_timing_paths -to $port -path_delay max -corner SS] 0]
+    set start [get_property [lindex [get_property $path points] 0] pin]
+    set slice [get_cells -quiet -of_objects $start]
+    if {$slice eq "" || [get_property $slice ref_name] ne "mcr_slice"} {
+      puts [format "outputs by tap: %s (%.2f ps) starts outside a slice; left" $name $slack]
+      continue
+    }
+    set clock_net [get_nets -of_objects [get_pins [get_full_name $slice]/clk]]
+    set driver [lindex [get_pins -of_objects $clock_net -filter "direction==output"] 0]
+    set tap [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    if {[slvt_twin $tap] eq "NULL"} {
+      puts [format "outputs by tap: %s (%.2f ps): the tap %s has no LVT to swap; left" $name $slack [$tap getName]]
+      continue
+    }
+    puts [format "outputs by tap: %s, %.2f ps at SS before, launched in %s" $name $slack [get_full_name $slice]]
+    incr swaps [swap_to_slvt $tap $port $floor_setup $floor_hold "outputs by tap" $name]
+    puts [format "outputs by tap: %s, %.2f ps at SS after" $name [get_property $port slack_max]]
+  }
+  puts [format "outputs by tap: %d outputs under %.1f ps, %d taps swapped; setup %.2f ps at SS, hold %.2f ps at FF after" \
+    [llength $short_ports] [expr {$flat_output_offset + $setup_target}] $swaps \
     [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::worst_slack_scene FF min]}]]
 
   # Slice inputs reached by a slow slew, by Vt on the top's cells of their paths

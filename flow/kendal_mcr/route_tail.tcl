@@ -19,9 +19,40 @@
 # tail's own passes. A trial of these edits on E11's database, timed on its old wires, took
 # 59 outputs under 40 ps to 15.2 ps and more (154 cells, 78 of them resized, 1.4 um of
 # legalization at most); the paths that gained least are limited by the crossing's wire.
+#
+# Slice inputs reached by a slow slew
+# The slice's timing model carries no slew limit on its inputs, so neither the ECO passes'
+# repair nor sign-off sees the slew that reaches a slice's own input cells. Flat timing on F10
+# found 54 of them over the kit's 320 ps at SS (up to 522 ps at g_slice[0]'s tbl_wdata[70]),
+# all on the table-write broadcast. Its nets run from the spine to the west pins of two slices
+# of a column, 150 um apart; read on F10, tbl_wdata[70]'s net has 43.6 fF of wire, 145 um of it
+# on M3 and 33 on M2 down the west margin, and the wire alone takes 170.7 ps and turns the
+# BUFx3's 201 ps into 522 ps at the pin. Resizing the drivers (run RT4) left 8 pins over the
+# limit, since the wire's own resistance stays. Here the level's slew limit is tightened to
+# slice_input_slew for the session, which reaches the slices' input pins too, and the
+# resizer's design repair buffers and resizes on those nets; the limit leaves room for the
+# wire inside the slice and for the tail's own routing.
+#
+# Outputs' last nets from a channel held on M7
+# That repair alone (run RT5) closed the slew, but two outputs then missed flat: the last nets
+# of desc_handle[90] and [91] (net15764 and net15765) run from a repeater in the channel between
+# slices 6 and 7 to their port buffers at the north edge. On E11's database each lay on a
+# one-gcell M7 column of its global route over the channel (about 100 um of M7), and the tail's
+# rip-up moved both off their guides to M3 and M2 in the channel, in run RT3 (F10) as in RT5
+# (F12); on F10 they were the only two nets whose M1 to M3 wire inside a row's band grew by more
+# than 20 um against E11. In RT5 the channel also held the repair's nets, and net15764's wire
+# capacitance rose from 14.8 fF (F10) to 26.6 fF, its slew at the port buffer from 125 to 206
+# ps, and the output's slack on the slice's views from +47.5 to +2.8 ps. Every net of the top on
+# the worst path of an output under channel_room at SS with a pin in a channel or the margin
+# (inside a row's band, outside every slice) and a pin outside the rows, and no crossing, gets
+# guides as the crossings have, on a column of five gcells clear of the M7 straps
+# (clear_m7_column): a stack at each pin, M6 runs from each pin to the column, and the column on
+# M7 between the pins' rows. Its wires are routed again on them by the tail.
 if {$::hook_step eq "open"} {
   set output_room 40
   set drive_slew_limit 60
+  set slice_input_slew 250
+  set channel_room 80
   foreach corner {SS FF} {
     read_spef -corner $corner $out_dir/7_2_eco.spef
   }
@@ -33,6 +64,142 @@ if {$::hook_step eq "open"} {
   read_sdc $sdc_file
   set_propagated_clock [all_clocks]
   set buffer_order {BUFx2 BUFx3 BUFx4 BUFx4f BUFx5 BUFx6f BUFx8 BUFx10 BUFx12 BUFx12f BUFx16f BUFx24}
+
+  # Places, masters and net pins before the edits
+  foreach inst [$block getInsts] {
+    set place([$inst getName]) [list [$inst getLocation] [[$inst getMaster] getName]]
+  }
+  foreach net [$block getNets] {
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    set net_terms([$net getName]) [lsort $terms]
+  }
+
+  # Slice input pins over a slew at SS, {slew pin}
+  proc slow_slice_inputs {limit} {
+    set slow {}
+    foreach pin [get_pins -of_objects [get_cells -filter "ref_name==mcr_slice" *] -filter "direction==input"] {
+      set slew [get_property $pin slew_max]
+      if {[string is double -strict $slew] && $slew > $limit} {
+        lappend slow [list $slew [get_full_name $pin]]
+      }
+    }
+    return [lsort -real -decreasing -index 0 $slow]
+  }
+
+  # Nets of the top on the worst path of each output under channel_room at SS with a pin in a
+  # channel or the margin and a pin outside the rows, crossings apart
+  set rows [crossing_rows]
+  set crossing_names {}
+  foreach crossing [crossing_nets] {
+    dict set crossing_names [[lindex $crossing 0] getName] 1
+  }
+  # 1 for a point in a channel or the margin, 0 over a slice, -1 outside the rows
+  proc row_place {rows point} {
+    lassign $point x y
+    dict for {band spans} $rows {
+      if {$y > [lindex $band 0] && $y < [lindex $band 1]} {
+        foreach span $spans {
+          if {$x >= [lindex $span 0] && $x <= [lindex $span 1]} {
+            return 0
+          }
+        }
+        return 1
+      }
+    }
+    return -1
+  }
+  proc net_points {net} {
+    set points {}
+    foreach iterm [$net getITerms] {
+      lappend points [pin_centre [$iterm getBBox]]
+    }
+    foreach bterm [$net getBTerms] {
+      lappend points [pin_centre [$bterm getBBox]]
+    }
+    return $points
+  }
+  set channel_nets {}
+  foreach port [get_ports -filter "direction==output" *] {
+    set slack [get_property $port slack_max]
+    if {$slack eq "" || $slack >= $channel_room} {
+      continue
+    }
+    set path [lindex [find_timing_paths -to $port -path_delay max -corner SS] 0]
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      if {[get_property $pin direction] ne "output"} {
+        continue
+      }
+      set iterm [sta::sta_to_db_pin $pin]
+      if {$iterm eq "NULL"} {
+        continue
+      }
+      set net [$iterm getNet]
+      if {$net eq "NULL" || [dict exists $crossing_names [$net getName]] ||
+          [dict exists $channel_nets [$net getName]]} {
+        continue
+      }
+      set places [lmap point [net_points $net] {row_place $rows $point}]
+      if {1 in $places && -1 in $places && 0 ni $places} {
+        dict set channel_nets [$net getName] [get_full_name $port]
+      }
+    }
+  }
+  puts "outputs from a channel: [dict size $channel_nets] nets: $channel_nets"
+
+  # Guides of a net between pins in a channel or the margin and pins outside the rows: a stack
+  # at each pin, an M6 run from each pin to a column of five gcells clear of the M7 straps
+  # beside the first inner pin, and the column on M7 between the pins' rows
+  proc hold_channel_net_on_m7 {net rows} {
+    set tech [ord::get_db_tech]
+    set area [[ord::get_db_block] getDieArea]
+    set gcells [[ord::get_db_block] getGCellGrid]
+    set xs [concat [$gcells getGridX] [$area xMax]]
+    set ys [concat [$gcells getGridY] [$area yMax]]
+    set last_column [expr {[llength $xs] - 2}]
+    set last_row [expr {[llength $ys] - 2}]
+    set cells {}
+    set inner {}
+    foreach point [net_points $net] {
+      lassign $point x y
+      set cell [list [gcell_index $xs $x] [gcell_index $ys $y]]
+      lappend cells $cell
+      if {[row_place $rows $point] == 1} {
+        lappend inner $cell
+      }
+    }
+    set c [clear_m7_column $xs [lindex $inner 0 0] $last_column]
+    set i0 [expr {$c - 2}]
+    set i1 [expr {$c + 2}]
+    set js [lmap cell $cells {lindex $cell 1}]
+    set j0 [tcl::mathfunc::min {*}$js]
+    set j1 [tcl::mathfunc::max {*}$js]
+    # {level via_level i0 j0 i1 j1}
+    set guide_list [list [list 7 7 $i0 $j0 $i1 $j1]]
+    foreach cell $cells {
+      lassign $cell i j
+      for {set level 1} {$level <= 6} {incr level} {
+        lappend guide_list [list $level [expr {$level + 1}] $i $j $i $j]
+      }
+      lappend guide_list [list 6 7 [expr {min($i0, $i)}] [expr {max(0, $j - 1)}] \
+        [expr {max($i1, $i)}] [expr {min($last_row, $j + 1)}]]
+    }
+    $net clearGuides
+    foreach guide $guide_list {
+      lassign $guide level via_level i0 j0 i1 j1
+      set box [odb::new_Rect [lindex $xs $i0] [lindex $ys $j0] [lindex $xs [expr {$i1 + 1}]] \
+        [lindex $ys [expr {$j1 + 1}]]]
+      set created [odb::dbGuide_create $net [$tech findRoutingLayer $level] \
+        [$tech findRoutingLayer $via_level] $box 0]
+      if {$level == 1} {
+        $created setIsConnectedToTerm 1
+      }
+    }
+    return $c
+  }
 
   # The master of inst's Vt flavour at least as strong as size (a BUFx name); NULL if inst is
   # no buffer of the list
@@ -100,17 +267,32 @@ if {$::hook_step eq "open"} {
     }
   }
 
-  # Legalization moves only the resized cells.
+  # Slice inputs: the level's slew limit tightened for this session, and the design repair
+  set slow [slow_slice_inputs $slice_input_slew]
+  puts [format "slow slice inputs: %d pins over %d ps at SS before the repair, worst %s" [llength $slow] \
+    $slice_input_slew [lindex $slow 0]]
+  set_max_transition $slice_input_slew [current_design]
+  repair_design
+  set slow [slow_slice_inputs $slice_input_slew]
+  puts [format "slow slice inputs: %d pins over %d ps at SS after the repair, worst %s" [llength $slow] \
+    $slice_input_slew [lindex $slow 0]]
+  # Back to the kit's own limit for the rest of the session
+  set_max_transition 320 [current_design]
+
+  # New and resized cells are legalized with every other cell locked.
   set locked {}
+  set edited {}
   foreach inst [$block getInsts] {
-    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $changed [$inst getName]]} {
+    set name [$inst getName]
+    if {![info exists place($name)]} {
+      dict set edited $name new
+    } elseif {[lindex $place($name) 1] ne [[$inst getMaster] getName]} {
+      dict set edited $name [lindex $place($name) 1]
+    }
+    if {[$inst getPlacementStatus] eq "PLACED" && ![dict exists $edited $name]} {
       $inst setPlacementStatus LOCKED
       lappend locked $inst
     }
-  }
-  foreach inst [dict keys $changed] {
-    set box [[$block findInst $inst] getBBox]
-    dict set before $inst [list [$box xMin] [$box yMin]]
   }
   detailed_placement
   foreach inst $locked {
@@ -118,15 +300,19 @@ if {$::hook_step eq "open"} {
   }
   check_placement -verbose
 
-  # Nets of resized cells and of the cells within half a micron of them in their rows; a swap
-  # of Vt alone keeps the outline and the pins.
+  # Nets of new, resized or moved cells, of the cells within half a micron of them in their
+  # rows, and of every net whose pins changed; a swap of Vt alone keeps the outline and the pins.
   set dbu [$block getDbUnitsPerMicron]
   set reach [expr {round(0.5 * $dbu)}]
   set boxes {}
-  dict for {name old} $changed {
+  set added 0
+  dict for {name old} $edited {
     set inst [$block findInst $name]
-    if {[regsub {_S?L$} $old {} ] ne [regsub {_S?L$} [[$inst getMaster] getName] {}] ||
-        [dict get $before $name] ne [list [[$inst getBBox] xMin] [[$inst getBBox] yMin]]} {
+    if {$old eq "new"} {
+      incr added
+      lappend boxes [$inst getBBox]
+    } elseif {[regsub {_S?L$} $old {}] ne [regsub {_S?L$} [[$inst getMaster] getName] {}] ||
+        [lindex $place($name) 0] ne [$inst getLocation]} {
       lappend boxes [$inst getBBox]
     }
   }
@@ -145,12 +331,27 @@ if {$::hook_step eq "open"} {
       }
     }
   }
+  foreach net [$block getNets] {
+    if {[$net isSpecial] || [$net getSigType] ne "SIGNAL"} {
+      continue
+    }
+    set terms {}
+    foreach iterm [$net getITerms] {
+      lappend terms [[$iterm getInst] getName]/[[$iterm getMTerm] getName]
+    }
+    if {![info exists net_terms([$net getName])] || $net_terms([$net getName]) ne [lsort $terms]} {
+      dict set nets [$net getName] $net
+    }
+  }
+  foreach name [dict keys $channel_nets] {
+    dict set nets $name [$block findNet $name]
+  }
   foreach net [dict values $nets] {
     if {[$net getWire] ne "NULL"} {
       odb::dbWire_destroy [$net getWire]
     }
   }
-  puts "output room: [dict size $changed] cells changed, [llength $boxes] resized or moved, [dict size $nets] nets to route again"
+  puts "output room and slow slice inputs: [dict size $edited] cells changed, $added of them new, [llength $boxes] new, resized or moved, [dict size $nets] nets to route again"
   global_route -end_incremental
   set left [report_crossings guides $out_dir/reports/7_eco_crossings_guides.txt]
   foreach crossing [crossing_nets] {
@@ -160,6 +361,10 @@ if {$::hook_step eq "open"} {
     }
   }
   puts "output room: crossings held on M7 by rule after the incremental global route: [llength $left]"
+  foreach name [dict keys $channel_nets] {
+    set column [hold_channel_net_on_m7 [$block findNet $name] $rows]
+    puts "outputs from a channel: $name held on M7 on the column of gcells [expr {$column - 2}] to [expr {$column + 2}]"
+  }
   set_routing_layers -signal $signal_layers_min-$top_routing_layer -clock $clock_layers_min-$top_routing_layer
   foreach entry $ports {
     lassign $entry slack port

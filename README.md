@@ -18,7 +18,7 @@ The picture is the routed slice of the release build (run D15 in `runs/runs.rst`
 (*,G) and OIF macros in grey, cells coloured by unit, the M5 and M6 straps in
 tan. The top's routed picture is `runs/img/top_routed.png` (D16, the route
 stage of the release build; the ECO pass and the tail routed it again from the
-same guides) and its global-route congestion map `runs/img/top_spine_congestion.png`; `runs/img/top_routed_RT3.png` is the database that F10 was finished from (RT3, `make top-picture`, drawn before fill).
+same guides) and its global-route congestion map `runs/img/top_spine_congestion.png`; `runs/img/top_routed_RT6.png` is the database that F14 was finished from (RT6, `make top-picture`, drawn before fill); `runs/img/top_routed_RT3.png` is F10's.
 
 ## Targets
 
@@ -27,29 +27,29 @@ same guides) and its global-route congestion map `runs/img/top_spine_congestion.
 | core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +8.49 ps (sign-off) | S6 on F6 (S5 on F3: +0.58 ps) |
 | hold, slice, all corners | >= 0 | +3.62 ps (sign-off) | S6 on F6 (S5 on F3: +2.44 ps) |
 | slice die area (at RTL freeze) | at most 17,000 um2 | 16,891 um2 (sign-off goal) | S5, S6 |
-| core clock, top at SS | 943 ps, WNS >= 0 | +2.13 ps (sign-off; T7 on F8: +0.64 ps, T6 on F7: -23.8 ps) | T10 on F10 |
-| south-row descriptor outputs at SS (R10) | 613 ps outside, WNS >= 0 | +19.2 ps (sign-off, `desc_oif[261]`); flat +3.4 ps (FL3 on F8: -4.2 ps) | T10 on F10, FL5 |
-| hold, top | >= 0 | +3.25 ps (sign-off) | T10 on F10 |
-| routing, DRC and LVS, top | no marker, no judged DRC rule, no short or open | router: 0 markers at its own end; sign-off routing, DRC and LVS pass | RT3, T10 |
-| flat timing across the hierarchy, SS and FF | WNS >= 0, no pin over its slew or load limit | setup +3.4 ps at SS, hold +3.2 ps at FF in both modes; 54 of the slices' input cells over the 320 ps slew limit at SS, worst by 202.4 ps, 4 at FF (missed, see below) | FL5 on F10 and F6, project check |
+| core clock, top at SS | 943 ps, WNS >= 0 | +2.91 ps (sign-off; T10 on F10: +2.13 ps, T6 on F7: -23.8 ps) | T14 on F14 |
+| south-row descriptor outputs at SS (R10) | 613 ps outside, WNS >= 0 | +20.4 ps (sign-off, `desc_oif[147]`); flat +4.7 ps (FL8 on F13: -0.5 ps, FL3 on F8: -4.2 ps) | T14 on F14, FL9 |
+| hold, top | >= 0 | +3.04 ps (sign-off) | T14 on F14 |
+| routing, DRC and LVS, top | no marker, no judged DRC rule, no short or open | router: 0 markers at its own end; sign-off routing, DRC and LVS pass | RT6, T14 |
+| flat timing across the hierarchy, SS and FF | WNS >= 0, no pin over its slew or load limit | setup +4.7 ps at SS, hold +3.0 ps at FF in both modes, no pin over its slew or load limit (FL5 on F10: 54 of the slices' input cells over the slew limit) | FL9 on F14 and F6, project check |
 | lookups per cycle, slowest slice | 1.0 | 1.0 | bench workload |
 | blocks per cycle, slowest slice | 1.0 | 1.0 | bench workload |
-| latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run, on the RTL and on both final netlists | bench and gate-level runs of RL3's slice sign-off (F6) and T10 (F10) |
-| withdrawn 256x128 shape | no instance at any level | none in the 28 netlists, DEFs and databases of F6 and F10 | `scripts/check_withdrawn_shape.py` in RL3 (F8, `runs/withdrawn_shape.txt`) and on F10 |
+| latency, request to first descriptor | at most 8 cycles, no spread | 6 cycles in every run, on the RTL and on both final netlists | bench and gate-level runs of S9 (F6) and T14 (F14) |
+| withdrawn 256x128 shape | no instance at any level | none in the 28 netlists, DEFs and databases of F6 and F14 | `scripts/check_withdrawn_shape.py` in RL3 (F8, `runs/withdrawn_shape.txt`) and on F14 (FL9's run) |
 | slice cells | about 25,000 (range entries 8 to 24) | 24,861 synthesized at 21 entries, 29,773 final without fill | S6, E6 (F6) |
-| top cells | about 14,000 | 25,459 synthesized, 35,646 routed without fill | T10, F10 |
+| top cells | about 14,000 | 25,459 synthesized, 36,002 routed without fill | T14, F14 |
 | slice outline and utilization | 1.3:1 at 53% | 1.301:1, 55.0% final (fill left out) | F6 |
 | block outline | about 2.4:1 | 2.351:1 (639.90 x 272.16 um), 34 um spine | F4 |
 | block die area (at RTL freeze) | at most 176,000 um2 | 174,155 um2 (sign-off goal) | T6 on F7 |
 | channels between slices | at most 12 um | 10.94 um | F4 |
-| SLVT share | at most 25% | 1.6% slice, 3.1% top | `scripts/check_vt.py` on F6 and F10 |
-| static IR drop, each level | 1% slice, 2% top | slice 0.65% (S6, S7); top 3.24% VDD, 2.62% VSS (missed; each slice's current enters the analysis at one node, see below), 1.51% and 1.91% with it spread | S7, T10, project analysis on F10 |
-| static IR drop, levels summed | 3% per rail | 3.89% VDD, 3.26% VSS (missed; same one-node model), 2.16% and 2.54% with the slices' current spread | project checks on T10 and F10 |
+| SLVT share | at most 25% | 1.6% slice, 4.1% top | `scripts/check_vt.py` on F6 and F14 |
+| static IR drop, each level | 1% slice, 2% top | slice 0.65% (S6, S7); top 3.24% VDD, 2.62% VSS (missed; each slice's current enters the analysis at one node, see below), 1.51% and 1.89% with it spread | S7, T14, project analysis on F14 |
+| static IR drop, levels summed | 3% per rail | 3.89% VDD, 3.26% VSS (missed; same one-node model), 2.16% and 2.52% with the slices' current spread | project checks on T14 and F14 |
 | slice clock taps | within 15 ps at SS and FF | 8.6 ps SS, 6.2 ps FF with the slice's insertion | C11 |
 | top registers with the taps | within 15 ps at SS and FF | 42.9 ps SS, 39.2 ps FF at the clock-tree stage (missed; three kinds of trial, best 37.9 ps at SS, see `runs/top_closure.rst`) | C11, CT4 to CT9 |
-| port skew, top | at most 47.2 ps (47.15) | 38.3 ps at SS (T6: 47.5 ps) | T10 |
-| slew, top | at most 0.32 ns | 0.313 ns, no pin over (T6: 11 pins, 0.363 ns); the slices' own input cells are not seen here (flat timing row) | T10 |
-| power, bench workload at TT | | slice 47.3 mW, block 387.9 mW (estimates: typical-only SRAM views) | S7, T10 |
+| port skew, top | at most 47.2 ps (47.15) | 32.3 ps at SS (T10: 38.3 ps, T6: 47.5 ps) | T14 |
+| slew, top | at most 0.32 ns | 0.300 ns, no pin over (T6: 11 pins, 0.363 ns); the slices' own input cells are not seen here (flat timing row) | T14 |
+| power, bench workload at TT | | slice 47.3 mW, block 387.9 mW (estimates: typical-only SRAM views) | S9, T14 |
 | coverage, lines and branches | 90% | 99.4% and 98.4%; in CI | T3 |
 | mutants caught, top | 26 of 30, 14 of 20 control | 28 of 30, 20 of 20 | B1 |
 | mutants caught, slice | 26 of 30, 14 of 20 control | 30 of 30, 18 of 20 | B2 |
@@ -58,78 +58,77 @@ same guides) and its global-route congestion map `runs/img/top_spine_congestion.
 ## Status
 
 **The slice is signed off; the block is not, and what it lacks is the IR
-drop's `tool:` item and the slew that the top brings to the slices' own input
-cells, which only the project's flat timing sees.** The slice's figures come
-from RL3, `make signoff` resumed in the release build's clone with the tree of
-commit 51d3697 (`runs/release.rst`, summary excerpt `runs/release_summary.txt`).
-The top's come from the same build folder, rebuilt from its routing tail at
-commit 28033b5 (RT3, F10) and signed off there (T10); the flow at the
-commit that records them builds the same F10 (every stage's stamp in that
-build folder is unchanged by it). The rest come from the runs named in the
-table and in `runs/runs.rst`.
+drop's `tool:` item alone.** Every other sign-off check of the top passes, and
+so do the project's flat timing across the hierarchy and its other checks on
+the final databases; the IR sum, which reads the sign-off's one-node figures,
+and review finding R10's register spread stay open (below). The slice's
+figures come from S9 and the top's from T14, both run in one build folder
+(S9 started 35 minutes after T14 and ran beside it; the slice's F6 had been
+signed off in S6 to S8 and RL3 before the top was built on its views): the
+release build, whose top was rebuilt from its routing tail (RT6, F14) with
+the hooks of the commit that records these runs. Every
+stage's stamp in that folder matches the flow at that commit. The slice's
+stages come from RL3 (`make signoff` resumed in the release build's clone
+with the tree of commit 51d3697; `runs/release.rst`, summary excerpt
+`runs/release_summary.txt`). The rest come from the runs named in the table
+and in `runs/runs.rst`.
 
 The slice gave SIGNOFF PASS on its final database F6 in S6 (RL1), in S7
-(RL2), in RL3, and under the release bars in S8 from the project's root beside
-the locked limits (29 checks, the lock among them;
+(RL2), in RL3, again in S9, and under the release bars in S8 from the
+project's root beside the locked limits (29 checks, the lock among them;
 `runs/signoff_mcr_slice_release.txt`): setup +8.49 ps, hold +3.62 ps, die
 16,891 um2 against 17,000. The slice rebuilt in RL1 repeats the earlier
 slice's placement and tree but not its route (F3, signed off as F1 and S5 at
 +0.58 ps): the cause of that difference was not found, and both builds pass.
 
-The top's sign-off T10 on F10 gave SIGNOFF OPEN: 27 checks passed, and only
+The top's sign-off T14 on F14 gave SIGNOFF OPEN: 27 checks passed, and only
 the IR drop's `tool:` item is open (`runs/signoff_kendal_mcr.txt`). Setup
-+2.13 ps and hold +3.25 ps at every corner of both modes, the south-row
-outputs +19.2 ps, port skew 38.3 ps, no pin over the slew limit, routing, DRC
-and LVS. What closed the top since T6 (`runs/top_closure.rst`): a second ECO
-pass (E11) that shortened the delay chains of four slices' reset stages and
-port gates, put a buffer beside the two input pins that drove a crossing
-unbuffered, repaired slew with a margin and hold to 12 ps, and routed from the
-guides; edits in the routing tail's hook (RT3) that give the outputs room for
-the flat reading, whose port budgets count from a mean clock arrival 17.3 ps
-earlier (the slices' own registers included): a BUFx12f for each crossing
-driver that slewed over 60 ps and for each weak port buffer, on the 59 outputs
-under 40 ps; and the final stage's swaps between LVT and SLVT cells, which
-need no routing, for the last setup and hold misses and for the top's cells
-in front of slice inputs that a slow slew reaches (F10). What stays open on
-the top, each row in `signoff/pending`:
++2.91 ps and hold +3.04 ps at every corner of both modes, the south-row
+outputs +20.4 ps, port skew 32.3 ps, no pin over the slew limit (worst
+0.300 ns), routing, DRC and LVS. The project's flat timing on F14 and F6
+(FL9) passes in every mode and corner: setup +4.7 ps at SS, hold +3.0 ps at
+FF, no pin over its slew or load limit. What closed the top since T6
+(`runs/top_closure.rst`): a second ECO pass (E11) that shortened the delay
+chains of four slices' reset stages and port gates, put a buffer beside the
+two input pins that drove a crossing unbuffered, repaired slew with a margin
+and hold to 12 ps, and routed from the guides; edits in the routing tail's
+hook that give the outputs room for the flat reading, whose port budgets
+count from a mean clock arrival 15 to 17 ps earlier (the slices' own
+registers included): a BUFx12f for each crossing driver that slewed over
+60 ps and for each weak port buffer, on the outputs under 40 ps (RT3); the
+resizer's design repair under a session slew limit of 250 ps, which reaches
+the slices' input pins, whose timing model carries no limit of its own, so
+that the table-write broadcast's thin-layer wires down the margins no longer
+bring more than the kit's 320 ps to the slices' input cells (RT5, RT6); the
+last nets of outputs that leave a channel held on M7 by rule, since the
+tail's rip-up had moved two of them from M7 to M3 and M2 in the channel
+beside the repair's nets (RT6); and the final stage's swaps between LVT and
+SLVT cells, which need no routing, for the last setup and hold misses, for
+the top's cells in front of slice inputs that a slow slew reaches (F10), and
+for the clock tap of a slice whose output the flat reading puts under the
+setup target (F14: slice 2's tap, `desc_oif[261]` from -0.5 to +8.1 ps
+flat). The slices' input slew took three attempts: RT4 (drivers resized, 8
+pins left over, an output -10.1 ps flat) and RT5 (the repair alone, no pin
+left over, an output -11.2 ps flat) were taken out again; RT6 with F14's
+step closed it. What stays open, each row in `signoff/pending`:
 
 * the IR drop as a `tool:` item (below);
-* the project's flat timing (FL5 on F10): setup and hold pass in every mode
-  (flat +3.4 ps at SS, +3.2 ps hold at FF; FL3 on F8 read -4.2 ps on three
-  outputs, FL4 on F9 -2.7 ps inside slice 0), but 54 of the slices' input
-  cells see more than the kit's 320 ps of slew at SS (worst 522 ps, behind
-  `g_slice[0].u_slice/tbl_wdata[70]`) and 4 at FF. They are fed by the
-  table-write broadcast, whose small buffers and inverters from placement's
-  repair drive the west pins of two slices 150 um apart; the slice's timing
-  model carries no slew limit on its inputs, so neither the ECO passes'
-  repair nor sign-off's electrical check sees them. This part of the check
-  was added when a flat probe on F10 found them. Two attempts so far, each
-  taken out again (`runs/top_closure.rst`): RT4 resized the driver of every
-  slice input over 250 ps of slew (201 drivers) before the tail, which left 8
-  pins over at SS (worst by 74.5 ps) but moved an output to -10.1 ps flat
-  (FL6 on F11); RT5 ran the resizer's design repair before the tail under a
-  slew limit of 250 ps that reaches the slices' inputs (356 buffers on 223
-  nets, whose thin-layer wires down the margins were the cause), which left
-  no pin over its limit in any mode or corner but moved `desc_handle[90]` to
-  -11.2 ps flat (FL7 on F12): its last net runs up the channel between slices
-  6 and 7 on M3 and M2 beside the repair's new nets and went from 75.6 to
-  111.4 ps, and the tail's routing of the clock tree moved the flat
-  reference 6.2 ps earlier. The top's sign-off on F12 (T12) gave SIGNOFF
-  OPEN with only the IR drop's `tool:` item open, its outputs at +2.78 ps;
-* the IR sum on the one-node figures;
+* the IR sum on the one-node figures, a `tool:` row too, since it reads the
+  sign-off's figure for the top (with the slices' current spread the levels sum
+  to 2.16% and 2.52%);
 * review finding R10's 15 ps for the top registers against the slice taps
   (below).
 
 `make handoff` wrote the views of both levels from F6 and F8 (HO2,
-`runs/release.rst`) and the top's again from F10 (HO3, each corner in a
-session of its own, 3,796 of 3,804 check values rewritten with derates); they
-were not read back by a top-level timing run. Release 1.0 is not cut: the top is not signed off, and
-no single `make signoff` from a clean checkout has run through. From the
-stage times measured in RL1 to RL3, such a run takes about nine hours (the
-slice 2 h 31 min to GDS and views, the top about 5 h 30 min with its two ECO
-passes and the tail, the top's sign-off 52 minutes and the checks after it
-20 minutes), more than a working session here (eight hours, with six to land
-its results).
+`runs/release.rst`), the top's again from F10 (HO3) and from F14 (HO4, each
+corner in a session of its own, check values rewritten with derates); they
+were not read back by a top-level timing run. Release 1.0 is not cut: the
+top is not signed off, and no single `make signoff` from a clean checkout has
+run through. From the stage times measured in RL1 to RL3, such a run takes
+about nine hours (the slice 2 h 31 min to GDS and views, the top about
+5 h 30 min with its two ECO passes and the tail, the top's sign-off 52 to
+110 minutes and the checks after it 20 minutes), more than a working session
+here (eight hours, with six to land its results).
 
 The fixes that got the top here, read from T4 and the later runs, are in
 `runs/top_closure.rst`: the slice's abstract covers the outline on M1 to M6
@@ -146,16 +145,17 @@ and the tree builder's level balancing (CT4 to CT9), reached 37.9 ps at best;
 what limits it is the subtrees below different clock gates, which the tree
 builder balances net by net, and the chains' step of one buffer, about 24 ps.
 
-The top's IR drop (T6 on F7, T7 on F8 and T10 on F10: 3.24% on VDD and 2.62% on VSS against 2%; T3
-and T4 read 3.15%) stays a `tool:` item, tried again in T7, IR1 and IR2 (on F10) with signoff 1.6d:
+The top's IR drop (T6 on F7, T7 on F8, T10 on F10 and T14 on F14: 3.24% on VDD and 2.62% on VSS
+against 2%; T3 and T4 read 3.15%) stays a `tool:` item, tried again in T7, IR1, IR2 (on F10) and T14
+with signoff 1.6d:
 the sign-off command's analysis puts each slice's whole current into the one
 grid node nearest the slice's centre, so the figure follows how far that centre
 lies from an M7 strap rather than the grid over the slice's area. The
 project's own analysis stands in (`scripts/ir_spread.py`, `bash scripts/ci.sh
-ir_spread`): on F10, with each slice's current spread over the 2,268
+ir_spread`): on F14, with each slice's current spread over the 2,268
 crossings of the top's M7 straps with the slices' M6 supply straps, it reads
-1.51% on VDD and 1.91% on VSS (F8 in RL3: 1.50% and 1.91%), and with the slice's own drop the levels sum to
-2.16% and 2.54%, within 3%. It was seen to fail on a bad input
+1.51% on VDD and 1.89% on VSS (F10: 1.51% and 1.91%), and with the slice's own drop the levels sum to
+2.16% and 2.52%, within 3%. It was seen to fail on a bad input
 (`tests/cases/bad_ir_spread`). The project's IR sum check reads the sign-off
 report as it is and fails at 3.89%.
 
@@ -167,8 +167,8 @@ south-row descriptor outputs (R10: one spine register on every descriptor path,
 latency 7) is not taken: they met their budget after the clock tree (C5), and
 sign-off read -0.4 ps on one of 1,213 port endpoints (T3), -8.0 ps on eight
 (T6, one ECO pass), +13.1 ps after the second pass (T7) and +19.2 ps with
-stronger crossing drivers (T10), so layout repair, not the RTL, closed it; flat
-timing reads +3.4 ps on them (FL5; FL3: -4.2 ps). F5's -102.8 ps on the same outputs comes from one crossing routed round
+stronger crossing drivers (T10, +20.4 ps in T14), so layout repair, not the RTL,
+closed it; flat timing reads +4.7 ps on them (FL9; FL3: -4.2 ps). F5's -102.8 ps on the same outputs comes from one crossing routed round
 a slice on the thin layers (232 um of wire for 150 um), a routing fault. A later RTL change needs a reason from a report, a review or a failing
 test; should a fully routed and repaired top miss R10, that report is the
 reason for the fallback.
