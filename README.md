@@ -22,6 +22,11 @@ same guides) and its global-route congestion map `runs/img/top_spine_congestion.
 
 ## Targets
 
+Each figure names its run (`runs/runs.rst`). The top's figures of runs RT6,
+F14, FL9, T14 and HO4 come from the flow at commit 3f7b5ed; the slice's
+stages and its sign-off from RL3 (commit 51d3697's tree) and S9 beside T14;
+older runs name their own database.
+
 | target | specification | measured | run |
 |---|---|---|---|
 | core clock, slice at SS with 5% OCV and 28 ps uncertainty | 943 ps, WNS >= 0 | +8.49 ps (sign-off) | S6 on F6 (S5 on F3: +0.58 ps) |
@@ -66,8 +71,8 @@ figures come from S9 and the top's from T14, both run in one build folder
 (S9 started 35 minutes after T14 and ran beside it; the slice's F6 had been
 signed off in S6 to S8 and RL3 before the top was built on its views): the
 release build, whose top was rebuilt from its routing tail (RT6, F14) with
-the hooks of the commit that records these runs. Every
-stage's stamp in that folder matches the flow at that commit. The slice's
+the flow of commit 3f7b5ed, which records these runs. Every stage's stamp in
+that folder matches the flow at that commit. The slice's
 stages come from RL3 (`make signoff` resumed in the release build's clone
 with the tree of commit 51d3697; `runs/release.rst`, summary excerpt
 `runs/release_summary.txt`). The rest come from the runs named in the table
