@@ -148,7 +148,9 @@ if runs build; then
     timeout -k 1m 120m "${slice_signoff[@]}" >"$out/signoff_slice.background.log" 2>&1 &
     slice_pid=$!
   fi
-  step build_top 300m make top-gds
+  # The top's stages took about five and a half hours in the closure runs (global route 50 min,
+  # detailed route 45, two ECO passes of about an hour each, the routing tail 88, the final stage 5)
+  step build_top 420m make top-gds
 fi
 if runs signoff_slice; then
   if [ -n "$slice_pid" ]; then
