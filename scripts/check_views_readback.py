@@ -1,8 +1,9 @@
 #!/usr/bin/env python3
 """Read the top's hand-off views back and compare their port slacks with the top's sign-off run.
 
-The block's LEF and its Liberty model at SS and at FF are read in a fresh OpenROAD session each
-(scripts/readback_views.tcl), the block alone in a wrapper netlist, port for port, with the
+The block's LEF and its Liberty model at SS and at FF (with the model for early paths,
+kendal_mcr.CORNER.min.lib, read with -min where the views have one) are read in a fresh OpenROAD
+session each (scripts/readback_views.tcl), the block alone in a wrapper netlist, port for port, with the
 block's functional SDC around it. The SDC states the specification's port budgets against the
 register nearest the mean clock arrival, whose late and early arrivals the sign-off timer uses;
 a model hides that register, so its arrivals are read from the required times of the descriptor
@@ -244,11 +245,16 @@ def main():
         unread = {name for entry in config.get("allow", []) if entry.get("what") == "unread_input"
                   for name in entry.get("names", [])}
         libs = {corner: liberty_pins(os.path.join(args.views, f"kendal_mcr.{corner}.lib")) for corner in CORNERS}
+        # A model for early paths (read_liberty -min) where the hand-off has one
+        min_libs = {corner: os.path.join(args.views, f"kendal_mcr.{corner}.min.lib") for corner in CORNERS}
+        min_libs = {corner: path for corner, path in min_libs.items() if os.path.exists(path)}
+        for corner, path in min_libs.items():
+            libs[f"{corner}.min"] = liberty_pins(path)
     except (OSError, ValueError, KeyError, json.JSONDecodeError, tomllib.TOMLDecodeError) as error:
         print(f"FAIL readback/inputs: {error}")
         return 1
 
-    for corner in CORNERS:
+    for corner in sorted(libs):
         # write_timing_model lists the supply pins as plain inputs; they are left unconnected
         lib = {p: d for p, d in libs[corner].items() if p not in supplies}
         supply_pins = sorted(set(libs[corner]) - set(lib))
@@ -294,7 +300,8 @@ def main():
         if os.path.exists(slacks_path):
             os.remove(slacks_path)
         env = dict(os.environ, TECH_LEF=tech_lef, BLOCK_LEF=os.path.join(args.views, "kendal_mcr.lef"),
-                   BLOCK_LIB=os.path.join(args.views, f"kendal_mcr.{corner}.lib"), CELL_LIBS=" ".join(cell_libs),
+                   BLOCK_LIB=os.path.join(args.views, f"kendal_mcr.{corner}.lib"), BLOCK_MIN_LIB=min_libs.get(corner, ""),
+                   CELL_LIBS=" ".join(cell_libs),
                    WRAPPER=wrapper_path, SDC=args.sdc, ARRIVALS=" ".join(arrivals), SLACKS=slacks_path)
         log_path = os.path.join(args.out, f"readback.{corner}.log")
         with open(log_path, "w") as log:
@@ -313,7 +320,9 @@ def main():
             continue
         unknown = sorted(set(ports) - set(lef))
         judge(f"readback/session/{corner}", not unknown,
-              f"{len(ports)} ports timed from the LEF and the {corner} Liberty; warnings {warnings or 'none'}"
+              f"{len(ports)} ports timed from the LEF and the {corner} Liberty"
+              + (f" with its early-path model {os.path.basename(min_libs[corner])}" if corner in min_libs else " (no early-path model)")
+              + f"; warnings {warnings or 'none'}"
               + (f"; ports not in the LEF {unknown[:3]}" if unknown else ""))
 
         # Every port is timed, save clocks and those the SDC holds or cuts

@@ -2,7 +2,7 @@
 # OpenROAD session, instantiated alone in a wrapper whose ports carry the block's port budgets.
 # Run by scripts/check_views_readback.py, which writes the wrapper and compares the result with
 # the top's sign-off run. Environment:
-#   TECH_LEF, BLOCK_LEF, BLOCK_LIB, CELL_LIBS (the kit's Liberty for the SDC's driving cell),
+#   TECH_LEF, BLOCK_LEF, BLOCK_LIB, BLOCK_MIN_LIB (optional), CELL_LIBS (the kit's Liberty for the SDC's driving cell),
 #   WRAPPER (netlist), SDC (the block's functional SDC), ARRIVALS (clock and mean arrival in ps,
 #   pairs), SLACKS (output file)
 # Every port gets its worst setup and hold slack; a port that no path reaches is written as such.
@@ -12,7 +12,13 @@ read_lef $::env(BLOCK_LEF)
 foreach file $::env(CELL_LIBS) {
   read_liberty $file
 }
-read_liberty $::env(BLOCK_LIB)
+# The block's model for late paths, and where the hand-off has one, its model for early paths
+if {[info exists ::env(BLOCK_MIN_LIB)] && $::env(BLOCK_MIN_LIB) ne ""} {
+  read_liberty -max $::env(BLOCK_LIB)
+  read_liberty -min $::env(BLOCK_MIN_LIB)
+} else {
+  read_liberty $::env(BLOCK_LIB)
+}
 read_verilog $::env(WRAPPER)
 link_design kendal_mcr_readback
 
