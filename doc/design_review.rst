@@ -5,7 +5,7 @@ The plan was reviewed, against the requirements alone, by reviewers who had no
 part in it and who worked concrete cases through it step by step. Rows R1 to
 R11 are the faults they showed, each with its failing case. Rows S1 to S6 were
 found afterwards by reading the plan against the requirements. Every fix of
-those rows is in the plan or in the interface specification. Rows L1 to L6 are
+those rows is in the plan or in the interface specification. Rows L1 to L10 are
 faults that the layout runs showed after RTL freeze, each stated as it stands
 now. Runs are named as in ``runs/runs.rst``.
 
@@ -294,3 +294,53 @@ top's T4.
        built on them.
      - The project's flat timing (``scripts/check_flat_timing.py``) against the
        top on the views, FL1.
+   * - L7
+     - The top's final database F14 was not made in one build. It came from
+       copies of one build folder through several reruns of the routing tail,
+       one stage's stamp was rewritten by the stamp command after its hook was
+       tidied, and RL1 to RL3 were resumed in one clone across flow changes;
+       no figure came from one build of committed files at one commit.
+     - high
+     - Release 1.0 is built by RL4: ``make signoff`` in a fresh clone of one
+       commit (5c3577d) with an empty build folder, in two sittings, no stage
+       stamped by hand and every stage log from that run. Open until RL4
+       ends.
+     - RL4 (``runs/release.rst``): the stage table and each stage's output
+       compared with the closure build's.
+   * - L8
+     - The slice rebuilt in RL1 did not repeat the earlier slice's route (G12
+       against G1, D15 against D3) with the same scripts, and the cause was
+       not found.
+     - medium
+     - None needed between RL1 and RL4: at the pinned eight threads RL4's
+       slice repeats RL1's (F6) marker for marker and file for file, from the
+       synthesised netlist to the GDS and the views. F3's build is no longer
+       on the machine, so why it differed from RL1 stays unknown.
+     - RL4's comparison of every slice stage's output with the closure build
+       (bytes, the DEF of each database, SPEF without its date, GDS by
+       KLayout's LayoutDiff).
+   * - L9
+     - The top's hand-off views were never read back at the level above.
+       Read back (HO4 against T14), the model reads input setup 10.0 ps better
+       than sign-off at SS, its scalar input checks written at an ideal input
+       slew, and output hold 10.8 ps and 5.8 ps better at SS and FF, its
+       clock-to-output arcs carrying the late paths only.
+     - medium
+     - The read-back check (``scripts/check_views_readback.py``, 5 ps either
+       way). A fix of both causes in ``flow/views.tcl`` for the top (input
+       checks with the SDC's driving cell's slew, a second model for early
+       paths) passed 18 of 18 items on copies of HO4; it lands after RL4,
+       since the views script is an input of the slice's views stage. Open
+       until then.
+     - The read-back on HO4 (13 of 16 items), on the fixed copies (18 of 18)
+       and on a bad input, the SS model in the FF model's place (6 items
+       failed).
+   * - L10
+     - The ``lock`` item was not judged in the release runs RL1 to RL3 nor in
+       T14: the sign-off command looks for the locked limits beside the
+       checkout, and those clones lay elsewhere.
+     - medium
+     - RL4's clone has the locked limits beside it. The slice's sign-off run
+       and its release bars passed the item there (S10, S11); the top's
+       sign-off run in RL4's second sitting judges it too.
+     - S10 and S11 (``lock``: 2 of 2 items passed).

@@ -269,6 +269,17 @@ written from that copy. The SPEF of each corner is extracted in the same
 session. The kit's extraction rules have a single process corner, so the
 three SPEF files of a level carry the same parasitics.
 
+The project reads the top's views back (``scripts/check_views_readback.py``):
+the LEF and the SS and FF Liberty in a fresh session, the block alone with its
+SDC's port budgets, each port's slack against the top's sign-off run within
+5 ps. The views written from F14 (HO4) pass 13 of its 16 items. Their input
+checks are scalars written at an ideal input slew, so input setup reads up to
+10.0 ps better than sign-off at SS behind the SDC's ``BUFx4_ASAP7_75t_R``;
+their clock-to-output arcs carry the late paths only, so output hold reads up
+to 10.8 ps better at SS and 5.8 ps at FF. Until views without those two
+effects are handed off (``runs/release.rst``), keep that margin at the
+block's ports, or time those paths on the block's netlist and SPEF.
+
 The slice's abstract cuts windows round its pins so that the top's router can
 reach them. The top's abstract covers its whole outline on every layer that it
 uses, M1 to M9. Its signal pins lie on its edges, on M7 on the north and south

@@ -213,7 +213,8 @@ RL2's summary (excerpt in ``runs/release_summary.txt``): 12 steps passed and
 
 The slice's release bars (S8) ran from the project's root beside the locked
 limits on the same F6: SIGNOFF PASS with 29 checks, the lock and record
-among them (``runs/signoff_mcr_slice_release.txt``). The top's release bars
+among them (the excerpt that ``runs/signoff_mcr_slice_release.txt`` held is now S11's, the same
+bars on the same F6 in RL4). The top's release bars
 were not run, since items stay open on it.
 
 Hand-off views (HO1)
@@ -289,3 +290,259 @@ Hand-off views (HO2)
 a session of its own; 3,796 of 3,804 check values rewritten with derates at
 each corner, as HO1) and copied the slice's from F6, into ``build/handoff/``.
 The views were not read back by a top-level timing run here.
+
+Release 1.0: RL4, one ``make signoff`` from a fresh clone
+---------------------------------------------------------
+
+RL4 is ``make signoff`` in a fresh clone of commit 5c3577d, the release
+candidate, made in a new folder of the machine's cache (not the work tree,
+which is laid anew each session) with an empty build folder and the locked
+limits copied beside the clone, where the sign-off command looks for them, so
+that the ``lock`` item is judged (it passed in S10 and S11; RL1 to RL3 and
+T14 read it N/A). It started at 13:37:49 on 2026-12-25 with the pinned
+settings and no variable given, in an environment that held only ``PATH``,
+``HOME``, ``FLOW_HOME``, ``PDK_ROOT`` and ``PYTHON_EXE``. No stage's stamp
+was written by hand or by the stamp command outside make; every stage log in
+the clone's build folder comes from RL4.
+
+The candidate differs from the flow that built F14 (commit 3f7b5ed) in one
+place that runs: the release script's bound on the top's build step, raised
+from 300 to 420 minutes, since the top's stages took about five and a half
+hours in the closure runs and the old bound would have stopped a one-sitting
+release in the routing tail. From the candidate on, no commit changed a file
+that a stage or step of ``make signoff`` reads: the commits made while RL4
+ran added the read-back of the top's views (``scripts/check_views_readback.py``
+and ``scripts/readback_views.tcl``, which no stage or step names) and records.
+
+Sitting 1: the slice, its sign-off runs and the top to its first ECO pass
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+Each stage's start and end are its log's creation and last write:
+
+=========== ==================== ======== ======== =========
+level       stage                start    end      minutes
+=========== ==================== ======== ======== =========
+mcr_slice   1_synth              13:37:50 13:38:16       0.4
+mcr_slice   2_floorplan          13:38:16 13:38:30       0.2
+mcr_slice   3_pdn                13:38:30 13:38:49       0.3
+mcr_slice   4_place              13:38:50 13:41:10       2.3
+mcr_slice   5_cts                13:41:15 13:42:52       1.6
+mcr_slice   6_1_global           13:42:58 13:51:26       8.5
+mcr_slice   6_route              13:51:35 15:01:04      69.5
+mcr_slice   7_1_eco              15:01:09 15:32:56      31.8
+mcr_slice   7_2_eco              15:33:18 16:06:56      33.6
+mcr_slice   8_final              16:07:18 16:07:43       0.4
+mcr_slice   8_gds                16:08:05 16:08:10       0.1
+mcr_slice   views_abstract       16:08:10 16:08:15       0.1
+mcr_slice   views_SS             16:08:15 16:09:14       1.0
+mcr_slice   views_TT             16:09:14 16:10:09       0.9
+mcr_slice   views_FF             16:10:09 16:11:12       1.0
+kendal_mcr  1_synth              16:11:13 16:11:30       0.3
+kendal_mcr  2_floorplan          16:11:31 16:11:44       0.2
+kendal_mcr  3_pdn                16:11:45 16:13:07       1.4
+kendal_mcr  4_place              16:13:08 16:15:34       2.4
+kendal_mcr  5_cts                16:15:41 16:20:33       4.9
+kendal_mcr  6_1_global           16:20:46 17:07:07      46.3
+kendal_mcr  6_route              17:07:20 17:45:26      38.1
+kendal_mcr  7_1_eco              17:45:36 18:24:12      38.6
+=========== ==================== ======== ======== =========
+
+``build_slice`` passed in 9,202 s (2 h 33 min). The slice's own reports give
+P13's, C10's, G12's, D15's, E5's and E6's figures again, to the tenth: the
+router counted 12,306, 2,244, 1,962, 96, 14, 11, 11, 2 and 0 markers, as
+D15 did, and the final slice reads setup +8.4 ps at SS and hold +3.9 ps at
+FF, as F6 did.
+
+Every stage's output was compared with the closure build, the folder that
+holds F6, F14 and T14 (probe script, not part of the project: bytes first;
+where the bytes of a database differ, the DEF written from each; SPEF
+without its ``*DATE`` line; GDS by KLayout's ``LayoutDiff``):
+
+============================== ==========================================
+file                           against the closure build
+============================== ==========================================
+``1_synth.v``                  the same bytes
+``2_floorplan.odb``            the same bytes
+``3_pdn.odb``                  the same bytes
+``4_place.odb``                the same bytes
+``4_place.shapes``             the same bytes
+``5_cts.odb``                  the same bytes
+``6_1_global.odb``             the same DEF; the database's bytes differ
+``6_route.odb``                the same DEF; the database's bytes differ
+``6_route.shapes``             the same bytes
+``6_route.spef``               the same but for the date line
+``7_1_eco.odb``                the same DEF; the database's bytes differ
+``7_1_eco.spef``               the same but for the date line
+``7_2_eco.odb``                the same DEF; the database's bytes differ
+``7_2_eco.spef``               the same but for the date line
+``7_eco.odb``                  the same DEF; the database's bytes differ
+``7_eco.spef``                 the same but for the date line
+``final.odb``                  the same DEF; the database's bytes differ
+``final.def``                  the same bytes
+``final.v``                    the same bytes
+``final.spef``                 the same but for the date line
+``final.gds``                  the same layout (KLayout's LayoutDiff)
+``views/mcr_slice.lef``        the same bytes
+``views/mcr_slice.v``          the same bytes
+``views/mcr_slice.SS.lib``     the same bytes
+``views/mcr_slice.TT.lib``     the same bytes
+``views/mcr_slice.FF.lib``     the same bytes
+``views/mcr_slice.SS.spef``    the same but for the date line
+============================== ==========================================
+
+So the whole slice of RL4 is F6 again, from the synthesised netlist to the
+GDS and the views the top reads. RL1 had found the slice's route not to
+repeat F3's (G12 against G1, D15 against D3) with the same scripts; RL4
+repeats RL1 marker for marker and file for file at the pinned eight threads,
+so the slice's build repeats from a clean checkout. F3's build folder is no
+longer on the machine, and why F3 differed stays unknown (the record of those
+runs gives the scripts, not the tools' builds).
+
+S10 is the slice's sign-off run that the release script starts in the
+background once the slice is built (``signoff run signoff/mcr_slice.toml
+--record -j 6``, 20 minutes beside the top's build): SIGNOFF PASS, 28 checks
+passed, the ``lock`` item among them, setup +8.49 ps, hold +3.62 ps, die
+16,891 um2, power 47.3 mW, latency 6 cycles; the 16 figures it wrote to the clone's
+``runs/signoff.csv`` left that file as committed (S9's figures). S11 is the slice's release bars from the
+clone beside the locked limits (``signoff run signoff/mcr_slice.toml
+--release -j 6`` with its own output folder, 20 minutes, run during the top's
+global route): SIGNOFF PASS, 29 checks passed, ``lock`` and ``record`` among
+them (``runs/signoff_mcr_slice_release.txt``).
+
+The top, built on those views, repeats RL1's P14, C11 and G13 in every
+figure of its stage reports (P14: +1.0 ps, hold -30.9 ps; C11: -39.5 ps,
+TNS -1,231.0 ps, hold +15.8 ps; G13: -20.3 ps, TNS -132.5 ps, hold
++11.5 ps, no overflow), and its files equal the closure build's:
+
+============================== ==========================================
+file                           against the closure build
+============================== ==========================================
+``1_synth.v``                  the same bytes
+``2_floorplan.odb``            the same bytes
+``3_pdn.odb``                  the same bytes
+``4_place.odb``                the same bytes
+``4_place.shapes``             the same bytes
+``5_cts.odb``                  the same bytes
+``6_1_global.odb``             the same bytes
+``6_route.odb``                the same bytes
+``6_route.shapes``             the same bytes
+``6_route.spef``               the same but for the date line
+``7_1_eco.odb``                the same bytes
+``7_1_eco.spef``               the same but for the date line
+============================== ==========================================
+
+The top's first ECO pass repeats E10 (RL2) to the byte: 14,729, 1,924, 1,398
+and 55 markers, -26.8 ps (TNS -50.9 ps) at SS, hold +3.3 ps at FF, 35,183
+cells. E10 ran at commit b3cc8c8's ECO hook, and the pass's stamp was later
+rewritten for the hook of commit 51d3697 on the claim that the first pass's
+path was unchanged (RL3); RL4 confirms that claim. So, through the first ECO
+pass, RL4's top is the closure build's, and the top first differs, if at all,
+after it.
+
+How sitting 1 ended: the release script runs the slice's stages (2 h 33 min),
+the slice's sign-off run in the background beside the top's build, and the
+top's stages. At 18:24:38, one second after the top's second ECO pass had
+started (its stamp and log written, no database), a watcher script stopped
+``make signoff`` and every process below it: the top's first ECO pass was
+complete (``7_1_eco.odb`` written at 18:23:59). That is 4 h 47 min after the
+start; the second pass would have ended too close to the session's landing
+time. The logs of the release script's steps in sitting 1
+(``build_slice``, ``build_top``, the background sign-off) were copied aside in
+the machine's cache folder before sitting 2, since the script writes them
+anew. ``build_top`` was stopped after 8,006 s (2 h 13 min); no step after it ran.
+
+Sitting 2 resumes ``make signoff`` in the same clone, after checking that
+the candidate commit's stage inputs equal those of the commit then current.
+Left to run: the top's second ECO pass, routing tail, final stage and GDS,
+the top's sign-off run (the slice's runs again, in the background), and the
+project's checks; from the closure runs, about four hours.
+
+Read-back of the top's views
+~~~~~~~~~~~~~~~~~~~~~~~~~~~~
+
+``scripts/check_views_readback.py`` reads the top's hand-off views back: the
+LEF and the Liberty model at SS and at FF, each corner in a fresh OpenROAD
+session (``scripts/readback_views.tcl``), with the block alone in a wrapper
+netlist, port for port, and the block's functional SDC around it, which
+states the specification's port budgets. The SDC counts each budget from the
+register nearest the mean clock arrival (the sign-off command's
+``at_mean_arrival``), whose late arrival the timer uses in a setup check and
+whose early arrival in a hold check; the model hides that register, so the
+script reads both arrivals from the required times of the descriptor outputs
+in the top's own timing report of the same database (the release's
+``flat_timing`` step, ``timing_top.func.CORNER.txt``: 744.85 and 655.99 ps
+at SS, 456.58 and 403.81 ps at FF on F14, against the sign-off run's mean of
+700.8 and 430.4 ps), and virtual clocks with those latencies carry the
+budgets. It compares the model's slack at each port that starts or ends the
+sign-off run's worst path of a kind (setup and hold from the inputs, setup
+and hold to the outputs, functional mode, SS and FF) with that path's slack;
+where the worst path is internal, the model's worst port of that kind must
+not be worse. It also checks that the LEF's and the Liberty's pins agree and
+that every port has a timed path, save the clocks, the unread inputs that the
+sign-off configuration allows and the ports that the SDC holds or cuts.
+
+The tolerance is 5 ps either way. Two of the project's timing sessions on
+one routed database agree on a port's slack within about 1 ps (the top's own
+timing report against T14: 0.8 ps on ``desc_oif[147]``), and a port budget
+is stated to the picosecond; a model off by more than 5 ps would have an
+integrator's margin at the block's edge rest on the model rather than on the
+layout.
+
+On HO4 (the views of F14) against T14, 13 of 16 items passed:
+
+================== ====================== ========== ========== ==========
+kind, corner       port                   model      sign-off   difference
+================== ====================== ========== ========== ==========
+input setup, SS    ``req_source[128]``    +12.9 ps   +2.9 ps    +10.0 ps
+output setup, SS   ``desc_oif[147]``      +18.9 ps   +20.4 ps   -1.6 ps
+output hold, SS    ``desc_handle[148]``   +104.1 ps  +93.3 ps   +10.8 ps
+input setup, FF    ``desc_credit[0]``     +136.5 ps  +132.6 ps  +3.9 ps
+output setup, FF   ``desc_oif[261]``      +85.6 ps   +86.6 ps   -1.1 ps
+output hold, FF    ``desc_handle[148]``   +51.6 ps   +45.8 ps   +5.8 ps
+================== ====================== ========== ========== ==========
+
+(Input hold at both corners is bounded by the sign-off run's internal worst
+and passed: the model's worst input hold is +41.3 ps at SS and +6.4 ps at
+FF.) The three misses are optimistic, and each has its cause, read in the
+session that writes the views (``flow/views.tcl``) on F14:
+
+* Input setup: the model's input checks are scalars, written from paths whose
+  input has no driver and so an ideal slew. Behind the SDC's driving cell,
+  ``req_source[128]`` has a 26 ps slew; with that slew set in the views
+  session its check moved by 8.2 ps (-273.0 to -264.8 ps, falling), most of
+  the 10.0 ps.
+* Output hold: write_timing_model gives each clock-to-output arc one table,
+  from the late path, and the level above derates that table for its early
+  paths too. At ``desc_handle[148]`` the views session reads 847.3 ps late and
+  758.9 ps early, derated; the model's table at the 4 fF budget load gives
+  about 805 ps, the late path's nominal delay, which the early derate makes
+  765 ps, 6 ps later than the early path itself.
+
+With the SS model copied into the FF model's place (a fast view written with
+the slow corner's delays, the trap that one corner a session avoids), the
+check failed 6 items, the FF setup of ``desc_credit[0]`` by +181.5 ps and the
+FF output setup of ``desc_oif[261]`` by -350.8 ps among them.
+
+A fix of both causes was tried on copies of HO4's inputs (F14's final
+database, the slice views, a scratch folder; the patch is kept outside the
+repository until RL4 ends, since ``flow/views.tcl`` is an input of the
+slice's views stage): where ``INPUT_DRIVER`` names the SDC's driving cell,
+the inputs whose checks are rewritten are driven by it and each check leaves
+out the cell's own delay (the time from the input to the first pin it
+drives), and where ``MIN_VIEW`` is set, a second model
+(``kendal_mcr.CORNER.min.lib``, for ``read_liberty -min``) takes each
+output's clock-to-output tables less the difference between its late and
+early nominal arrival (up to 105 ps at SS, where an output has a shorter path
+of its own). The make file would set both for the top only. On those views
+the read-back passed 18 of 18 items: input setup +3.4 ps at SS and +2.0 ps at
+FF, output setup -1.6 and -1.1 ps, output hold +4.6 and +2.1 ps. The slice's
+SS model written with the patched script and neither setting is byte for
+byte F6's. The slice's own views carry the same two effects; the top's flat
+timing (FL9), which times the slice's cells themselves, covers them at the
+top.
+
+What the read-back leaves out: the APB ports' budgets are counted from the
+sign-off run's mean ``apb_pclk`` arrival, early and late alike, and no APB
+port is compared, since none starts or ends a sign-off worst path; the TT
+model is not read; the model lists
+``VDD`` and ``VSS`` as plain inputs, which the wrapper leaves unconnected.

@@ -93,7 +93,7 @@ E9  kendal_mcr ECO pass 1   -29.4    -53.6      +5.1  \-       \-     \-        
 E10 kendal_mcr ECO pass 1   -26.8    -50.9      +3.3  \-       55     4,872      top_closure.rst
 RT1 kendal_mcr route tail   -27.1    -57.4      +3.5  \-       0      4,872      top_closure.rst
 S7  mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      release.rst
-S8  mcr_slice  release bars +8.49    0          +3.62 \-       0      3,960      signoff_mcr_slice_release.txt
+S8  mcr_slice  release bars +8.49    0          +3.62 \-       0      3,960      release.rst
 T6  kendal_mcr sign-off     -23.8    \-         +3.1  \-       0      4,872      signoff_kendal_mcr.txt
 FL2 both       flat timing  -21.3    \-         -2.1  \-       \-     \-         release.rst
 RL2 both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
@@ -136,6 +136,9 @@ FL9 both       flat timing  +4.7     \-         +3.0  \-       \-     \-        
 S9  mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      top_closure.rst
 T14 kendal_mcr sign-off     +2.91    0          +3.04 \-       0      4,947      signoff_kendal_mcr.txt
 HO4 kendal_mcr hand-off     \-       \-         \-    \-       \-     \-         top_closure.rst
+S10 mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      release.rst
+S11 mcr_slice  release bars +8.49    0          +3.62 \-       0      3,960      signoff_mcr_slice_release.txt
+RL4 both       release      \-       \-         \-    \-       \-     \-         release.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -319,3 +322,9 @@ and corner passes), S9 the slice's sign-off on F6 again in the same folder
 (SIGNOFF PASS) and T14 the top's sign-off on F14 (SIGNOFF OPEN, only the IR
 drop's ``tool:`` item open); HO4 ``make handoff`` on F14 there. That folder
 is now the release build's.
+RL4 is release 1.0's build: ``make signoff`` in a fresh clone of commit
+5c3577d with an empty build folder, the locked limits beside it, in two
+sittings. Its slice stages repeat P13 to F6 and its top stages repeat P14,
+C11, G13 and D16 file for file (``runs/release.rst``), so they have no rows
+of their own; S10 is the slice's sign-off run in it and S11 the slice's
+release bars from that clone (SIGNOFF PASS, the ``lock`` item judged).

@@ -80,11 +80,16 @@ and in `runs/runs.rst`.
 
 The slice gave SIGNOFF PASS on its final database F6 in S6 (RL1), in S7
 (RL2), in RL3, again in S9, and under the release bars in S8 from the
-project's root beside the locked limits (29 checks, the lock among them;
+project's root beside the locked limits; release 1.0's build RL4 made F6
+again, file for file, and signed it off in S10 (28 checks, the lock judged)
+and under the release bars in S11 from its clone beside the locked limits
+(29 checks, the lock and record among them;
 `runs/signoff_mcr_slice_release.txt`): setup +8.49 ps, hold +3.62 ps, die
 16,891 um2 against 17,000. The slice rebuilt in RL1 repeats the earlier
 slice's placement and tree but not its route (F3, signed off as F1 and S5 at
-+0.58 ps): the cause of that difference was not found, and both builds pass.
++0.58 ps): the cause of that difference was not found, and F3's build is no
+longer on the machine; RL4 repeats RL1's slice exactly at the pinned thread
+count.
 
 The top's sign-off T14 on F14 gave SIGNOFF OPEN: 27 checks passed, and only
 the IR drop's `tool:` item is open (`runs/signoff_kendal_mcr.txt`). Setup
@@ -126,14 +131,30 @@ step closed it. What stays open, each row in `signoff/pending`:
 
 `make handoff` wrote the views of both levels from F6 and F8 (HO2,
 `runs/release.rst`), the top's again from F10 (HO3) and from F14 (HO4, each
-corner in a session of its own, check values rewritten with derates); they
-were not read back by a top-level timing run. Release 1.0 is not cut: the
-top is not signed off, and no single `make signoff` from a clean checkout has
-run through. From the stage times measured in RL1 to RL3, such a run takes
-about nine hours (the slice 2 h 31 min to GDS and views, the top about
-5 h 30 min with its two ECO passes and the tail, the top's sign-off 52 to
-110 minutes and the checks after it 20 minutes), more than a working session
-here (eight hours, with six to land its results).
+corner in a session of its own, check values rewritten with derates). The
+project's read-back of the top's views (`scripts/check_views_readback.py`:
+the LEF and the SS and FF Liberty in a fresh session, the block alone with
+its SDC's port budgets, port slacks compared with the sign-off run's within
+5 ps) passes 13 of its 16 items on HO4 against T14. The model reads input
+setup 10.0 ps better than sign-off at SS, since its scalar input checks were
+written at an ideal input slew, and output hold 10.8 ps and 5.8 ps better at
+SS and FF, since its clock-to-output arcs carry the late paths only. With
+the SS model in the FF model's place it fails 6 items. A fix of both causes,
+tried on copies of HO4 (each input check carries the slew of the SDC's
+driving cell, and a second model serves early paths), passes 18 of 18; it
+lands after the release build, since the views script is an input of the
+slice's stages (`runs/release.rst`, "Read-back of the top's views").
+
+Release 1.0 is being built: RL4 (`runs/release.rst`) is one `make signoff`
+from a fresh clone of commit 5c3577d with an empty build folder and the
+locked limits beside it, in two sittings. The first sitting built the slice,
+which repeats F6 file for file (so the slice's build repeats at the pinned
+thread count), signed it off (S10: SIGNOFF PASS, 28 checks, the `lock` item
+judged) and ran its release bars from that clone (S11: SIGNOFF PASS, 29
+checks), and took the top through its first ECO pass, repeating the
+closure build's top file for file so far (RL1's stages to D16 and RL2's first
+ECO pass E10). The second sitting resumes it in the same clone.
+Until it ends, the top's figures below come from F14 and T14.
 
 The fixes that got the top here, read from T4 and the later runs, are in
 `runs/top_closure.rst`: the slice's abstract covers the outline on M1 to M6
