@@ -79,7 +79,9 @@ top's T4.
      - high
      - Every clock-gate enable includes its domain's reset.
      - the four-state Icarus run (``scripts/sim_four_state.py``, CI step
-       ``four_state``), which passed on the RTL with the checks on F4
+       ``four_state``), which passes on the RTL; CI step ``bad_inputs`` runs
+       it with a gate enable that leaves out the reset, and it fails there
+       with 10 unknown output bits
    * - R7
      - A three-block list uses the OIF slots in cycles 4, 6 and 8. A lookup
        accepted in cycle 2 with a free context and credit has its head due in

@@ -98,6 +98,10 @@ EOF
   fails_on ir_sum "ir/VDD: 3.571 %" \
     python3 scripts/check_ir_sum.py --top $cases/bad_ir/top --block $cases/bad_ir/block || status=1
 
+  # The four-state run with a clock-gate enable that leaves out its domain's reset (review row R6)
+  fails_on four_state "10 unknown output bits" \
+    python3 scripts/sim_four_state.py --patch $cases/four_state_bad_gate.patch --out "$scratch/four_state" || status=1
+
   fails_on flat_timing "flat/func/FF: setup 40.1 ps, hold -6.4 ps" python3 scripts/check_flat_timing.py --reports $cases/bad_flat_timing || status=1
   fails_on flat_electrical "flat/func/SS electrical: 3 pins over their slew limit" \
     python3 scripts/check_flat_timing.py --reports $cases/bad_flat_electrical || status=1
@@ -106,7 +110,7 @@ EOF
   return $status
 }
 
-wanted=" ${*:-signoff flow early_slice early_top floorplan withdrawn_shape bad_inputs} "
+wanted=" ${*:-signoff flow early_slice early_top floorplan withdrawn_shape four_state bad_inputs} "
 runs() {
   [[ $wanted == *" $1 "* ]]
 }
@@ -127,6 +131,8 @@ runs early_top && step early_top 10m \
 # Project checks
 runs floorplan && step floorplan 5m python3 scripts/check_floorplan.py mcr_slice build/mcr_slice/4_place.odb
 runs withdrawn_shape && step withdrawn_shape 5m python3 scripts/check_withdrawn_shape.py
+# No control output unknown after reset, in a four-state simulation of the RTL (review row R6)
+runs four_state && step four_state 10m python3 scripts/sim_four_state.py --out $out/four_state
 runs bad_inputs && step bad_inputs 5m bad_inputs
 
 # Release: every level to GDS and its views, the sign-off command on each, the slice first.
@@ -177,7 +183,6 @@ flat_timing() {
 runs flat_timing && step flat_timing 60m flat_timing
 
 # Project checks on the routed levels
-runs four_state && step four_state 10m python3 scripts/sim_four_state.py
 runs scan_slice && step scan_slice 20m python3 scripts/sim_scan_shift.py mcr_slice --stage final
 runs scan_top && step scan_top 30m python3 scripts/sim_scan_shift.py kendal_mcr --stage final
 runs vt && step vt 10m python3 scripts/check_vt.py

@@ -221,8 +221,10 @@ entries on one VRF).
 The test command is `make ci`, which `.ci/run` calls. It runs the sign-off
 command on the RTL and testbench (`lock`, `design`, `bench`, `coverage`,
 `mutants`), the slice flow through placement with its gate, the early
-sign-off of both levels, and the project's floorplan and withdrawn-shape
-checks, and closes with a line `N passed, M failed`.
+sign-off of both levels, the project's floorplan and withdrawn-shape
+checks, the four-state run of the RTL (no control output unknown after
+reset), and each project check on its bad input, which it must fail
+(`bad_inputs`), and closes with a line `N passed, M failed`.
 
 `make all` builds both levels through placement. `make slice-gds
 slice-views` takes the slice to GDS and writes its hand-off views (abstract
