@@ -98,6 +98,10 @@ clock          frequency                       notes
 both, shift    100 MHz (10 ns)                 with ``scan_en`` and ``test_mode`` at 1
 ============== =============================== ==============================================
 
+Either clock may run slower than its rated frequency, at any ratio to the
+other. The core runs without ``apb_pclk``, and an APB reset given while
+``apb_pclk`` is stopped takes effect once it runs.
+
 Both resets are active low and may be asserted at any time, for any length,
 without regard to either clock. The block captures each one asynchronously and
 releases it through a synchronizer in its own domain. With ``test_mode`` at 1
@@ -105,20 +109,23 @@ the synchronized resets are replaced by their ports.
 
 Core reset alone (``rst_n``)
   The block holds its core in reset for at least 16 cycles, however short the
-  pulse. At the first clock edge after ``rst_n`` falls, ``req_ready``,
+  pulse. At the third clock edge after ``rst_n`` falls (the fourth when it
+  falls close to an edge), ``req_ready``,
   ``desc_valid`` and ``punt_valid`` go low and ``desc_credit`` is ignored, and
   they stay so until every slice has left reset. ``desc_link_reset`` is high
   over the same span and 64 cycles longer. Lookups, jobs, lists, punts and
   credits in flight are lost. Every table is then cleared, with ``req_ready``
   low, and all core registers, buckets and counters return to their reset
-  values. The block is ready again a little over 256 cycles after ``rst_n``
-  rises, most of that for the clear (the exact figure is not yet measured).
-  Until then every APB access ends at once with ``apb_pslverr``, and one that
-  was in progress when the reset came ends the same way.
+  values. The block is ready again 280 or 281 cycles after ``rst_n`` rises
+  (``req_ready`` high; run RP1), most of that for the clear.
+  Until then every APB access ends with ``apb_pslverr`` after one wait state,
+  without waiting for the core, and one that
+  was in progress when the reset came also ends with ``apb_pslverr``.
 
 APB reset alone (``apb_presetn``)
-  ``apb_pready`` is low during the reset and for 4 ``apb_pclk`` cycles after
-  it, and an access in that time waits and is then served. Lookups, tables and
+  ``apb_pready`` is low during the reset and until at least the eighth rising
+  edge of ``apb_pclk`` after ``apb_presetn`` rises, and an access in that time
+  waits and is then served. Lookups, tables and
   core registers are not affected. An operation that the core had already
   started for an access cut off by the reset is completed, and its response is
   discarded, so software cannot tell whether such a write took effect.
@@ -188,8 +195,11 @@ Software rules
 * After a core reset, wait until an access ends without ``apb_pslverr``. Every
   table is then zero and every register at its reset value, and software loads
   the tables and the bucket settings again.
-* After an APB reset alone, repeat any write that was in progress. Repeating a
-  write is harmless for each register in the map.
+* After an APB reset alone, repeat any write that was in progress. Repeating
+  is harmless for ``DATA``, ``RATE``, ``DEPTH`` and a table write or read. A
+  repeated counter clear or hit-bit clear also clears what was counted or set
+  between the two, and a repeated ``FENCE`` ends with ``apb_pslverr`` while the
+  first is pending.
 * Counters are 32 bits and wrap, and a write clears one. ``LOOKUPS`` wraps
   after about 4 s at one lookup a cycle, so it must be read more often than
   that.

@@ -65,7 +65,7 @@ desc_credit      8     in   one credit returned in this cycle
 ================ ===== ==== ===========================================================
 
 Per slice: 24 + 2 + 1 + 1 + 4 + 96 = 128 bits. While ``desc_valid`` is low the
-descriptor fields hold the last descriptor sent (unknown before the first). ``desc_oif`` carries all eight
+descriptor fields hold the last descriptor sent (unknown before the first after a core reset). ``desc_oif`` carries all eight
 fields of the block as written; fields at and above ``desc_count`` carry no
 meaning for the receiver but are sent unchanged. A count above 8 is sent as
 written.
@@ -89,7 +89,9 @@ punt_group   28    out  ``req_group[27:0]``; an IPv4 group always has ``[31:28]`
 ============ ===== ==== ==============================================================
 
 1 + 3 + 8 + 24 + 32 + 28 = 96 bits. The punted packet's incoming interface and
-class are held by the ingress pipeline with the handle.
+class are held by the ingress pipeline with the handle. A punt holds
+``punt_valid`` and its fields until ``punt_ready``, or until a core reset closes
+the port.
 
 APB, west edge
 ~~~~~~~~~~~~~~
@@ -149,7 +151,7 @@ tbl_wdata           128   in   entry image (write) or clear mask in ``[31:0]`` (
 tbl_rvalid          1     out  read data valid, one cycle
 tbl_rdata           128   out  entry image; zero when ``tbl_rvalid`` is low
 tbl_init_done       1     out  the clear after reset has finished
-tbl_fence_done      1     out  no job accepted before the last fence is still walking
+tbl_fence_done      1     out  no job accepted before the last fence is still walking; high after reset
 punt_valid          1     out  punt valid
 punt_ready          1     in   spine accepts the punt
 punt_reason         1     out  as at the top
@@ -171,8 +173,9 @@ scan_in             4     in   the slice's four chains
 scan_out            4     out  the slice's four chains
 =================== ===== ==== ==============================================================
 
-Event outputs are one-cycle pulses, registered in the slice. The spine counts
-them (see `Counters`_).
+Event outputs are one-cycle pulses, registered in the slice. The events of a
+lookup, ``evt_punt_drop`` included, pulse in the cycle of its ``evt_lookup``.
+The spine counts them (see `Counters`_).
 
 Lookup
 ------
@@ -207,8 +210,9 @@ Match
   request's.
 * A range entry hits when it is valid, its VRF equals the request's, and the top
   ``len`` bits of its prefix equal those of the group (``len`` 0 matches every
-  group; values above 32 act as 32). Of the hitting entries, the longest
-  ``len`` wins, and among equal lengths the lowest entry number.
+  group). Of the hitting entries, the longest ``len`` wins, and among equal
+  lengths the lowest entry number. A ``len`` above 32 acts as 32 in the match
+  and in the choice of the longest.
 
 The winner is the (S,G) hit if there is one, else the (\*,G) hit, else the range
 hit, else there is none.
@@ -281,7 +285,8 @@ block every two cycles; together they read one block a cycle. Slot priority in
 each cycle, highest first:
 
 1. an OIF table command (write or read);
-2. a running list that lost its previous slot (it holds its pointer);
+2. a running list that was due and has not issued, for want of a slot or a
+   credit (it holds its pointer);
 3. the first block of a new list;
 4. a running list whose pointer is due.
 
@@ -293,6 +298,8 @@ Each context counts the blocks of its list. On the 256th block it forces
 ``desc_last`` and ends the list, so a looping or unwritten list ends. It pulses
 ``evt_list_cut`` when that block's own last flag is clear, so a list of exactly
 256 blocks that ends itself counts no cut.
+
+Lists start in the order in which their lookups were accepted.
 
 Descriptor order: the blocks of one list leave in list order. Blocks of the two
 contexts interleave, in the order in which their reads were issued. A later
@@ -323,7 +330,7 @@ Walk fence
 ~~~~~~~~~~
 
 A fence command (``tbl_op`` 3, broadcast) marks every forward job accepted
-before it. ``tbl_fence_done`` falls in the cycle after the command arrives and
+before it or in the cycle in which it arrives. ``tbl_fence_done`` falls in the cycle after the command arrives and
 rises once every marked job has sent its last descriptor (at once if there is
 none). A fence that arrives while one is pending is ignored. Software moves an
 entry to a new list, fences, and frees the old blocks only when every slice
@@ -348,6 +355,12 @@ hit-bit clear       the selected slice clears the bits of group ``tbl_index`` th
 fence               see `Walk fence`_
 =================== =========================================================================
 
+A lookup accepted in cycle 0 sets its hit bit at the end of cycle 3. A range
+write, a hit-bit read and a hit-bit clear act in the cycle after the command
+arrives at the slice, and a range entry holds its new image from the end of
+that cycle, so a lookup whose hash cycle is that cycle or earlier sees the old
+entry. An OIF command takes the walker slot in the cycle after it arrives.
+
 Where requests meet
 ~~~~~~~~~~~~~~~~~~~
 
@@ -365,6 +378,9 @@ credit returned in reset                   discarded while ``desc_link_reset`` i
 fence against traffic                      done depends only on jobs accepted before the fence reached the slice
 table command during the clear after reset never happens: the APB side is not ready until every slice's clear is done
 ========================================== ================================================================
+
+A write reaches the columns one cycle apart, so slices in different columns can
+switch from the old to the new entry in different cycles.
 
 Entry images
 ------------
@@ -432,7 +448,8 @@ bits     field
 Hit bits: bit ``b`` of the slice's hit vector is (S,G) way ``w`` set ``s`` for
 ``b = 256w + s``, (\*,G) entry ``e`` for ``b = 512 + e``, and range entry ``n`` for
 ``b = 768 + n``, so up to 32 range entries fit. Group ``g`` (0 to 24) holds bits ``32g`` to ``32g+31``; a hit
-read returns the group in ``[31:0]``.
+read returns the group in ``[31:0]`` and zero above (``tbl_rdata``, and
+``RDATA1`` to ``RDATA3``).
 
 After a core reset every SRAM word is zero, every range entry and hit bit is
 clear, and so every lookup misses.
@@ -442,7 +459,8 @@ Registers
 
 32-bit registers on APB. An access to an address not listed, a write to a
 read-only register, or a command that the table below does not allow ends with
-``apb_pslverr`` and changes nothing; a failed read returns zero.
+``apb_pslverr`` and changes nothing; a failed read returns zero. A read of
+``FENCE`` or ``COMMAND`` returns zero.
 
 ====== ================ ==== ============= ===========================================================
 offset name             type reset         fields
@@ -514,10 +532,12 @@ Punts and token buckets
 -----------------------
 
 Each slice queues its punts (4 entries). A punt that finds the queue full is
-dropped and counted by reason; lookups never wait for punts. The spine merges
+dropped, even when the head leaves in that cycle, and counted by reason;
+lookups never wait for punts. The spine merges
 the slices' punts with one round-robin arbiter per column, chained from column
 3 toward the west port. At the head, each reason has a token bucket: a 16.16
-fixed-point count that gains ``RATE`` every cycle up to ``DEPTH`` tokens. A punt
+fixed-point count that gains ``RATE`` every cycle up to ``DEPTH`` tokens. A
+count above a lowered ``DEPTH`` is cut to ``DEPTH`` in the next update. A punt
 that finds at least one token takes one and waits for ``punt_ready``; one that
 finds none is dropped and counted. The buckets are full after reset.
 
@@ -528,8 +548,8 @@ Core reset alone
 ~~~~~~~~~~~~~~~~
 
 The core reset is captured asynchronously and then synchronized to ``clk``, in
-its assertion as well as its release. It takes effect at the second or third
-rising edge of ``clk`` after ``rst_n`` falls (the third when the fall comes too
+its assertion as well as its release. It takes effect at the third or fourth
+rising edge of ``clk`` after ``rst_n`` falls (the fourth when the fall comes too
 close to an edge for the first synchronizer stage); that edge is called the reset
 edge. A transfer at the reset edge still completes, and none completes after it.
 The reset is held inside for at least 16 cycles, however short the pulse at ``rst_n``, and
@@ -539,7 +559,8 @@ clocked by ``clk``: ``req_ready``, ``desc_valid`` and ``punt_valid`` are low,
 and ``desc_credit`` is ignored, from the cycle after the reset edge, which is no
 later than the first cycle in which any logic behind them is in reset, and they
 stay so until every slice has left reset. The slices enter reset three cycles
-after the reset edge. ``desc_link_reset`` is high over the same span and 64
+after the reset edge (their registers take the reset at the third edge after
+the reset edge). ``desc_link_reset`` is high over the same span and 64
 cycles more. Because the port gates are registers, no port output changes
 between clock edges, so a receiver that is not in reset never samples a moving
 edge.
@@ -551,14 +572,14 @@ values, and the APB side reports the core not ready until the clear is done.
 
 An APB access that is in progress when the core is reset ends with
 ``apb_pslverr``, unless the core had already answered it; its effect is then
-undone by the reset like any other. One that starts while the core is not ready ends at once with
-``apb_pslverr``. No access is lost, repeated or answered with another's data.
+undone by the reset like any other. One that starts while the core is not ready ends with
+``apb_pslverr`` after one wait state, without waiting for the core. No access is lost, repeated or answered with another's data.
 
 APB reset alone
 ~~~~~~~~~~~~~~~
 
 The APB reset is taken into the ``apb_pclk`` domain like the core reset: it
-takes effect at the second or third rising edge of ``apb_pclk`` after
+takes effect at the third or fourth rising edge of ``apb_pclk`` after
 ``apb_presetn`` falls (the APB reset edge), and an access can still end at that
 edge. ``apb_pready`` is low after the APB reset edge and until at least the
 eighth rising edge after ``apb_presetn`` rises, however short the pulse. An

@@ -668,8 +668,7 @@ slice ports                                     mode  in and out    derivation
                                                                     in the descriptor budget above
 ``rst_n``, ``tbl_*``, ``punt_*``, ``evt_*``     func  350 ps        spine register or capture 70, wire 58, derate 8,
                                                                     clock OCV 40, spine logic 174
-``scan_*``, ``test_mode``                       func  700 ps        377 (40% at the top) + 323 for about 520 um of
-                                                                    route from the west margin to column 3
+``scan_*``, ``test_mode``                       func  377 ps        40% of the period, as at the top
 every port                                      shift 40%           4.0 ns, which leaves the top 2 ns of the 10 ns
 =============================================== ===== ============= ==================================================
 

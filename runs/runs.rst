@@ -139,6 +139,7 @@ HO4 kendal_mcr hand-off     \-       \-         \-    \-       \-     \-        
 S10 mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      release.rst
 S11 mcr_slice  release bars +8.49    0          +3.62 \-       0      3,960      signoff_mcr_slice_release.txt
 RL4 both       release      \-       \-         \-    \-       \-     \-         release.rst
+RP1 kendal_mcr reset probe  \-       \-         \-    \-       \-     \-         runs.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -328,3 +329,12 @@ sittings. Its slice stages repeat P13 to F6 and its top stages repeat P14,
 C11, G13 and D16 file for file (``runs/release.rst``), so they have no rows
 of their own; S10 is the slice's sign-off run in it and S11 the slice's
 release bars from that clone (SIGNOFF PASS, the ``lock`` item judged).
+
+RP1 is an Icarus probe of the RTL (a bench of its own, not kept in the
+repository): ``rst_n`` pulses of 50 ps, 2 ns, 17 cycles and 2,000 cycles, each
+falling at six phases 50 to 850 ps after a clock edge, with no traffic.
+``req_ready`` of slice 0 was high from the 280th rising edge of ``clk`` after
+``rst_n`` rose in all 24 cases, and at the 280th after the power-on reset. The
+simulation has no setup window, so a rise too close to an edge for the first
+synchronizer stage, which adds one edge (281), was not produced; that case is
+reasoned from the synchronizer, not run.
