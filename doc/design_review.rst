@@ -303,24 +303,30 @@ top's T4.
        tidied, and RL1 to RL3 were resumed in one clone across flow changes;
        no figure came from one build of committed files at one commit.
      - high
-     - Release 1.0 is built by RL4: ``make signoff`` in a fresh clone of one
-       commit (5c3577d) with an empty build folder, in two sittings, no stage
-       stamped by hand and every stage log from that run. Open until RL4
-       ends.
-     - RL4 (``runs/release.rst``): the stage table and each stage's output
-       compared with the closure build's.
+     - Release 1.0 is built in one ``make signoff`` from a fresh clone of one
+       commit with an empty build folder, in sittings, no stage stamped by
+       hand and every stage log from that run. RL4 (commit 5c3577d) lost its
+       folder with the machine after its first sitting; RL5 (commit ccaafed,
+       the same stage inputs) starts over. Open until RL5 ends.
+     - RL4 and RL5 (``runs/release.rst``): the stage tables, and RL4's stage
+       outputs compared with the closure build's.
    * - L8
      - The slice rebuilt in RL1 did not repeat the earlier slice's route (G12
        against G1, D15 against D3) with the same scripts, and the cause was
        not found.
      - medium
-     - None needed between RL1 and RL4: at the pinned eight threads RL4's
-       slice repeats RL1's (F6) marker for marker and file for file, from the
-       synthesised netlist to the GDS and the views. F3's build is no longer
-       on the machine, so why it differed from RL1 stays unknown.
+     - At the pinned eight threads RL4's slice repeats RL1's (F6) marker for
+       marker and file for file, from the synthesised netlist to the GDS and
+       the views. RL5, on a replaced machine, repeats F3's figures instead
+       (G1's cells, D3's markers in every pass, E3's and E4's timing, and S5's
+       sign-off figures in S12), so the build repeats on one machine and
+       parts between machines at the global-route stage; what in the tools
+       makes it part is not known. Each figure names the build that made it,
+       and the release's slice is the one that its build gives.
      - RL4's comparison of every slice stage's output with the closure build
        (bytes, the DEF of each database, SPEF without its date, GDS by
-       KLayout's LayoutDiff).
+       KLayout's LayoutDiff); RL5's stage figures against G1, D3, E3, E4 and
+       S5.
    * - L9
      - The top's hand-off views were never read back at the level above.
        Read back (HO4 against T14), the model reads input setup 10.0 ps better
@@ -342,7 +348,33 @@ top's T4.
        T14: the sign-off command looks for the locked limits beside the
        checkout, and those clones lay elsewhere.
      - medium
-     - RL4's clone has the locked limits beside it. The slice's sign-off run
-       and its release bars passed the item there (S10, S11); the top's
-       sign-off run in RL4's second sitting judges it too.
-     - S10 and S11 (``lock``: 2 of 2 items passed).
+     - The release clones have the locked limits beside them. The slice's
+       sign-off run and its release bars passed the item in RL4 (S10, S11),
+       and the slice's sign-off in RL5 (S12); the top's sign-off run in RL5
+       judges it too.
+     - S10, S11 and S12 (``lock``: 2 of 2 items passed).
+   * - L11
+     - The project's IR analysis, which stands in for the sign-off command's
+       one-node figure at the top, spread each slice's current over its M7
+       crossings in equal parts, although the seven macros draw 41.9 of the
+       slice's 47.3 mW on 29% of its area, and left out the M6-to-M7 vias at
+       the crossings. The plan gave the top's share as 12.6 mV of 0.63 V
+       while the checks took percentages of 0.7 V.
+     - medium
+     - Each crossing now carries the power of the slice's instances nearest
+       it, each macro cut into 0.5 um squares of its footprint, and its V6
+       array is in series with it. Every percentage is of 0.7 V, the typical
+       corner's supply at which power and drop are analysed. On RL5's placed
+       top the drop reads 1.24% and 1.42%, summed with the slice's own 1.89%
+       and 2.05% (I2). Open until it is read on the final top.
+     - I2, and the analysis on its bad inputs (one bump point a rail: 290%;
+       a slice configuration without the macros' added power: fails on the
+       power that does not add up).
+   * - L12
+     - Row R6's four-state guard ran only in the release's steps, not in CI,
+       and no step applied its bad input.
+     - medium
+     - CI step ``four_state`` runs by default, and ``bad_inputs`` runs it with
+       a gate enable that leaves out its domain's reset.
+     - CI: ``four_state`` passes on the RTL; on the bad input it fails with 10
+       unknown output bits.

@@ -246,16 +246,23 @@ The chip's bumps, or its own mesh, must feed every strap group of each rail at
 that pitch or closer; a sparser feed adds its own drop to the 2% that the top
 is designed for.
 
-Static drop as measured (the top's figure is open, see the open items):
+Static drop as measured, in percent of 0.7 V, the typical corner's supply at
+which power and drop are analysed (the top's figure is open, see the open
+items):
 
 ================================ ============== ============== ==================
 level                            VDD            VSS            run
 ================================ ============== ============== ==================
-slice, sign-off analysis         0.65%          0.63%          F3 (4.52 and 4.40 mV of 0.7 V)
+slice, sign-off analysis         0.65%          0.63%          F3, S12 (4.52 and 4.40 mV)
 top, sign-off analysis           3.24%          2.62%          T14 (the slices' current at one node each)
-top, the project's analysis      1.51%          1.89%          on F14 (10.6 and 13.2 mV)
-levels summed (project)          2.16%          2.52%          F14 and S7
+top, the project's analysis      1.24%          1.42%          I2, on the placed top (8.71 and 9.94 mV)
+levels summed (project)          1.89%          2.05%          I2 and S12
 ================================ ============== ============== ==================
+
+The project's analysis puts each slice's current at the crossings of the top's
+M7 straps with the slice's M6 straps where the slice draws it, with the
+M6-to-M7 vias in series (plan, Power). I2 read the placed top with the top's
+own cells' power spread evenly; the final top's reading is not yet made.
 
 Hand-off views
 --------------
@@ -413,8 +420,9 @@ timing model carries no slew limit on its input pins: the top repairs their slew
 against 250 ps in its routing tail (RT6), and an integrator reading
 the slice by its views should do the same. Open: the
 top's IR drop, which the sign-off command's analysis reads at 3.24% with each
-slice's current at one node (the project's own analysis: 1.51% on VDD and
-1.89% on VSS); the IR sum on the one-node figures; and the top registers' spread against the slice taps
+slice's current at one node (the project's own analysis, with each slice's
+current where it is drawn, on the placed top: 1.24% on VDD and 1.42% on VSS,
+I2); the IR sum on the one-node figures; and the top registers' spread against the slice taps
 (42.9 ps at SS against review finding R10's 15 ps, C11). The top's
 views are written with the APB inputs' checks as the timing model gives
 them, without the derated rewrite that the other inputs get, since their

@@ -548,14 +548,17 @@ sign-off configuration lists as sources. M7 carries signals and the straps that
 bring the supply down to the slices' M6 pins and to the spine, strips and margin,
 which have rails and straps like a slice.
 
-The requirements allow 3% static drop per rail in all. Because the drops of the
-two levels add, they are shared out as follows.
+The requirements allow 3% static drop per rail in all. Every IR-drop
+percentage in this project is of 0.7 V, the supply of the typical corner at
+which the sign-off command analyses power and drop; the project's checks take
+the same supply. Because the drops of the two levels add, they are shared out
+as follows.
 
 ================================= ====== ==================
-level                             share  at 0.63 V
+level                             share  at 0.7 V
 ================================= ====== ==================
-inside a slice, from its M6 pins  1.0%   6.3 mV
-top, from the bumps to the pins   2.0%   12.6 mV
+inside a slice, from its M6 pins  1.0%   7.0 mV
+top, from the bumps to the pins   2.0%   14.0 mV
 ================================= ====== ==================
 
 The drop analysis uses 3 mW for each SRAM at full rate, which is an estimate
@@ -568,19 +571,31 @@ its own run. These are estimates for the same reason.
 The measured drops hold the split inside the slice. At the top the sign-off
 command puts each slice's whole current into the one grid node nearest the
 slice's centre, so its figure follows how far that centre lies from an M7
-strap. The project's own analysis (``scripts/ir_spread.py``) spreads each
-slice's current over the 2,268 crossings of the top's M7 straps with the
-slices' M6 supply straps and stands in for it.
+strap. The project's own analysis (``scripts/ir_spread.py``) stands in for it.
+It puts each slice's current on the 2,268 crossings of the top's M7 straps
+with the slices' M6 supply straps where the slice draws it: each instance of
+the slice's sign-off power run goes to the crossing nearest it, and each macro
+is cut into 0.5 um squares of its footprint, each to its nearest crossing, so
+the macros' 41.9 mW lands at the crossings over and beside them (up to
+0.52 mW at one crossing, against 0.17 mW when spread evenly). The V6 array at
+each crossing (28 cuts of 8.2 ohms) is in series with that crossing's current,
+so the figure is the drop at the slice's M6 pin. The drop along the slice's M6
+straps between an instance and its crossing is counted at neither level, since
+the slice's own analysis is fed over its whole pins.
 
 =============================================== ====== ========================= ==================
 drop                                            share  VDD, VSS                  run
 =============================================== ====== ========================= ==================
-inside a slice                                  1.0%   0.65%, 0.63%              F3
-top, sign-off analysis (one node a slice)       2.0%   3.15%, 2.48%, missed      T3, T4
-top, each slice's current spread                2.0%   1.30%, 1.89%              I1, on T3's layout
-both levels, with the spread top                3%     1.55%, 2.03%              I1 and F3
-both levels, sum check on the sign-off reports  3%     3.79%, 3.10%, missed      T3 and F3
+inside a slice                                  1.0%   0.65%, 0.63%              F3, S12
+top, sign-off analysis (one node a slice)       2.0%   3.24%, 2.62%, missed      T14
+top, the slices' current where it is drawn      2.0%   1.24%, 1.42%              I2, on RL5's placed top
+both levels, with that top                      3%     1.89%, 2.05%              I2 and S12
+both levels, sum check on the sign-off reports  3%     3.89%, 3.26%, missed      T14 and S9
 =============================================== ====== ========================= ==================
+
+I2 is a reading of the placed top, with the top's own cells (9.5 mW) spread
+evenly over them for want of the final top's power run; the final top's
+figure comes from the release build's sign-off run.
 
 Timing budgets
 --------------

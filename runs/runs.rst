@@ -140,6 +140,12 @@ S10 mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960     
 S11 mcr_slice  release bars +8.49    0          +3.62 \-       0      3,960      signoff_mcr_slice_release.txt
 RL4 both       release      \-       \-         \-    \-       \-     \-         release.rst
 RP1 kendal_mcr reset probe  \-       \-         \-    \-       \-     \-         runs.rst
+F15 mcr_slice  final        +0.6     0          +2.4  \-       0      3,966      release.rst
+S12 mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      release.rst
+P15 kendal_mcr placement    +0.2     0          -31.7 \-       \-     4,244      release.rst
+C12 kendal_mcr clock tree   -52.4    -4,841.4   +15.3 \-       \-     4,824      release.rst
+I2  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         runs.rst
+RL5 both       release      \-       \-         \-    \-       \-     \-         release.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -338,3 +344,36 @@ falling at six phases 50 to 850 ps after a clock edge, with no traffic.
 simulation has no setup window, so a rise too close to an edge for the first
 synchronizer stage, which adds one edge (281), was not produced; that case is
 reasoned from the synchronizer, not run.
+
+RL5 is release 1.0's build started over: ``make signoff`` in a fresh clone of
+commit ccaafed, whose stage inputs are those of 5c3577d, after RL4's folder
+was lost with the machine (``runs/release.rst``). Its slice stages repeat G1,
+D3, E3 and E4 (the slice that F1 to F3 were made from) figure for figure, not
+G12 to E6, and F15 is its final slice; S12 is the slice's sign-off in it
+(SIGNOFF PASS, 28 checks, the ``lock`` item judged). P15 and C12 are the top
+on F15's views.
+
+I2 is the project's static IR analysis (``scripts/ir_spread.py``) with each
+slice's current where the slice draws it and the M6-to-M7 via arrays in
+series, on RL5's placed top P15 with S12's slice power (the slice's
+``power/instances.tsv`` and the 3 mW a macro that its configuration adds) and
+its final database for the instances' places. The top's own cells were given
+9.5 mW in equal parts (T14's block power less eight slices), since the final
+top and its power run did not yet exist; the grid, the bumps and the slices'
+places are those of the final top, since the flow's scripts write supply wires
+and place the slices only in the floorplan and power-grid stages::
+
+    PASS ir_spread/VDD: 1.244 % (at most 2.0), 8.71 mV; slices' M6 pins 8.71 mV (g_slice\[7\].u_slice at (544.264, 171.201) um: M7 8.50 mV, via 0.21 mV for 0.499 mW over 28 cuts), top cells 8.00 mV; 2268 crossings in 8 slices, 47.31 mW a slice (41.92 mW in macros)
+    PASS ir_spread/VDD/summed: 1.889 % (at most 3.0), 13.22 mV; 8.71 mV at the slices' M6 pins and 4.52 mV inside the slice
+    PASS ir_spread/VSS: 1.420 % (at most 2.0), 9.94 mV; slices' M6 pins 9.94 mV (g_slice\[3\].u_slice at (618.680, 17.385) um: M7 9.72 mV, via 0.22 mV for 0.523 mW over 28 cuts), top cells 8.76 mV; 2268 crossings in 8 slices, 47.31 mW a slice (41.92 mW in macros)
+    PASS ir_spread/VSS/summed: 2.048 % (at most 3.0), 14.34 mV; 9.94 mV at the slices' M6 pins and 4.40 mV inside the slice
+
+The crossings carry 0 to 0.52 mW each (0.17 mW on average). Fed from one bump
+point a rail (``tests/cases/bad_ir_spread``) the same analysis failed at
+290.0% on VDD and 341.9% on VSS, and with a slice configuration that adds no
+macro power it failed at once (the instances carry 26.31 mW of the run's
+47.31 mW). What I2 leaves out: the top cells' own distribution of power (the
+even share puts none of it where the top's clock buffers and port cells draw
+it), and the drop along the slices' M6 straps from an instance to its
+crossing, which the slice's own run, fed over its whole pins, does not count
+either.

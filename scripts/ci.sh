@@ -192,8 +192,8 @@ runs floorplan_slice && step floorplan_slice 5m python3 scripts/check_floorplan.
 runs floorplan_top && step floorplan_top 5m python3 scripts/check_floorplan.py kendal_mcr build/kendal_mcr/final.odb
 runs channels && step channels 5m python3 scripts/check_channels.py build/kendal_mcr/final.odb
 runs ir_sum && step ir_sum 5m python3 scripts/check_ir_sum.py
-# The top's drop with each slice's current spread over the M7 crossings above it, where the
-# sign-off analysis puts it at one node (signoff/pending, kendal_mcr:ir)
+# The top's drop with each slice's current on the M7 crossings above it where the slice draws it,
+# where the sign-off analysis puts it at one node (signoff/pending, kendal_mcr:ir)
 runs ir_spread && step ir_spread 60m python3 scripts/ir_spread.py --out $out/ir_spread
 
 {

@@ -48,8 +48,8 @@ older runs name their own database.
 | block die area (at RTL freeze) | at most 176,000 um2 | 174,155 um2 (sign-off goal) | T6 on F7 |
 | channels between slices | at most 12 um | 10.94 um | F4 |
 | SLVT share | at most 25% | 1.6% slice, 4.1% top | `scripts/check_vt.py` on F6 and F14 |
-| static IR drop, each level | 1% slice, 2% top | slice 0.65% (S6, S7); top 3.24% VDD, 2.62% VSS (missed; each slice's current enters the analysis at one node, see below), 1.51% and 1.89% with it spread | S7, T14, project analysis on F14 |
-| static IR drop, levels summed | 3% per rail | 3.89% VDD, 3.26% VSS (missed; same one-node model), 2.16% and 2.52% with the slices' current spread | project checks on T14 and F14 |
+| static IR drop, each level (of 0.7 V) | 1% slice, 2% top | slice 0.65% (S6, S7, S12); top 3.24% VDD, 2.62% VSS (missed; each slice's current enters the analysis at one node, see below), 1.24% and 1.42% with it where the slice draws it, on the placed top (not yet on the final top) | S7, S12, T14, project analysis I2 |
+| static IR drop, levels summed (of 0.7 V) | 3% per rail | 3.89% VDD, 3.26% VSS (missed; same one-node model), 1.89% and 2.05% with the slices' current where it is drawn, on the placed top | project checks on T14, I2 with S12 |
 | slice clock taps | within 15 ps at SS and FF | 8.6 ps SS, 6.2 ps FF with the slice's insertion | C11 |
 | top registers with the taps | within 15 ps at SS and FF | 42.9 ps SS, 39.2 ps FF at the clock-tree stage (missed; three kinds of trial, best 37.9 ps at SS, see `runs/top_closure.rst`) | C11, CT4 to CT9 |
 | port skew, top | at most 47.2 ps (47.15) | 32.3 ps at SS (T10: 38.3 ps, T6: 47.5 ps) | T14 |
@@ -87,9 +87,11 @@ and under the release bars in S11 from its clone beside the locked limits
 `runs/signoff_mcr_slice_release.txt`): setup +8.49 ps, hold +3.62 ps, die
 16,891 um2 against 17,000. The slice rebuilt in RL1 repeats the earlier
 slice's placement and tree but not its route (F3, signed off as F1 and S5 at
-+0.58 ps): the cause of that difference was not found, and F3's build is no
-longer on the machine; RL4 repeats RL1's slice exactly at the pinned thread
-count.
++0.58 ps), and RL4 repeated RL1's slice exactly at the pinned thread count.
+RL5, on a replaced machine, repeats F3's figures instead (F3's files are
+gone, so only its figures were compared), so with the same scripts and thread
+count the slice's build has repeated on one machine but not across machines;
+the two builds part at the global-route stage.
 
 The top's sign-off T14 on F14 gave SIGNOFF OPEN: 27 checks passed, and only
 the IR drop's `tool:` item is open (`runs/signoff_kendal_mcr.txt`). Setup
@@ -124,8 +126,9 @@ step closed it. What stays open, each row in `signoff/pending`:
 
 * the IR drop as a `tool:` item (below);
 * the IR sum on the one-node figures, a `tool:` row too, since it reads the
-  sign-off's figure for the top (with the slices' current spread the levels sum
-  to 2.16% and 2.52%);
+  sign-off's figure for the top (with the slices' current where it is drawn,
+  on the placed top, the levels sum to 1.89% and 2.05%; the final top's
+  figure is not yet read);
 * review finding R10's 15 ps for the top registers against the slice taps
   (below).
 
@@ -145,16 +148,20 @@ driving cell, and a second model serves early paths), passes 18 of 18; it
 lands after the release build, since the views script is an input of the
 slice's stages (`runs/release.rst`, "Read-back of the top's views").
 
-Release 1.0 is being built: RL4 (`runs/release.rst`) is one `make signoff`
-from a fresh clone of commit 5c3577d with an empty build folder and the
-locked limits beside it, in two sittings. The first sitting built the slice,
-which repeats F6 file for file (so the slice's build repeats at the pinned
-thread count), signed it off (S10: SIGNOFF PASS, 28 checks, the `lock` item
-judged) and ran its release bars from that clone (S11: SIGNOFF PASS, 29
-checks), and took the top through its first ECO pass, repeating the
-closure build's top file for file so far (RL1's stages to D16 and RL2's first
-ECO pass E10). The second sitting resumes it in the same clone.
-Until it ends, the top's figures below come from F14 and T14.
+Release 1.0 is being built. RL4 (`runs/release.rst`), one `make signoff`
+from a fresh clone of commit 5c3577d, built and signed off the slice (S10,
+S11) and took the top through its first ECO pass in its first sitting; its
+folder was lost with the machine before the second, so the release build
+started over as RL5: `make signoff` in a fresh clone of commit ccaafed (the
+same stage inputs as 5c3577d) with an empty build folder and the locked
+limits beside it, on a replaced machine. On this machine the slice's build
+does not give F6 again: from global routing on it repeats the older slice
+F3 figure for figure (G1's cells, D3's marker count in every pass, E3's and
+E4's timing), and its final F15 was signed off in S12 with F3's figures
+(SIGNOFF PASS, 28 checks, the `lock` item judged; setup +0.58 ps, hold
++2.44 ps). The top is being built on F15's views; its first sitting ends at
+a stage boundary, and the next resumes it in the same clone. Until it ends,
+the top's figures below come from F14 and T14, built on F6.
 
 The fixes that got the top here, read from T4 and the later runs, are in
 `runs/top_closure.rst`: the slice's abstract covers the outline on M1 to M6
@@ -178,12 +185,29 @@ the sign-off command's analysis puts each slice's whole current into the one
 grid node nearest the slice's centre, so the figure follows how far that centre
 lies from an M7 strap rather than the grid over the slice's area. The
 project's own analysis stands in (`scripts/ir_spread.py`, `bash scripts/ci.sh
-ir_spread`): on F14, with each slice's current spread over the 2,268
-crossings of the top's M7 straps with the slices' M6 supply straps, it reads
-1.51% on VDD and 1.89% on VSS (F10: 1.51% and 1.91%), and with the slice's own drop the levels sum to
-2.16% and 2.52%, within 3%. It was seen to fail on a bad input
-(`tests/cases/bad_ir_spread`). The project's IR sum check reads the sign-off
-report as it is and fails at 3.89%.
+ir_spread`). It puts each slice's current on the 2,268 crossings of the top's
+M7 straps with the slices' M6 supply straps where the slice draws it: each
+instance of the slice's sign-off power run to the crossing nearest it, each
+macro cut into 0.5 um squares of its footprint, each to its nearest crossing,
+so that the macros' 41.9 mW of the slice's 47.3 mW lands at the crossings over
+and beside them (up to 0.52 mW at one crossing, against 0.17 mW spread
+evenly). The M6-to-M7 via array at each crossing (28 cuts of 8.2 ohms) is in
+series with the crossing's current, so the figure is the drop at the slice's
+M6 pin. Every IR-drop percentage here is of 0.7 V, the typical corner's
+supply, at which the sign-off command analyses power and drop, as in the plan
+and the checks. On the release build RL5's placed top (I2), with the top's own
+9.5 mW spread evenly over its cells for want of the final top's power run, it
+reads 1.24% on VDD (8.71 mV) and 1.42% on VSS (9.94 mV), and with the slice's
+own drop (S12: 4.52 and 4.40 mV) the levels sum to 1.89% and 2.05%. Fed from
+one bump point a rail (`tests/cases/bad_ir_spread`) it fails at 290% on VDD.
+It has not yet been run on the final top, whose build RL5 resumes in the next
+sitting; until then the figures above are a reading of the placed top, and
+the last final-top figure is that of the analysis before its weighting, on
+F14 (each slice's current in equal parts, the vias left out: 1.51% and
+1.89%), which is the optimistic bound. The drop along the slices' M6 straps
+from an instance to its crossing is counted at neither level, since the
+slice's own analysis is fed over its whole pins. The project's IR sum check
+reads the sign-off report as it is and fails at 3.89%.
 
 RTL freeze is **declared at commit 2841324**, the RTL's last change (the
 scan entry flops that the top's equiv check asked for); `runs/runs.rst` records
