@@ -546,3 +546,126 @@ sign-off run's mean ``apb_pclk`` arrival, early and late alike, and no APB
 port is compared, since none starts or ends a sign-off worst path; the TT
 model is not read; the model lists
 ``VDD`` and ``VSS`` as plain inputs, which the wrapper leaves unconnected.
+
+Release 1.0: RL5, the build started over
+----------------------------------------
+
+RL4's clone and build folder, in the machine's cache folder, were gone at the
+start of the next session: the machine had been replaced, and its cache with
+it. So RL4 ends with its first sitting, and the release build starts over as
+RL5: ``make signoff`` in a fresh clone of commit ccaafed, made in a new folder
+of the cache, with an empty build folder and the locked limits copied beside
+the clone (``signoff lock``: LOCK PASS there). Between 5c3577d, RL4's
+candidate, and ccaafed no file that a stage or step of ``make signoff`` reads
+changed (``git diff 5c3577d ccaafed --stat`` over ``rtl``, ``constraints``,
+``flow``, ``Makefile``, ``design.json``, ``designs``, ``sim``, ``model`` and
+``signoff`` is empty, and ``scripts`` gains only the read-back of the top's
+views, which no stage or step names). RL5 started at 01:31:31 on 2026-12-26
+with the pinned settings and no variable given, in an environment that held
+only ``PATH``, ``HOME``, ``FLOW_HOME``, ``PDK_ROOT``, ``PYTHON_EXE`` and
+``LANG``. No stage's stamp was written by hand or by the stamp command outside
+make.
+
+The commits made while RL5 ran change no stage input either: the CI script's
+default steps and bad inputs (``scripts/ci.sh``, which the release run reads
+from its own clone), documents, records, and ``scripts/ir_spread.py``, the
+project's IR analysis, which the release's last step runs. The clone runs the
+script of its own commit until it is brought up to date between sittings;
+the record of the second sitting says at which commit each step ran.
+
+Sitting 1
+~~~~~~~~~
+
+Each stage's start and end are its log's creation and last write:
+
+=========== ==================== ======== ======== =========
+level       stage                start    end      minutes
+=========== ==================== ======== ======== =========
+mcr_slice   1_synth              01:31:32 01:31:55       0.4
+mcr_slice   2_floorplan          01:31:55 01:32:07       0.2
+mcr_slice   3_pdn                01:32:07 01:32:22       0.2
+mcr_slice   4_place              01:32:22 01:34:15       1.9
+mcr_slice   5_cts                01:34:18 01:35:28       1.2
+mcr_slice   6_1_global           01:35:34 01:42:32       7.0
+mcr_slice   6_route              01:42:38 02:30:53      48.2
+mcr_slice   7_1_eco              02:31:00 03:02:42      31.7
+mcr_slice   7_2_eco              03:03:04 03:57:20      54.3
+mcr_slice   8_final              03:57:43 03:58:07       0.4
+mcr_slice   8_gds                03:58:25 03:58:29       0.1
+mcr_slice   views_abstract       03:58:29 03:58:34       0.1
+mcr_slice   views_SS             03:58:34 03:59:23       0.8
+mcr_slice   views_TT             03:59:23 04:00:16       0.9
+mcr_slice   views_FF             04:00:16 04:01:07       0.9
+kendal_mcr  1_synth              04:01:07 04:01:24       0.3
+kendal_mcr  2_floorplan          04:01:25 04:01:39       0.2
+kendal_mcr  3_pdn                04:01:39 04:03:01       1.4
+kendal_mcr  4_place              04:03:02 04:05:12       2.2
+kendal_mcr  5_cts                04:05:18 04:09:59       4.7
+kendal_mcr  6_1_global           04:10:11 05:41:19      91.1
+kendal_mcr  6_route              05:41:30 06:21:18      39.8
+=========== ==================== ======== ======== =========
+
+``build_slice`` passed in 8,975 s (2 h 30 min). The slice does not repeat
+RL4's (F6): its stage reports and router give the older slice's figures
+instead, the one that F1 to F3 were made from (``runs/slice_route.rst``).
+
+=========== ====== ========== ======== ======== ======= ==================================
+stage       cells  area (um2) WNS (ps) TNS (ps) hold    figures of
+=========== ====== ========== ======== ======== ======= ==================================
+placement   26,082 3,589.4    -1.1     -1.1     +3.5    P6, P13 (RL1, RL4)
+clock tree  28,681 3,875.5    +4.4     0        +0.9    C1, C10 (RL1, RL4)
+global      29,489 3,936.9    -6.8     -29.4    +1.4    G1 (RL4's G12: 29,478 cells, -9.5)
+detail      29,489 3,936.9    +29.1    0        -31.3   D3, D15
+ECO 1       29,608 3,947.1    -8.4     -30.7    -5.1    E3 (RL4's E5: -9.6, -4.8)
+ECO 2       29,858 3,966.2    +0.6     0        +2.4    E4 (RL4's E6: +8.4, +3.9)
+=========== ====== ========== ======== ======== ======= ==================================
+
+The detailed router counted 12,226, 2,548, 2,181, 113, 12, 3, 2, 2, 1, 1, 1
+and 0 markers over twelve passes, D3's count in every pass, where RL1's and
+RL4's D15 counted 12,306, 2,244, 1,962, 96, 14, 11, 11, 2 and 0. The final
+slice F15 reads as F3 (setup +0.6 ps at SS, hold +2.4 ps at FF). F3's build
+folder is gone, so only figures could be compared, not files. So the two
+slices are the builds of two machines: at the same scripts and the same
+pinned thread count, RL1 and RL4 gave F6 on one machine, and RL5 gives F3's
+figures on this one; they part at the global-route stage, and what in the
+tools makes them part is not known.
+
+S12 is the slice's sign-off run that the release script started in the
+background once the slice was built (``signoff run signoff/mcr_slice.toml
+--record -j 6``, about 18 minutes): SIGNOFF PASS, 28 checks passed, the
+``lock`` item among them, setup +0.58 ps at SS, hold +2.44 ps at FF, die
+16,891 um2, power 47.3 mW (41.9 mW in the macros), IR drop 0.65% (4.52 mV)
+on VDD; S5 on F3 read the same timing. The 16 figures that it wrote to the
+clone's ``runs/signoff.csv`` are F15's, not the committed file's.
+
+The top, built on F15's views, differs from RL4's from its placement on
+(P15: +0.2 ps, hold -31.7 ps, against P14's +1.0 and -30.9 ps; C12: -52.4 ps,
+TNS -4,841.4 ps, hold +15.3 ps, against C11's -39.5 ps, -1,231.0 ps and
++15.8 ps).
+G14's repair took all three of its rounds (setup -18.1, -25.7 and -23.2 ps
+after them, where G13 had stopped earlier), so the stage ran 91 minutes
+against G13's 46: G14 reads -21.1 ps (TNS -122.8 ps) at SS and hold +10.2 ps
+at FF, no overflow (G13: -20.3 ps, -132.5 ps, +11.5 ps). D17, the detailed
+route on 14 threads for four passes, counted 16,553, 2,345, 1,520 and 67
+markers (D16 ended its four passes at 70), in 38 minutes at a peak of
+18.9 GB; its own reading after extraction is +55.2 ps at SS and hold
+-28.7 ps at FF.
+
+How sitting 1 ended: a watcher script stopped ``make signoff`` and every
+process below it at 06:21:29, one second after the top's first ECO pass had
+started (its stamp and log written, no database); the detailed route was
+complete (``6_route.odb`` written at 06:21). That is 4 h 50 min after the
+start; the ECO pass would have ended too close to the session's landing
+time. ``build_top`` was stopped after 8,422 s (2 h 20 min); no step after it
+ran. The release script's step logs of sitting 1 (``build_slice``,
+``build_top``, the background sign-off) and the top's stage logs were copied
+aside in the machine's cache folder, since the script writes them anew.
+
+Sitting 2 brings the clone up to date with main between sittings (from
+ccaafed on, the commits change the CI script's default steps, the IR analysis
+and documents, and no stage input: a ``git diff`` over the stage inputs is
+quoted then), and runs ``make signoff`` again in it. Left to run: the top's two
+ECO passes, routing tail, final stage and GDS, the top's sign-off run (the
+slice's again, in the background), and the project's checks, the weighted IR
+analysis on the final top among them; from the closure runs, about five
+hours. If the cache folder is gone again, RL5 starts over.

@@ -144,6 +144,8 @@ F15 mcr_slice  final        +0.6     0          +2.4  \-       0      3,966     
 S12 mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      release.rst
 P15 kendal_mcr placement    +0.2     0          -31.7 \-       \-     4,244      release.rst
 C12 kendal_mcr clock tree   -52.4    -4,841.4   +15.3 \-       \-     4,824      release.rst
+G14 kendal_mcr global route -21.1    -122.8     +10.2 0        \-     4,874      release.rst
+D17 kendal_mcr detail route +55.2    0          -28.7 0        67     4,874      release.rst
 I2  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         runs.rst
 RL5 both       release      \-       \-         \-    \-       \-     \-         release.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
@@ -350,8 +352,8 @@ commit ccaafed, whose stage inputs are those of 5c3577d, after RL4's folder
 was lost with the machine (``runs/release.rst``). Its slice stages repeat G1,
 D3, E3 and E4 (the slice that F1 to F3 were made from) figure for figure, not
 G12 to E6, and F15 is its final slice; S12 is the slice's sign-off in it
-(SIGNOFF PASS, 28 checks, the ``lock`` item judged). P15 and C12 are the top
-on F15's views.
+(SIGNOFF PASS, 28 checks, the ``lock`` item judged). P15 to D17 are the top
+on F15's views; D17's timing is the routing session's own reading.
 
 I2 is the project's static IR analysis (``scripts/ir_spread.py``) with each
 slice's current where the slice draws it and the M6-to-M7 via arrays in

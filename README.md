@@ -159,8 +159,9 @@ does not give F6 again: from global routing on it repeats the older slice
 F3 figure for figure (G1's cells, D3's marker count in every pass, E3's and
 E4's timing), and its final F15 was signed off in S12 with F3's figures
 (SIGNOFF PASS, 28 checks, the `lock` item judged; setup +0.58 ps, hold
-+2.44 ps). The top is being built on F15's views; its first sitting ends at
-a stage boundary, and the next resumes it in the same clone. Until it ends,
++2.44 ps). The top is being built on F15's views; the first sitting took it
+through its detailed route (D17: 67 markers after four passes) and stopped
+at that stage boundary, and the next sitting resumes it in the same clone. Until it ends,
 the top's figures below come from F14 and T14, built on F6.
 
 The fixes that got the top here, read from T4 and the later runs, are in
