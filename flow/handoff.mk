@@ -32,26 +32,33 @@ $(TOP)/views/kendal_mcr.lef $(TOP)/views/kendal_mcr.v &: $(TOP)/.stamps/views_ab
 
 # Top timing views and parasitics, one corner a session, with the slice's timing views
 $(TOP)/.stamps/views_timing: FORCE $(call missing_files,$(TOP)/final.odb $(SLICE_VIEWS))
-	$(call stamp,$(TOP)/final.odb $(SLICE_VIEWS) $(TOP_SDC) $(STAGE) $(TOP_FLOW) flow/views.tcl)
+	$(call stamp,$(TOP)/final.odb $(SLICE_VIEWS) $(TOP_SDC) $(STAGE) $(TOP_FLOW) flow/views.tcl flow/handoff.mk)
 
 # The top's SDC drives every input through a buffer, which the timing model would count into
 # every arc. Unlike the slice's, it has no switch for views, so the model reads a copy without
-# that command.
+# that command. The views session drives the inputs by that cell only for the model's input
+# checks (INPUT_DRIVER, the one cell that the SDC names), and writes a second model for early
+# paths (MIN_VIEW: kendal_mcr.CORNER.min.lib), as flow/views.tcl says.
+TOP_INPUT_DRIVER = $(shell sed -n 's/^set_driving_cell -lib_cell \([^ ]*\) .*/\1/p' $(TOP_SDC) | sort -u)
+
 $(TOP)/views/kendal_mcr.model.sdc: $(TOP)/.stamps/views_timing
 	@mkdir -p $(@D)
 	grep -v '^set_driving_cell ' $(TOP_SDC) > $@
 	@if grep -q set_driving_cell $@; then echo "$@ still sets a driving cell"; exit 1; fi
 
-$(TOP)/views/kendal_mcr.%.lib $(TOP)/views/kendal_mcr.%.spef &: $(TOP)/.stamps/views_timing $(TOP)/views/kendal_mcr.model.sdc
+$(TOP)/views/kendal_mcr.%.lib $(TOP)/views/kendal_mcr.%.min.lib $(TOP)/views/kendal_mcr.%.spef &: \
+    $(TOP)/.stamps/views_timing $(TOP)/views/kendal_mcr.model.sdc
 	@mkdir -p $(TOP)/logs
+	@test $(words $(TOP_INPUT_DRIVER)) -eq 1 || { echo "$(TOP_SDC) names no single driving cell: '$(TOP_INPUT_DRIVER)'"; exit 1; }
 	SLICE_BUILD=$(SLICE) STAGE_DB=final VIEW=$* NUM_THREADS=$(NUM_THREADS) LEVEL=kendal_mcr OUT_DIR=$(TOP) \
-	  SDC_FILE=$(TOP)/views/kendal_mcr.model.sdc \
+	  SDC_FILE=$(TOP)/views/kendal_mcr.model.sdc INPUT_DRIVER=$(TOP_INPUT_DRIVER) MIN_VIEW=1 \
 	  $(OPENROAD) -no_init -no_splash -threads $(NUM_THREADS) -exit flow/views.tcl \
 	  > $(TOP)/logs/views_$*.log 2>&1 || { tail -20 $(TOP)/logs/views_$*.log; exit 1; }
 
 # Top: the final database and GDS with the views above
 top_handoff_views := $(TOP)/views/kendal_mcr.lef $(TOP)/views/kendal_mcr.v \
-	$(foreach corner,SS TT FF,$(TOP)/views/kendal_mcr.$(corner).lib $(TOP)/views/kendal_mcr.$(corner).spef)
+	$(foreach corner,SS TT FF,$(TOP)/views/kendal_mcr.$(corner).lib $(TOP)/views/kendal_mcr.$(corner).min.lib \
+	  $(TOP)/views/kendal_mcr.$(corner).spef)
 top_handoff_sources := $(TOP)/final.odb $(TOP)/final.gds $(top_handoff_views)
 top_handoff_sdc := $(foreach mode,$(HANDOFF_MODES),constraints/kendal_mcr.$(mode).sdc)
 TOP_HANDOFF_FILES := $(addprefix $(HANDOFF)/kendal_mcr/,$(notdir $(top_handoff_sources) $(top_handoff_sdc)))

@@ -221,17 +221,32 @@ foreach port [all_inputs -no_clocks] {
 }
 set_clock_uncertainty 0 [get_clocks clk]
 set period [get_property [get_clocks clk] period]
+# The model's checks are scalars. Where INPUT_DRIVER names the SDC's driving cell, the rewritten
+# inputs are driven by it, so that each check is taken at the slew that the level above
+# presents, and each check leaves out the cell's own delay (the input's arrival), which the
+# level above counts on its side of the pin. Without it the checks are taken at an ideal slew
+# (run HO4: the top's input setup 10.0 ps better than sign-off at SS).
+set input_driver [expr {[info exists ::env(INPUT_DRIVER)] ? $::env(INPUT_DRIVER) : ""}]
+if {$input_driver ne "" && [llength $rewritten] > 0} {
+  set_driving_cell -lib_cell $input_driver -pin Y $rewritten
+}
+proc driver_delay {path} {
+  if {$::input_driver eq ""} {
+    return 0.0
+  }
+  return [get_property [lindex [get_property $path points] 0] arrival]
+}
 set derated {}
 foreach port $rewritten {
   set name [get_full_name $port]
   foreach edge {rise fall} {
     set path [find_timing_paths -${edge}_from $port -path_delay min]
     if {[llength $path] == 1} {
-      dict set derated $name hold_rising $edge [expr {-[get_property $path slack]}]
+      dict set derated $name hold_rising $edge [expr {-[get_property $path slack] + [driver_delay $path]}]
     }
     set path [find_timing_paths -${edge}_from $port -path_delay max]
     if {[llength $path] == 1} {
-      dict set derated $name setup_rising $edge [expr {$period - [get_property $path slack]}]
+      dict set derated $name setup_rising $edge [expr {$period - [get_property $path slack] - [driver_delay $path]}]
     }
   }
 }
@@ -276,6 +291,73 @@ set model [open $lib_file w]
 puts -nonewline $model [join $kept \n]
 close $model
 puts "checks rewritten with derates: $rewritten of $checks; inputs whose checks stay as modelled: [dict size $modelled] with a reference pin, [dict size $unrewritten] with no derated path"
+
+# Model for early paths
+# write_timing_model gives each clock-to-output arc one table, from the late path, and the level
+# above derates that table for its early paths too; where an output also has a shorter path, an
+# early path through the model is then later than the layout's (run HO4: the top's output hold
+# 10.8 ps better than sign-off at SS). Where MIN_VIEW is set, a second model,
+# LEVEL.CORNER.min.lib for read_liberty -min, takes each output's clock-to-output tables less the
+# difference between its late and early nominal arrivals (derates off), edge by edge.
+if {[info exists ::env(MIN_VIEW)] && $::env(MIN_VIEW) ne ""} {
+  unset_timing_derate
+  set early_less {}
+  foreach port [all_outputs] {
+    set name [get_full_name $port]
+    foreach edge {rise fall} {
+      # A search frees the paths of the one before it, so each arrival is read at once
+      set arrivals {}
+      foreach delay {max min} {
+        set path [find_timing_paths -${edge}_to $port -path_delay $delay]
+        if {[llength $path] == 1} {
+          lappend arrivals [get_property [lindex [get_property $path points] end] arrival]
+        }
+      }
+      if {[llength $arrivals] == 2} {
+        dict set early_less $name $edge [expr {max(0.0, [lindex $arrivals 0] - [lindex $arrivals 1])}]
+      }
+    }
+  }
+  set model [open $lib_file r]
+  set lines [split [read $model] \n]
+  close $model
+  set kept {}
+  set pin ""
+  set check ""
+  set table ""
+  set shifted 0
+  set widest 0.0
+  foreach line $lines {
+    if {[regexp {^\s*library\s*\((\S+)\)} $line -> name]} {
+      set line [string map [list $name ${name}_min] $line]
+    } elseif {[regexp {^\s*pin\("([^"]+)"\)} $line -> pin]} {
+      set check ""
+      set table ""
+    } elseif {[regexp {timing_type : (\w+);} $line -> check]} {
+    } elseif {[regexp {^\s*(cell_rise|cell_fall|rise_transition|fall_transition)\(} $line -> table]} {
+    } elseif {$check eq "rising_edge" && $table in {cell_rise cell_fall} &&
+              [dict exists $early_less $pin [string range $table 5 end]] &&
+              [regexp {^(\s*(?:values\()?")([-0-9., ]+)("(?:, \\|\);))$} $line -> head numbers tail]} {
+      set less [dict get $early_less $pin [string range $table 5 end]]
+      set values {}
+      foreach value [split $numbers ,] {
+        lappend values [format %.5f [expr {[string trim $value] - $less}]]
+      }
+      set line "$head[join $values {, }]$tail"
+      incr shifted
+      set widest [expr {max($widest, $less)}]
+    }
+    lappend kept $line
+  }
+  if {$shifted == 0} {
+    error "no clock-to-output table of the model was shifted for early paths"
+  }
+  set min_file [file rootname $lib_file].min.lib
+  set model [open $min_file w]
+  puts -nonewline $model [join $kept \n]
+  close $model
+  puts "early-path model [file tail $min_file]: $shifted table rows shifted, outputs [dict size $early_less], largest shift [format %.1f $widest] ps"
+}
 
 # A placed level has no clock tree yet, and the model's clock-tree-path arcs then carry only
 # the clock gates' delay. With ideal clocks at the top, the timer subtracts that latency

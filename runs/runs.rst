@@ -148,6 +148,7 @@ G14 kendal_mcr global route -21.1    -122.8     +10.2 0        \-     4,874     
 D17 kendal_mcr detail route +55.2    0          -28.7 0        67     4,874      release.rst
 I2  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         runs.rst
 RL5 both       release      \-       \-         \-    \-       \-     \-         release.rst
+VF1 both       views trial  \-       \-         \-    \-       \-     \-         runs.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -354,6 +355,19 @@ D3, E3 and E4 (the slice that F1 to F3 were made from) figure for figure, not
 G12 to E6, and F15 is its final slice; S12 is the slice's sign-off in it
 (SIGNOFF PASS, 28 checks, the ``lock`` item judged). P15 to D17 are the top
 on F15's views; D17's timing is the routing session's own reading.
+
+VF1 is a trial of ``flow/views.tcl`` with the two settings for the top's views
+(``INPUT_DRIVER``, ``MIN_VIEW``), outside RL5's build folder, on copies. With
+neither setting, its SS model of F15 is byte for byte the one that RL5's views
+stage wrote (``cmp``). With both, on RL5's routed top before its first ECO pass
+(D17's database, the SS corner, 3 threads, 4 min 54 s), it rewrote 3,796 of
+3,804 input checks, as before (48 APB inputs keep the model's checks, scan_en
+and test_mode have no derated path), and wrote ``kendal_mcr.SS.min.lib``:
+2,426 clock-to-output tables of 1,213 outputs, moved by at most 121.3 ps. An
+earlier version of the early-path part crashed the session (signal 11 in
+``get_property``), reading a path that the next search had freed; each
+arrival is now read at once. The read-back of views written so is not part
+of VF1.
 
 I2 is the project's static IR analysis (``scripts/ir_spread.py``) with each
 slice's current where the slice draws it and the M6-to-M7 via arrays in

@@ -144,9 +144,12 @@ written at an ideal input slew, and output hold 10.8 ps and 5.8 ps better at
 SS and FF, since its clock-to-output arcs carry the late paths only. With
 the SS model in the FF model's place it fails 6 items. A fix of both causes,
 tried on copies of HO4 (each input check carries the slew of the SDC's
-driving cell, and a second model serves early paths), passes 18 of 18; it
-lands after the release build, since the views script is an input of the
-slice's stages (`runs/release.rst`, "Read-back of the top's views").
+driving cell, and a second model serves early paths), passed 18 of 18; it is
+in `flow/views.tcl`, set for the top's views only (`INPUT_DRIVER`,
+`MIN_VIEW` in `flow/handoff.mk`). The slice's SS model written by the
+changed script is byte for byte F15's (VF1), so no slice or top stage
+changes; the read-back on the final top's views is not yet run
+(`runs/release.rst`, "Read-back of the top's views").
 
 Release 1.0 is being built. RL4 (`runs/release.rst`), one `make signoff`
 from a fresh clone of commit 5c3577d, built and signed off the slice (S10,
