@@ -244,8 +244,9 @@ APB reset and the crossing
 ~~~~~~~~~~~~~~~~~~~~~~~~~~
 
 ``apb_presetn`` is captured and released the same way in the ``apb_pclk``
-domain. ``apb_pready`` is low while the APB side is in reset and for 4
-``apb_pclk`` cycles after it.
+domain. ``apb_pready`` is low after the APB reset edge and until at least the eighth
+rising edge of ``apb_pclk`` after ``apb_presetn`` rises (interface
+specification, "APB reset alone").
 
 An access crosses on a four-phase handshake. The APB side registers address,
 data and direction, raises a request and inserts wait states. The core side
@@ -259,7 +260,8 @@ Resets are part of this handshake. The core side sets a core ready flag only
 after it has seen the request low following its release and after every
 slice's ``tbl_init_done`` is high. No table command can then land during the
 clear. The APB side raises a request only while the synchronized flag is high
-and otherwise ends the access at once with ``apb_pslverr``. A core reset
+and otherwise ends the access with ``apb_pslverr`` after one wait state,
+without waiting for the core. A core reset
 indication is stretched until the APB side has acknowledged it, so a pulse
 shorter than an ``apb_pclk`` period still ends the pending access with
 ``apb_pslverr``, and a late acknowledge can never pair with the next access.
