@@ -669,3 +669,25 @@ ECO passes, routing tail, final stage and GDS, the top's sign-off run (the
 slice's again, in the background), and the project's checks, the weighted IR
 analysis on the final top among them; from the closure runs, about five
 hours. If the cache folder is gone again, RL5 starts over.
+
+Sitting 2
+~~~~~~~~~
+
+The cache folder was still there at the start of the next session. The clone
+was brought from ccaafed to 106dc75 by a fast-forward merge. Over the stage
+inputs the difference is::
+
+    $ git diff --stat ccaafed..106dc75 -- rtl constraints flow Makefile design.json designs sim model signoff scripts tests .ci
+     scripts/ci.sh        |  13 +-
+     scripts/ir_spread.py | 483 +++++++++++++++++++++++++++++++++++++++------------
+     signoff/pending      |   4 +-
+
+``scripts/ci.sh`` and ``scripts/ir_spread.py`` are read by the release's
+steps, not by a stage, and ``signoff/pending`` by the sign-off runs, which had
+not run for the top. The clone's ``runs/signoff.csv``, which sitting 1's
+slice sign-off had written, was set aside for the merge and put back.
+``make signoff`` started again at 07:02:49, in the same environment. The
+``four_state`` step, new in the release's list since ccaafed, passed (4 s);
+``build_slice`` passed in 1 s, running no stage; and ``build_top`` began at the
+first ECO pass: the logs of the top's finished stages kept their times (the
+detailed route's last written at 06:21:18), so no finished stage ran again.

@@ -229,6 +229,118 @@ if {$::hook_step eq "open"} {
   set_global_routing_layer_adjustment M8 1.0
   global_route -start_incremental
   set changed {}
+
+  # Hold buffers that cost setup
+  # The ECO passes read the routed level's extracted parasitics, and a net that their repairs
+  # create has none (EST-0027), so it is timed without wire. In RL5's second ECO pass (E13) the
+  # nets that its port buffers and slew repair made read too fast, hold repair buffered them,
+  # and each BUFx2 so placed beside its driver then drove the long wire: setup -60.8 ps at SS at
+  # g_slice[5]'s req_valid (hold16427, 19.9 fF, 65 ps), -19.5 and -2.5 ps at two more slice
+  # inputs, where the first pass's database read +36.7, +158.4 and -35.0 ps (the last mended by
+  # the second pass's port buffer) with hold at +12.1, +13.7 and +59.3 ps at FF, without them.
+  # Each buffer of the hold repair (hold<N>) on the worst path of an endpoint under setup_room
+  # at SS is removed here, and its nets joined; the room is the second ECO pass's setup
+  # margin, which the routing after a repair took (flow/eco.tcl). The joined net is read with
+  # the wire capacitance of both as a lumped load until it is routed again, since it has no
+  # extracted parasitics; where
+  # a path through it then reads hold under hold_target at FF or at SS, the buffer is put back,
+  # of its master and at its place. A path's buffers are taken in its order until it reaches
+  # the room. A trial on E13's database, timed on its wires with the lumped loads, removed six
+  # (the first on each of the three inputs above, and one on each of desc_credit[1], [6] and
+  # [7]) and kept none: +22.7, +82.3 and
+  # +19.2 ps of setup and +13.7, +39.6 and +25.6 ps of hold at FF at the three inputs, and
+  # +2.45 ps of setup at SS over the level, where the paths left under the room have no hold
+  # buffer.
+  set hold_target 5
+  set setup_room 10
+  set dbu_tail [$block getDbUnitsPerMicron]
+  set joined_nets {}
+  set removed_hold 0
+  set restored_hold 0
+  # Endpoints under the room, worst first, each with the hold buffers of its worst path
+  set failing {}
+  foreach path [find_timing_paths -path_delay max -corner SS -group_path_count 1000 -endpoint_path_count 1 -slack_max $setup_room] {
+    set holds {}
+    foreach point [get_property $path points] {
+      set pin [get_property $point pin]
+      set cell [get_cells -quiet -of_objects $pin]
+      if {$cell eq "" || [get_property $pin direction] ne "output"} {
+        continue
+      }
+      set name [get_full_name $cell]
+      if {[regexp {^hold[0-9]+$} $name] && [string match BUFx* [get_property $cell ref_name]]} {
+        lappend holds $name
+      }
+    }
+    if {[llength $holds]} {
+      lappend failing [list [get_full_name [get_property $path endpoint]] $holds]
+    }
+  }
+  # A path's buffers are taken in its order until the path reaches the room.
+  set considered 0
+  foreach entry $failing {
+    lassign $entry endpoint holds
+    set endpoint_object [get_pins -quiet $endpoint]
+    if {$endpoint_object eq ""} {
+      set endpoint_object [get_ports $endpoint]
+    }
+    foreach name $holds {
+      if {[$block findInst $name] eq "NULL"} {
+        continue
+      }
+      set slack [get_property [lindex [find_timing_paths -to $endpoint_object -path_delay max -corner SS] 0] slack]
+      if {$slack >= $setup_room} {
+        break
+      }
+      incr considered
+      set inst [$block findInst $name]
+      set master [[$inst getMaster] getName]
+      set location [$inst getLocation]
+      set in_net [get_nets -of_objects [get_pins $name/A]]
+      set out_net [get_nets -of_objects [get_pins $name/Y]]
+      set in_name [get_full_name $in_net]
+      set loads [get_pins -of_objects $out_net -filter "direction==input"]
+      set wire {}
+      foreach corner {SS FF} {
+        set scene [sta::find_scene $corner]
+        dict set wire $corner [expr {1e15 * ([$in_net wire_capacitance $scene max] + [$out_net wire_capacitance $scene max])}]
+      }
+      if {[llength [get_ports -quiet -of_objects $out_net]] || [llength $loads] == 0} {
+        continue
+      }
+      set load_names [get_full_name $loads]
+      remove_buffers $name
+      if {[$block findInst $name] ne "NULL"} {
+        incr restored_hold
+        puts "hold buffers that cost setup: $name kept ($master), which the resizer would not remove"
+        continue
+      }
+      set joined [get_nets $in_name]
+      set_load [dict get $wire SS] $joined
+      set worst {}
+      foreach corner {FF SS} {
+        set hold [get_property [lindex [find_timing_paths -through [get_pins $load_names] -path_delay min -corner $corner] 0] slack]
+        dict set worst $corner $hold
+      }
+      if {min([dict get $worst FF], [dict get $worst SS]) < $hold_target} {
+        set_load 0 $joined
+        insert_buffer -buffer_cell $master -net $joined -load_pins [get_pins $load_names] \
+          -location [list [expr {[lindex $location 0] / double($dbu_tail)}] [expr {[lindex $location 1] / double($dbu_tail)}]] \
+          -buffer_name $name
+        incr restored_hold
+        puts [format "hold buffers that cost setup: %s kept (%s), hold %.1f ps at FF and %.1f at SS without it" \
+          $name $master [dict get $worst FF] [dict get $worst SS]]
+      } else {
+        incr removed_hold
+        lappend joined_nets $in_name
+        puts [format "hold buffers that cost setup: %s removed (%s, %.1f fF of wire on its nets), hold %.1f ps at FF and %.1f at SS without it" \
+          $name $master [dict get $wire SS] [dict get $worst FF] [dict get $worst SS]]
+      }
+    }
+  }
+  puts [format "hold buffers that cost setup: %d endpoints under %d ps with one, %d buffers read, %d removed, %d kept; setup %.2f ps at SS, hold %.2f ps at FF" \
+    [llength $failing] $setup_room $considered $removed_hold $restored_hold [expr {1e12 * [sta::worst_slack_scene SS max]}] \
+    [expr {1e12 * [sta::worst_slack_scene FF min]}]]
   foreach entry $ports {
     lassign $entry slack port
     set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max -corner SS] 0]
@@ -373,6 +485,10 @@ if {$::hook_step eq "open"} {
   }
   puts [format "output room: setup %.2f ps at SS, hold %.2f ps at FF after the edits" \
     [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::worst_slack_scene FF min]}]]
+  # The joined nets are routed now; their lumped loads stood for the old wires only.
+  foreach name $joined_nets {
+    set_load 0 [get_nets $name]
+  }
 }
 
 
