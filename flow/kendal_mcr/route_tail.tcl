@@ -253,7 +253,6 @@ if {$::hook_step eq "open"} {
   # buffer.
   set hold_target 5
   set setup_room 10
-  set dbu_tail [$block getDbUnitsPerMicron]
   set joined_nets {}
   set removed_hold 0
   set restored_hold 0
@@ -294,47 +293,69 @@ if {$::hook_step eq "open"} {
       }
       incr considered
       set inst [$block findInst $name]
-      set master [[$inst getMaster] getName]
+      set master [$inst getMaster]
       set location [$inst getLocation]
-      set in_net [get_nets -of_objects [get_pins $name/A]]
-      set out_net [get_nets -of_objects [get_pins $name/Y]]
-      set in_name [get_full_name $in_net]
-      set loads [get_pins -of_objects $out_net -filter "direction==input"]
+      set in_net [[$inst findITerm A] getNet]
+      set out_net [[$inst findITerm Y] getNet]
+      if {$in_net eq "NULL" || $out_net eq "NULL" || [llength [$out_net getBTerms]]} {
+        continue
+      }
+      set in_name [$in_net getName]
+      set out_name [$out_net getName]
       set wire {}
       foreach corner {SS FF} {
         set scene [sta::find_scene $corner]
-        dict set wire $corner [expr {1e15 * ([$in_net wire_capacitance $scene max] + [$out_net wire_capacitance $scene max])}]
+        dict set wire $corner [expr {1e15 * ([[get_nets $in_name] wire_capacitance $scene max] +
+          [[get_nets $out_name] wire_capacitance $scene max])}]
       }
-      if {[llength [get_ports -quiet -of_objects $out_net]] || [llength $loads] == 0} {
+      set loads {}
+      foreach iterm [$out_net getITerms] {
+        if {[$iterm getInst] ne $inst} {
+          lappend loads [list [[$iterm getInst] getName] [[$iterm getMTerm] getName]]
+        }
+      }
+      if {[llength $loads] == 0} {
         continue
       }
-      set load_names [get_full_name $loads]
-      remove_buffers $name
-      if {[$block findInst $name] ne "NULL"} {
-        incr restored_hold
-        puts "hold buffers that cost setup: $name kept ($master), which the resizer would not remove"
-        continue
+      # Edited in the database, which the timer follows: the resizer's remove_buffers stops
+      # inside the incremental global route (GRT-0703), the joined net's route not reaching its
+      # new pins; so the removal, and the buffer's return, are made here.
+      foreach load $loads {
+        set iterm [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]]
+        $iterm disconnect
+        $iterm connect $in_net
       }
-      set joined [get_nets $in_name]
-      set_load [dict get $wire SS] $joined
+      [$inst findITerm A] disconnect
+      [$inst findITerm Y] disconnect
+      odb::dbInst_destroy $inst
+      odb::dbNet_destroy $out_net
+      set load_pins [get_pins [lmap load $loads {join $load /}]]
+      set_load [dict get $wire SS] [get_nets $in_name]
       set worst {}
       foreach corner {FF SS} {
-        set hold [get_property [lindex [find_timing_paths -through [get_pins $load_names] -path_delay min -corner $corner] 0] slack]
-        dict set worst $corner $hold
+        dict set worst $corner [get_property [lindex [find_timing_paths -through $load_pins -path_delay min -corner $corner] 0] slack]
       }
       if {min([dict get $worst FF], [dict get $worst SS]) < $hold_target} {
-        set_load 0 $joined
-        insert_buffer -buffer_cell $master -net $joined -load_pins [get_pins $load_names] \
-          -location [list [expr {[lindex $location 0] / double($dbu_tail)}] [expr {[lindex $location 1] / double($dbu_tail)}]] \
-          -buffer_name $name
+        set_load 0 [get_nets $in_name]
+        set inst [odb::dbInst_create $block $master $name]
+        $inst setLocation {*}$location
+        $inst setPlacementStatus PLACED
+        set out_net [odb::dbNet_create $block $out_name]
+        [$inst findITerm A] connect $in_net
+        [$inst findITerm Y] connect $out_net
+        foreach load $loads {
+          set iterm [[$block findInst [lindex $load 0]] findITerm [lindex $load 1]]
+          $iterm disconnect
+          $iterm connect $out_net
+        }
         incr restored_hold
         puts [format "hold buffers that cost setup: %s kept (%s), hold %.1f ps at FF and %.1f at SS without it" \
-          $name $master [dict get $worst FF] [dict get $worst SS]]
+          $name [$master getName] [dict get $worst FF] [dict get $worst SS]]
       } else {
         incr removed_hold
         lappend joined_nets $in_name
         puts [format "hold buffers that cost setup: %s removed (%s, %.1f fF of wire on its nets), hold %.1f ps at FF and %.1f at SS without it" \
-          $name $master [dict get $wire SS] [dict get $worst FF] [dict get $worst SS]]
+          $name [$master getName] [dict get $wire SS] [dict get $worst FF] [dict get $worst SS]]
       }
     }
   }
