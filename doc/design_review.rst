@@ -5,9 +5,9 @@ The plan was reviewed, against the requirements alone, by reviewers who had no
 part in it and who worked concrete cases through it step by step. Rows R1 to
 R11 are the faults they showed, each with its failing case. Rows S1 to S6 were
 found afterwards by reading the plan against the requirements. Every fix of
-those rows is in the plan or in the interface specification. Rows L1 to L10 are
-faults that the layout runs showed after RTL freeze, each stated as it stands
-now. Runs are named as in ``runs/runs.rst``.
+those rows is in the plan or in the interface specification. Rows L1 to L13 are
+faults that the layout runs and the project's checks showed after RTL freeze,
+each stated as it stands now. Runs are named as in ``runs/runs.rst``.
 
 A bench run is named as the sign-off command names it (``test=NAME``). Every
 bench run passes on the RTL in the bench check and on the synthesized and final
@@ -379,3 +379,21 @@ top's T4.
        a gate enable that leaves out its domain's reset.
      - CI: ``four_state`` passes on the RTL; on the bad input it fails with 10
        unknown output bits.
+   * - L13
+     - The ECO passes time the routed level with its extracted parasitics, and
+       a net that their repairs create or split has none, so it is timed
+       without wire (EST-0027). In RL5's second top ECO pass (E13), hold
+       repair buffered nets that read too fast for that reason, and three of
+       its BUFx2 buffers, each beside its driver, drove the long wire: setup
+       -60.8 ps at SS at ``g_slice[5]``'s ``req_valid``.
+     - high
+     - The top's routing tail removes each buffer of the hold repair on the
+       worst path of an endpoint under 10 ps at SS, reading the joined net with
+       its old wire as a lumped load, and puts it back where hold would fall
+       under 5 ps. The ECO passes themselves are unchanged, since a change
+       there makes both passes run again: their repairs still time new nets
+       without wire, and a buffer so placed on a path above the tail's room is
+       left. Open until the tail's result is routed and signed off.
+     - TB1 on copies of E13 (six buffers removed, setup +2.45 ps before
+       routing); RT9, the release's tail with the step, was running when this
+       was written.

@@ -691,3 +691,78 @@ slice sign-off had written, was set aside for the merge and put back.
 ``build_slice`` passed in 1 s, running no stage; and ``build_top`` began at the
 first ECO pass: the logs of the top's finished stages kept their times (the
 detailed route's last written at 06:21:18), so no finished stage ran again.
+
+=========== ==================== ======== ======== =========
+level       stage                start    end      minutes
+=========== ==================== ======== ======== =========
+kendal_mcr  7_1_eco              07:02:50 07:51:15      48.4
+kendal_mcr  7_2_eco              07:51:43 08:32:47      41.1
+kendal_mcr  7_eco (RT7, stopped) 08:33:15 09:03:37      30.4
+=========== ==================== ======== ======== =========
+
+E12, the first ECO pass, read -35.4 ps at SS and hold -6.2 ps at FF on D17's
+database and repaired to -31.5 ps (setup; 7 endpoints) and +5.1 ps (hold, 20
+buffers); routed and extracted it reads -35.0 ps (TNS -181.3 ps) and hold
++2.7 ps, 97 markers after its four passes (E10 on RL4's and the closure
+build's database: -26.8 ps, 55 markers). E13, the second pass, shortened the
+chains of slices 0, 1, 4 and 5 by a buffer, gave ``desc_credit[0]`` a BUFx12f
+beside its pin, repaired slew (91 buffers in 128 nets) and setup (from
+-17.8 ps to +1.5 ps in its own reading), then hold: 157 endpoints from
+-20.4 ps, 210 buffers. Routed and extracted, E13 reads **-60.8 ps** at SS (TNS
+-82.8 ps, three endpoints) and hold +1.9 ps, 120 markers; E11, the second
+pass of the closure build, had read +2.0 ps.
+
+The three endpoints are slice inputs fed from input ports
+(``g_slice[5]``'s ``req_valid`` -60.8 ps and ``req_group[1]`` -19.5 ps,
+``g_slice[0]``'s ``desc_credit`` -2.5 ps), and each worst path holds a BUFx2
+that E13's hold repair inserted. ``hold16427`` sits halfway between the port
+``req_valid[5]`` and its repeater ``wire7013``, and drives 19.9 fF of wire
+with 103 ps of slew (65 ps in the cell, 63 ps in the repeater behind it). Read
+on E12's database (trial TB1 below), without those buffers, the three paths
+had +36.7, +158.4 and -35.0 ps of setup (the last mended by E13's port
+buffer) and +12.1, +13.7 and +59.3 ps of hold at FF. The ECO passes time the
+routed level with its extracted parasitics, and a net that their repairs
+create or split has none (EST-0027): it is timed without wire. Nets that
+E13's port buffer and slew repair had made therefore read too fast, hold
+repair buffered them against its 12 ps margin, and each new BUFx2, timed
+without the wire that it then drove, cost setup that the repair could not
+see.
+
+Trial TB1, on copies of E13's database and its parasitics (three sessions of
+OpenROAD, outside the build): resizing the three buffers to BUFx12f left
+-29.1 ps at ``req_valid[5]``. Removed, with the joined net given no wire, the
+paths read +63.5 ps of setup and -6.3 ps of hold; with placement estimates
+for it (``estimate_parasitics -placement`` before the parasitics were read),
+-15.7 ps and +56.3 ps; with both old nets' extracted wire capacitance as a
+lumped load on it (30.6 fF at ``req_valid[5]``), +22.7 ps and +13.7 ps, the
+nearest to E12's reading of the same path with no buffer (+36.7 and
++12.1 ps). From that the routing tail got a step of its own, "hold buffers
+that cost setup" (``flow/kendal_mcr/route_tail.tcl``): each buffer of the
+hold repair on the worst path of an endpoint under 10 ps at SS is removed, a
+path's buffers in order until the path reaches the room; the joined net is
+read with the lumped load, and where a path through it then reads hold under
+5 ps at FF or SS, the buffer is put back, of its master and at its place. On
+E13's copy it removed six (``hold16427``, ``hold16442``, ``hold16297`` and one
+each on ``desc_credit[1]``, ``[6]`` and ``[7]``) and kept none, setup
++2.45 ps at SS, hold unchanged at +1.9 ps.
+
+The tail that was running (RT7) was stopped at 09:04:02, 30 minutes in, and
+the clone brought to cf050a6, whose stage inputs differ from 106dc75's in
+``flow/views.tcl``, ``flow/handoff.mk`` (the views fix, VF1) and
+``flow/kendal_mcr/route_tail.tcl``. The slice's views stage ran again and
+wrote the same LEF, netlist and Liberty, byte for byte (the SPEF differ in
+their date line only, and no stage reads them), so no slice or top stage
+before the tail ran again. The tail (RT8) then stopped at 09:07:48 in its
+first step, with GRT-0703 from the resizer's ``remove_buffers`` inside the
+incremental global route (the joined net's route does not reach its new
+pins); the release script went on to the slice's sign-off step, and the run
+was stopped at 09:08:14. The step now makes the removal, and the buffer's
+return, in the database. A trial of the tail's first step on E13's copy
+(TB1) removed the same six buffers, and the incremental route gave the three
+joined nets their guides; with the hold target raised to 30 ps in a copy of
+the scripts, it put eight back and ran through. The clone was brought to
+ae42732 (only the tail's hook changed) and ``make signoff`` started a third
+time at 09:16:36; ``build_slice`` passed in 1 s, and the tail (RT9) removed
+the six buffers as in the trial (setup +2.45 ps at SS, hold -3.08 ps at FF
+after all its edits on the old wires, which RT7 had read at -60.80 and
+-3.08 ps) and routes 1,063 nets again.

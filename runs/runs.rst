@@ -149,6 +149,12 @@ D17 kendal_mcr detail route +55.2    0          -28.7 0        67     4,874     
 I2  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         runs.rst
 RL5 both       release      \-       \-         \-    \-       \-     \-         release.rst
 VF1 both       views trial  \-       \-         \-    \-       \-     \-         runs.rst
+E12 kendal_mcr ECO pass 1   -35.0    -181.3     +2.7  \-       97     4,877      release.rst
+E13 kendal_mcr ECO pass 2   -60.8    -82.8      +1.9  \-       120    4,900      release.rst
+RT7 kendal_mcr route tail   \-       \-         \-    \-       \-     \-         release.rst
+TB1 kendal_mcr tail trial   +2.45    \-         +1.9  \-       \-     \-         release.rst
+RT8 kendal_mcr route tail   \-       \-         \-    \-       \-     \-         release.rst
+RT9 kendal_mcr route tail   \-       \-         \-    \-       \-     \-         release.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -368,6 +374,17 @@ earlier version of the early-path part crashed the session (signal 11 in
 ``get_property``), reading a path that the next search had freed; each
 arrival is now read at once. The read-back of views written so is not part
 of VF1.
+
+E12 to RT9 are RL5's second sitting (``runs/release.rst``). E12 and E13 are
+the top's two ECO passes on D17, read after their routing and extraction; E13
+missed setup by 60.8 ps at three slice inputs, through BUFx2 buffers that its
+own hold repair had placed on nets that it timed without wire. RT7 is the
+routing tail on E13, stopped 30 minutes in once that was found. TB1 is a set of
+trials on copies of E13's database, outside the build, that led to the tail's
+step "hold buffers that cost setup"; its figures are timing on E13's wires with
+the joined nets as lumped loads, before any routing. RT8 is the tail with that
+step's first version, which stopped in its first step (GRT-0703); RT9 is the
+tail with the step as it stands, started at 09:16:36.
 
 I2 is the project's static IR analysis (``scripts/ir_spread.py``) with each
 slice's current where the slice draws it and the M6-to-M7 via arrays in

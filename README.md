@@ -163,9 +163,13 @@ F3 figure for figure (G1's cells, D3's marker count in every pass, E3's and
 E4's timing), and its final F15 was signed off in S12 with F3's figures
 (SIGNOFF PASS, 28 checks, the `lock` item judged; setup +0.58 ps, hold
 +2.44 ps). The top is being built on F15's views; the first sitting took it
-through its detailed route (D17: 67 markers after four passes) and stopped
-at that stage boundary, and the next sitting resumes it in the same clone. Until it ends,
-the top's figures below come from F14 and T14, built on F6.
+through its detailed route (D17: 67 markers after four passes). In the
+second, its second ECO pass (E13) missed setup by 60.8 ps at three slice
+inputs, through buffers that the pass's own hold repair had placed on nets
+timed without wire (design review row L13); the routing tail now removes such
+buffers where hold allows (trial TB1: six removed, +2.45 ps before routing),
+and the clone, brought up to that commit, runs the tail again (RT9). Until
+the top is signed off, its figures below come from F14 and T14, built on F6.
 
 The fixes that got the top here, read from T4 and the later runs, are in
 `runs/top_closure.rst`: the slice's abstract covers the outline on M1 to M6
