@@ -286,16 +286,26 @@ written from that copy. The SPEF of each corner is extracted in the same
 session. The kit's extraction rules have a single process corner, so the
 three SPEF files of a level carry the same parasitics.
 
+The top's model takes its input checks with each input driven by the SDC's
+``BUFx4_ASAP7_75t_R``, less that cell's own delay, so that a scalar check
+holds at the slew that the chip presents behind such a driver. Each corner
+also has a model for early paths, ``kendal_mcr.CORNER.min.lib``: the same
+model with each output's clock-to-output tables less the difference between
+its late and early arrivals, since ``write_timing_model`` gives each arc the
+late path's delay. Read it with ``read_liberty -min`` beside the model with
+``-max``; read alone, the model reads output hold optimistic.
+
 The project reads the top's views back (``scripts/check_views_readback.py``):
-the LEF and the SS and FF Liberty in a fresh session, the block alone with its
-SDC's port budgets, each port's slack against the top's sign-off run within
-5 ps. The views written from F14 (HO4) pass 13 of its 16 items. Their input
-checks are scalars written at an ideal input slew, so input setup reads up to
-10.0 ps better than sign-off at SS behind the SDC's ``BUFx4_ASAP7_75t_R``;
-their clock-to-output arcs carry the late paths only, so output hold reads up
-to 10.8 ps better at SS and 5.8 ps at FF. Until views without those two
-effects are handed off (``runs/release.rst``), keep that margin at the
-block's ports, or time those paths on the block's netlist and SPEF.
+the LEF and the SS and FF Liberty (with the early-path model where there is
+one) in a fresh session, the block alone with its SDC's port budgets, each
+port's slack against the top's sign-off run within 5 ps. The views written
+from F14 (HO4), before those two changes, passed 13 of its 16 items: input
+setup read up to 10.0 ps better than sign-off at SS, and output hold up to
+10.8 ps better at SS and 5.8 ps at FF; copies written with an earlier version of
+both changes passed 18 of
+18. Views of the release's final top with both have not been read back yet
+(``runs/release.rst``); until they pass, keep that margin at the block's
+ports, or time those paths on the block's netlist and SPEF.
 
 The slice's abstract cuts windows round its pins so that the top's router can
 reach them. The top's abstract covers its whole outline on every layer that it
@@ -343,6 +353,11 @@ that installation is present.
      - ``make slice-views`` (``flow/views.tcl``)
    * - Liberty
      - ``kendal_mcr.SS.lib``, ``.TT.lib``, ``.FF.lib``
+     - ``kendal_mcr``
+     - SS, TT, FF
+     - ``make handoff`` (``flow/views.tcl``)
+   * - Liberty, early paths
+     - ``kendal_mcr.SS.min.lib``, ``.TT.min.lib``, ``.FF.min.lib``
      - ``kendal_mcr``
      - SS, TT, FF
      - ``make handoff`` (``flow/views.tcl``)
