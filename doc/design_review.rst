@@ -337,8 +337,9 @@ top's T4.
      - The read-back check (``scripts/check_views_readback.py``, 5 ps either
        way). A fix of both causes in ``flow/views.tcl`` for the top (input
        checks with the SDC's driving cell's slew, a second model for early
-       paths) passed 18 of 18 items on copies of HO4, and is in the flow,
-       set for the top's views only; the slice's SS model that the changed
+       paths) passed 18 of 18 items on copies of HO4; lost with the old
+       machine, it was written again in the flow, set for the top's views
+       only; the slice's SS model that the changed
        script writes is byte for byte F15's (VF1). Open until the read-back
        passes on the final top's views.
      - The read-back on HO4 (13 of 16 items), on the fixed copies (18 of 18)

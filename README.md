@@ -144,8 +144,9 @@ written at an ideal input slew, and output hold 10.8 ps and 5.8 ps better at
 SS and FF, since its clock-to-output arcs carry the late paths only. With
 the SS model in the FF model's place it fails 6 items. A fix of both causes,
 tried on copies of HO4 (each input check carries the slew of the SDC's
-driving cell, and a second model serves early paths), passed 18 of 18; it is
-in `flow/views.tcl`, set for the top's views only (`INPUT_DRIVER`,
+driving cell, and a second model serves early paths), passed 18 of 18. That
+patch was lost with the old machine; the fix was written again in
+`flow/views.tcl`, set for the top's views only (`INPUT_DRIVER`,
 `MIN_VIEW` in `flow/handoff.mk`). The slice's SS model written by the
 changed script is byte for byte F15's (VF1), so no slice or top stage
 changes; the read-back on the final top's views is not yet run
