@@ -122,7 +122,7 @@ if {$::hook_step eq "open"} {
       if {$cell eq "" || [get_property $pin direction] ne "output"} {
         continue
       }
-      set inst [$block findInst [get_full_name $cell]]
+      set inst [sta::sta_to_db_inst $cell]
       if {$inst ne "NULL" && [slvt_twin $inst] ne "NULL" && ![dict exists $tried [$inst getName]]} {
         lappend candidates $inst
       }
@@ -162,7 +162,7 @@ if {$::hook_step eq "open"} {
     }
     set clock_net [get_nets -of_objects [get_pins [get_full_name $slice]/clk]]
     set driver [lindex [get_pins -of_objects $clock_net -filter "direction==output"] 0]
-    set tap [$block findInst [get_full_name [get_cells -of_objects $driver]]]
+    set tap [sta::sta_to_db_inst [get_cells -of_objects $driver]]
     if {[slvt_twin $tap] eq "NULL"} {
       puts [format "outputs by tap: %s (%.2f ps): the tap %s has no LVT to swap; left" $name $slack [$tap getName]]
       continue
@@ -235,9 +235,11 @@ if {$::hook_step eq "open"} {
       if {$driver eq ""} {
         break
       }
-      set name [get_full_name [get_cells -of_objects $driver]]
-      set inst [$block findInst $name]
-      if {[slvt_twin $inst] ne "NULL" && ![dict exists $tried $name]} {
+      # The database's own instance, found by object: the timer gives the name without the
+      # escapes that the database keeps (g_slice\[5\]...), and findInst then returned NULL and
+      # stopped the stage on RT9's database
+      set inst [sta::sta_to_db_inst [get_cells -of_objects $driver]]
+      if {$inst ne "NULL" && [slvt_twin $inst] ne "NULL" && ![dict exists $tried [$inst getName]]} {
         lappend candidates $inst
       }
       set input [lindex [get_pins -quiet -of_objects [get_cells -of_objects $driver] -filter "direction==input"] 0]
