@@ -238,7 +238,7 @@ $(BUILD)/$(1)/7_2_eco.odb: $(BUILD)/$(1)/.stamps/7_2_eco
 # the tail out.
 $(BUILD)/$(1)/.stamps/7_eco: FORCE $(BUILD)/$(1)/7_2_eco.odb
 	$$(if $$(TAIL_THREADS_$(1)),$$(call stamp,$(BUILD)/$(1)/7_2_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl \
-	  flow/route_tail.tcl $$(wildcard flow/$(1)/route_tail.tcl flow/$(1)/crossings.tcl),tail $$(TAIL_THREADS_$(1))), \
+	  flow/route_tail.tcl flow/report_stage.tcl $$(wildcard flow/$(1)/route_tail.tcl flow/$(1)/crossings.tcl),tail $$(TAIL_THREADS_$(1))), \
 	  $$(call stamp,$(BUILD)/$(1)/7_2_eco.odb $(2) $$(STAGE) flow/$(1)/config.tcl flow/eco.tcl \
 	  $$(wildcard flow/$(1)/eco.tcl flow/$(1)/crossings.tcl),$$(strip $$(call eco_skipped,$(1),3) $$(call eco_iter,$(1)))))
 

@@ -57,9 +57,6 @@ run_hook route_tail done
 write_stage 7_eco
 
 extract_routed $out_dir/7_eco.spef
-foreach corner {SS FF} {
-  read_spef -corner $corner $out_dir/7_eco.spef
-}
-set ::free_test_pins 0
-read_sdc $sdc_file
-report_stage 7_eco
+# The report, in a session of its own (flow/report_stage.tcl)
+exec env STAGE_DB=7_eco openroad -no_init -no_splash -threads $threads -exit flow/report_stage.tcl \
+  >@ stdout 2>@ stderr

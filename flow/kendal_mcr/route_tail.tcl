@@ -241,10 +241,11 @@ if {$::hook_step eq "open"} {
   # Each buffer of the hold repair (hold<N>) on the worst path of an endpoint under setup_room
   # at SS is removed here, and its nets joined; the room is the second ECO pass's setup
   # margin, which the routing after a repair took (flow/eco.tcl). The joined net is read with
-  # the wire capacitance of both as a lumped load until it is routed again, since it has no
-  # extracted parasitics; where
-  # a path through it then reads hold under hold_target at FF or at SS, the buffer is put back,
-  # of its master and at its place. A path's buffers are taken in its order until it reaches
+  # the wire capacitance of both as a lumped load (set_load), since it has no extracted
+  # parasitics; the load stays in force for the rest of the session, over the parasitics that
+  # the tail extracts, so the stage's report is made in a session of its own
+  # (flow/report_stage.tcl). Where a path through it then reads hold under hold_target at FF
+  # or at SS, the buffer is put back, of its master and at its place. A path's buffers are taken in its order until it reaches
   # the room. A trial on E13's database, timed on its wires with the lumped loads, removed six
   # (the first on each of the three inputs above, and one on each of desc_credit[1], [6] and
   # [7]) and kept none: +22.7, +82.3 and
@@ -253,7 +254,6 @@ if {$::hook_step eq "open"} {
   # buffer.
   set hold_target 5
   set setup_room 10
-  set joined_nets {}
   set removed_hold 0
   set restored_hold 0
   # Endpoints under the room, worst first, each with the hold buffers of its worst path
@@ -353,7 +353,6 @@ if {$::hook_step eq "open"} {
           $name [$master getName] [dict get $worst FF] [dict get $worst SS]]
       } else {
         incr removed_hold
-        lappend joined_nets $in_name
         puts [format "hold buffers that cost setup: %s removed (%s, %.1f fF of wire on its nets), hold %.1f ps at FF and %.1f at SS without it" \
           $name [$master getName] [dict get $wire SS] [dict get $worst FF] [dict get $worst SS]]
       }
@@ -362,6 +361,51 @@ if {$::hook_step eq "open"} {
   puts [format "hold buffers that cost setup: %d endpoints under %d ps with one, %d buffers read, %d removed, %d kept; setup %.2f ps at SS, hold %.2f ps at FF" \
     [llength $failing] $setup_room $considered $removed_hold $restored_hold [expr {1e12 * [sta::worst_slack_scene SS max]}] \
     [expr {1e12 * [sta::worst_slack_scene FF min]}]]
+
+  # Input pins that drive a long wire
+  # An input port is driven by the SDC's BUFx4, and where its pin itself drives the wire to a
+  # distant load, that wire's slew reaches the load: in RT9, req_valid[4] drove 27.4 fF over the
+  # 135 um to its repeater beside g_slice[4] (96 ps of slew, 60 ps), and its path to the slice's
+  # pin missed setup by 3.5 ps at SS, where the tail's first reading had +2.4 ps. As the second
+  # ECO pass does for inputs that miss (flow/kendal_mcr/eco.tcl), each input under setup_room at
+  # SS whose pin lies more than 40 um from the far corner of its net's pins gets a BUFx12f
+  # beside the pin.
+  set port_buffer_master [$db findMaster BUFx12f_ASAP7_75t_SL]
+  set reach [expr {40.0 * [$block getDbUnitsPerMicron]}]
+  set core [$block getCoreArea]
+  set row_height [[[lindex [$block getRows] 0] getSite] getHeight]
+  set port_buffers 0
+  foreach port [all_inputs -no_clocks] {
+    set slack [get_property $port slack_max]
+    if {![string is double -strict $slack] || $slack >= $setup_room} {
+      continue
+    }
+    set bterm [$block findBTerm [get_full_name $port]]
+    set net [expr {$bterm eq "NULL" ? "NULL" : [$bterm getNet]}]
+    if {$net eq "NULL" || [$bterm getSigType] ne "SIGNAL"} {
+      continue
+    }
+    # The reach is read to the far corner of the box round the net's pins.
+    set pin [pin_centre [$bterm getBBox]]
+    set box [$net getTermBBox]
+    set far [expr {max(abs([$box xMin] - [lindex $pin 0]), abs([$box xMax] - [lindex $pin 0])) +
+      max(abs([$box yMin] - [lindex $pin 1]), abs([$box yMax] - [lindex $pin 1]))}]
+    if {$far <= $reach} {
+      continue
+    }
+    # Beside the pin, inside the core and on a row
+    set dbu [$block getDbUnitsPerMicron]
+    lassign [list [$core xMin] [$core yMin] [$core xMax] [expr {[$core yMax] - $row_height}]] left bottom right top
+    set x [expr {double(min(max([lindex $pin 0], $left), $right)) / $dbu}]
+    set y [expr {double(min(max([lindex $pin 1], $bottom), $top)) / $dbu}]
+    set name tail_port_buffer_[regsub -all {[][]} [$bterm getName] _]
+    insert_buffer -buffer_cell [$port_buffer_master getName] -net [$net getName] -location [list $x $y] -buffer_name $name
+    incr port_buffers
+    puts [format "input pins: %s, %.1f ps at SS, pin %.1f um from its farthest load: %s at %.2f %.2f" \
+      [$bterm getName] $slack [expr {double($far) / $dbu}] $name $x $y]
+  }
+  puts [format "input pins given a buffer: %d; setup %.2f ps at SS, hold %.2f ps at FF" $port_buffers \
+    [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::worst_slack_scene FF min]}]]
   foreach entry $ports {
     lassign $entry slack port
     set path [lindex [find_timing_paths -to [get_ports $port] -path_delay max -corner SS] 0]
@@ -506,10 +550,6 @@ if {$::hook_step eq "open"} {
   }
   puts [format "output room: setup %.2f ps at SS, hold %.2f ps at FF after the edits" \
     [expr {1e12 * [sta::worst_slack_scene SS max]}] [expr {1e12 * [sta::worst_slack_scene FF min]}]]
-  # The joined nets are routed now; their lumped loads stood for the old wires only.
-  foreach name $joined_nets {
-    set_load 0 [get_nets $name]
-  }
 }
 
 
