@@ -766,3 +766,46 @@ time at 09:16:36; ``build_slice`` passed in 1 s, and the tail (RT9) removed
 the six buffers as in the trial (setup +2.45 ps at SS, hold -3.08 ps at FF
 after all its edits on the old wires, which RT7 had read at -60.80 and
 -3.08 ps) and routes 1,063 nets again.
+
+RT9 ran 84 minutes (09:16:50 to 10:40:46): 7,597 markers after its
+incremental step, then 133, 39 and 0 after three steps. Its own report read
+setup -3.5 ps at SS and hold -12.9 ps at FF, but that hold figure is the
+tail's own doing: the step's lumped loads stayed in force over the
+parasitics that the tail extracted, and at the end of its first step the
+step had set them to zero, which left the six joined nets without wire
+(in a fresh session on RT9's database and parasitics: setup -3.50 ps, hold
++2.45 ps; with those six loads set to zero again, hold -12.87 ps at
+``req_valid[5]``). Read fresh, the three slice inputs of E13 pass: setup
++39.9, +105.0 and +14.2 ps and hold +12.0, +46.2 and +29.6 ps at FF, and the
+three further credit inputs +20.5 to +27.3 ps of setup and +17.3 to +22.9 ps
+of hold. What is left is ``req_valid[4]``: the pin, driven by the SDC's
+BUFx4, drives 27.4 fF over 135 um to the repeater beside ``g_slice[4]``
+(96 ps of slew, 60 ps), and the path misses by 3.5 ps, where the tail's
+reading before routing had +2.4 ps; its path holds no hold buffer.
+
+The final stage then stopped (10:44) in its step "hold by Vt": walking up the
+capture clock of ``g_slice[5].u_counters.count[13]_reg``, it looked a
+clock buffer up by the timer's name, which lacks the database's escapes
+(``clkbuf_2_1__f_g_slice[5]...``), and got no instance. The release script
+went on to the slice's sign-off and the top's, which had no final database;
+the run was stopped at 10:44:24. The stage now finds each cell by object
+(commit c0afd5d, which changes only ``flow/kendal_mcr/finish.tcl``); the
+clone was brought to it and ``make signoff`` started a fourth time at
+10:50:17. The final stage ran again on RT9's database (10:50 to 10:51:48)
+and the GDS was written at 10:52:38: **F16**, setup -3.5 ps at SS (TNS
+-3.5 ps, ``req_valid[4]``), hold +3.5 ps at FF, after one tap swapped for an
+output, four cells for slow slice inputs and one clock buffer for hold. The
+final stage's swaps between Vt flavours cannot mend ``req_valid[4]``, whose
+path has no LVT cell. ``build_top`` passed (135 s); the slice's sign-off ran
+again in the background (S14) and the top's sign-off run (T15) followed it.
+
+The routing tail has since two more changes (commit d036e47), which RL5
+takes in its next sitting, when the tail and the stages after it run again:
+an input under 10 ps at SS whose pin drives a long wire (over 40 um to the
+far corner of its net's pins) gets a BUFx12f beside the pin, as the second
+ECO pass does for inputs that miss; and the tail's report is made in a
+session of its own (``flow/report_stage.tcl``; on RT9's database it reads
+hold +2.5 ps). A trial of the tail's first step with both on E13's copy
+(TB1) buffered five inputs, ``req_valid[4]``, ``[6]`` and ``[7]``,
+``req_group[210]`` and ``desc_credit[2]``, and read setup +4.35 ps at SS on
+the old wires, the new nets read without wire.

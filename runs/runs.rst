@@ -154,7 +154,8 @@ E13 kendal_mcr ECO pass 2   -60.8    -82.8      +1.9  \-       120    4,900     
 RT7 kendal_mcr route tail   \-       \-         \-    \-       \-     \-         release.rst
 TB1 kendal_mcr tail trial   +2.45    \-         +1.9  \-       \-     \-         release.rst
 RT8 kendal_mcr route tail   \-       \-         \-    \-       \-     \-         release.rst
-RT9 kendal_mcr route tail   \-       \-         \-    \-       \-     \-         release.rst
+RT9 kendal_mcr route tail   -3.5     -3.5       +2.5  \-       0      4,929      release.rst
+F16 kendal_mcr final        -3.5     -3.5       +3.5  \-       0      4,929      release.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -384,7 +385,10 @@ trials on copies of E13's database, outside the build, that led to the tail's
 step "hold buffers that cost setup"; its figures are timing on E13's wires with
 the joined nets as lumped loads, before any routing. RT8 is the tail with that
 step's first version, which stopped in its first step (GRT-0703); RT9 is the
-tail with the step as it stands, started at 09:16:36.
+tail with that step, started at 09:16:36; its hold figure is read in a fresh
+session (its own report read -12.9 ps, the step's zeroed loads still in force).
+F16 is the final stage on RT9, run again once it no longer stopped on a
+clock buffer's name.
 
 I2 is the project's static IR analysis (``scripts/ir_spread.py``) with each
 slice's current where the slice draws it and the M6-to-M7 via arrays in
