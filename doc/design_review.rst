@@ -391,10 +391,14 @@ top's T4.
      - The top's routing tail removes each buffer of the hold repair on the
        worst path of an endpoint under 10 ps at SS, reading the joined net with
        its old wire as a lumped load, and puts it back where hold would fall
-       under 5 ps. The ECO passes themselves are unchanged, since a change
-       there makes both passes run again: their repairs still time new nets
-       without wire, and a buffer so placed on a path above the tail's room is
-       left. Open until the tail's result is routed and signed off.
+       under 5 ps; it also gives an input under 10 ps whose pin drives a long
+       wire a BUFx12f beside the pin, and writes its report in a session of
+       its own. The ECO passes themselves are unchanged, since a change there
+       makes both passes run again: their repairs still time new nets without
+       wire, and a buffer so placed on a path above the tail's room is left.
+       Open until the tail's result is routed and signed off.
      - TB1 on copies of E13 (six buffers removed, setup +2.45 ps before
-       routing); RT9, the release's tail with the step, was running when this
-       was written.
+       routing). RT9, the release's tail with the removal alone, passed the
+       three inputs (+39.9, +105.0, +14.2 ps) and left ``req_valid[4]`` at
+       -3.5 ps, whose pin drives 27.4 fF (F16); the input buffers are not yet
+       routed.

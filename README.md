@@ -168,9 +168,13 @@ through its detailed route (D17: 67 markers after four passes). In the
 second, its second ECO pass (E13) missed setup by 60.8 ps at three slice
 inputs, through buffers that the pass's own hold repair had placed on nets
 timed without wire (design review row L13); the routing tail now removes such
-buffers where hold allows (trial TB1: six removed, +2.45 ps before routing),
-and the clone, brought up to that commit, runs the tail again (RT9). Until
-the top is signed off, its figures below come from F14 and T14, built on F6.
+buffers where hold allows. With that, the tail (RT9) passed those inputs and
+the final stage gave F16 at setup -3.5 ps at SS, hold +3.5 ps at FF: one
+input, `req_valid[4]`, whose pin drives 27.4 fF to its repeater, still
+misses. The tail now also gives such inputs a buffer beside the pin; that is
+not yet routed, and the release's next sitting runs the tail and the stages
+after it again. Until the top is signed off, its figures below come from F14
+and T14, built on F6.
 
 The fixes that got the top here, read from T4 and the later runs, are in
 `runs/top_closure.rst`: the slice's abstract covers the outline on M1 to M6
