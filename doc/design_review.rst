@@ -366,12 +366,13 @@ top's T4.
      - Each crossing now carries the power of the slice's instances nearest
        it, each macro cut into 0.5 um squares of its footprint, and its V6
        array is in series with it. Every percentage is of 0.7 V, the typical
-       corner's supply at which power and drop are analysed. On RL5's placed
-       top the drop reads 1.24% and 1.42%, summed with the slice's own 1.89%
-       and 2.05% (I2). Open until it is read on the final top.
-     - I2, and the analysis on its bad inputs (one bump point a rail: 290%;
-       a slice configuration without the macros' added power: fails on the
-       power that does not add up).
+       corner's supply at which power and drop are analysed. On RL5's final
+       top F16 the drop reads 1.41% and 1.48%, summed with the slice's own
+       1.89% and 2.05% (I3; on the placed top, I2: 1.24% and 1.42%).
+     - I2 and I3, and the analysis on its bad inputs (one bump point a rail:
+       290% on the placed top, 289.5% and 341.4% on F16; a slice configuration
+       without the macros' added power: fails on the power that does not add
+       up).
    * - L12
      - Row R6's four-state guard ran only in the release's steps, not in CI,
        and no step applied its bad input.

@@ -254,15 +254,17 @@ items):
 level                            VDD            VSS            run
 ================================ ============== ============== ==================
 slice, sign-off analysis         0.65%          0.63%          F3, S12 (4.52 and 4.40 mV)
-top, sign-off analysis           3.24%          2.62%          T14 (the slices' current at one node each)
-top, the project's analysis      1.24%          1.42%          I2, on the placed top (8.71 and 9.94 mV)
-levels summed (project)          1.89%          2.05%          I2 and S12
+top, sign-off analysis           3.24%          2.62%          T14, IR4 (the slices' current at one node each)
+top, the project's analysis      1.41%          1.48%          I3, on F16 (9.86 and 10.38 mV)
+levels summed (project)          1.89%          2.05%          I3 and S14
 ================================ ============== ============== ==================
 
 The project's analysis puts each slice's current at the crossings of the top's
 M7 straps with the slice's M6 straps where the slice draws it, with the
-M6-to-M7 vias in series (plan, Power). I2 read the placed top with the top's
-own cells' power spread evenly; the final top's reading is not yet made.
+M6-to-M7 vias in series (plan, Power). I3 read RL5's final top F16, with the
+top's own cells' power from the sign-off command's power run of it; the worst
+drop is at top cells on the west margin, the slices' M6 pins read 8.68 and
+9.93 mV.
 
 Hand-off views
 --------------
@@ -436,8 +438,7 @@ against 250 ps in its routing tail (RT6), and an integrator reading
 the slice by its views should do the same. Open: the
 top's IR drop, which the sign-off command's analysis reads at 3.24% with each
 slice's current at one node (the project's own analysis, with each slice's
-current where it is drawn, on the placed top: 1.24% on VDD and 1.42% on VSS,
-I2); the IR sum on the one-node figures; and the top registers' spread against the slice taps
+current where it is drawn, on F16: 1.41% on VDD and 1.48% on VSS, I3); the IR sum on the one-node figures; and the top registers' spread against the slice taps
 (42.9 ps at SS against review finding R10's 15 ps, C11). The top's
 views are written with the APB inputs' checks as the timing model gives
 them, without the derated rewrite that the other inputs get, since their

@@ -589,15 +589,15 @@ the slice's own analysis is fed over its whole pins.
 drop                                            share  VDD, VSS                  run
 =============================================== ====== ========================= ==================
 inside a slice                                  1.0%   0.65%, 0.63%              F3, S12
-top, sign-off analysis (one node a slice)       2.0%   3.24%, 2.62%, missed      T14
-top, the slices' current where it is drawn      2.0%   1.24%, 1.42%              I2, on RL5's placed top
-both levels, with that top                      3%     1.89%, 2.05%              I2 and S12
+top, sign-off analysis (one node a slice)       2.0%   3.24%, 2.62%, missed      T14, IR4 on F16
+top, the slices' current where it is drawn      2.0%   1.41%, 1.48%              I3 on F16
+both levels, with that top                      3%     1.89%, 2.05%              I3 and S14
 both levels, sum check on the sign-off reports  3%     3.89%, 3.26%, missed      T14 and S9
 =============================================== ====== ========================= ==================
 
-I2 is a reading of the placed top, with the top's own cells (9.5 mW) spread
-evenly over them for want of the final top's power run; the final top's
-figure comes from the release build's sign-off run.
+I3 reads RL5's final top F16 with the top's own cells' power (9.4 mW) from
+the sign-off command's power run of F16 (IR4); on the placed top with that
+power spread evenly (I2) it read 1.24% and 1.42%.
 
 Timing budgets
 --------------

@@ -156,6 +156,11 @@ TB1 kendal_mcr tail trial   +2.45    \-         +1.9  \-       \-     \-        
 RT8 kendal_mcr route tail   \-       \-         \-    \-       \-     \-         release.rst
 RT9 kendal_mcr route tail   -3.5     -3.5       +2.5  \-       0      4,929      release.rst
 F16 kendal_mcr final        -3.5     -3.5       +3.5  \-       0      4,929      release.rst
+S14 mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      release.rst
+IR3 kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         release.rst
+IR4 kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         release.rst
+I3  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         release.rst
+T15 kendal_mcr sign-off     \-       \-         \-    \-       \-     \-         release.rst
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -388,7 +393,12 @@ step's first version, which stopped in its first step (GRT-0703); RT9 is the
 tail with that step, started at 09:16:36; its hold figure is read in a fresh
 session (its own report read -12.9 ps, the step's zeroed loads still in force).
 F16 is the final stage on RT9, run again once it no longer stopped on a
-clock buffer's name.
+clock buffer's name. S14 is the slice's sign-off again (SIGNOFF PASS), T15 the top's
+on F16, which was still running when this was written. IR3 and IR4 are the
+sign-off command's IR item alone on F16; IR3 ran while S14 had emptied the
+slice's run folder, gave each slice 0 W and is void. I3 is the project's IR
+analysis on F16 with IR4's power: 1.41% on VDD and 1.48% on VSS at the top,
+1.89% and 2.05% summed with the slice's own drop.
 
 I2 is the project's static IR analysis (``scripts/ir_spread.py``) with each
 slice's current where the slice draws it and the M6-to-M7 via arrays in

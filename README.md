@@ -48,8 +48,8 @@ older runs name their own database.
 | block die area (at RTL freeze) | at most 176,000 um2 | 174,155 um2 (sign-off goal) | T6 on F7 |
 | channels between slices | at most 12 um | 10.94 um | F4 |
 | SLVT share | at most 25% | 1.6% slice, 4.1% top | `scripts/check_vt.py` on F6 and F14 |
-| static IR drop, each level (of 0.7 V) | 1% slice, 2% top | slice 0.65% (S6, S7, S12); top 3.24% VDD, 2.62% VSS (missed; each slice's current enters the analysis at one node, see below), 1.24% and 1.42% with it where the slice draws it, on the placed top (not yet on the final top) | S7, S12, T14, project analysis I2 |
-| static IR drop, levels summed (of 0.7 V) | 3% per rail | 3.89% VDD, 3.26% VSS (missed; same one-node model), 1.89% and 2.05% with the slices' current where it is drawn, on the placed top | project checks on T14, I2 with S12 |
+| static IR drop, each level (of 0.7 V) | 1% slice, 2% top | slice 0.65% (S6, S7, S12, S14); top 3.24% VDD, 2.62% VSS in the sign-off command (missed; each slice's current enters its analysis at one node, see below), 1.41% and 1.48% with it where the slice draws it (project analysis) | S12, S14, IR4 on F16, project analysis I3 on F16 |
+| static IR drop, levels summed (of 0.7 V) | 3% per rail | 3.89% VDD, 3.26% VSS (missed; same one-node model), 1.89% and 2.05% with the slices' current where it is drawn | project check on T14, I3 on F16 with S14 |
 | slice clock taps | within 15 ps at SS and FF | 8.6 ps SS, 6.2 ps FF with the slice's insertion | C11 |
 | top registers with the taps | within 15 ps at SS and FF | 42.9 ps SS, 39.2 ps FF at the clock-tree stage (missed; three kinds of trial, best 37.9 ps at SS, see `runs/top_closure.rst`) | C11, CT4 to CT9 |
 | port skew, top | at most 47.2 ps (47.15) | 32.3 ps at SS (T10: 38.3 ps, T6: 47.5 ps) | T14 |
@@ -127,8 +127,7 @@ step closed it. What stays open, each row in `signoff/pending`:
 * the IR drop as a `tool:` item (below);
 * the IR sum on the one-node figures, a `tool:` row too, since it reads the
   sign-off's figure for the top (with the slices' current where it is drawn,
-  on the placed top, the levels sum to 1.89% and 2.05%; the final top's
-  figure is not yet read);
+  on RL5's final top F16, the levels sum to 1.89% and 2.05%, I3);
 * review finding R10's 15 ps for the top registers against the slice taps
   (below).
 
@@ -191,9 +190,9 @@ and the tree builder's level balancing (CT4 to CT9), reached 37.9 ps at best;
 what limits it is the subtrees below different clock gates, which the tree
 builder balances net by net, and the chains' step of one buffer, about 24 ps.
 
-The top's IR drop (T6 on F7, T7 on F8, T10 on F10 and T14 on F14: 3.24% on VDD and 2.62% on VSS
-against 2%; T3 and T4 read 3.15%) stays a `tool:` item, tried again in T7, IR1, IR2 (on F10) and T14
-with signoff 1.6d:
+The top's IR drop (T6 on F7, T7 on F8, T10 on F10, T14 on F14 and IR4 on F16: 3.24% on VDD and
+2.62% on VSS against 2%; T3 and T4 read 3.15%) stays a `tool:` item, tried again in T7, IR1, IR2
+(on F10), T14 and IR4 (on F16) with signoff 1.6d:
 the sign-off command's analysis puts each slice's whole current into the one
 grid node nearest the slice's centre, so the figure follows how far that centre
 lies from an M7 strap rather than the grid over the slice's area. The
@@ -208,16 +207,18 @@ evenly). The M6-to-M7 via array at each crossing (28 cuts of 8.2 ohms) is in
 series with the crossing's current, so the figure is the drop at the slice's
 M6 pin. Every IR-drop percentage here is of 0.7 V, the typical corner's
 supply, at which the sign-off command analyses power and drop, as in the plan
-and the checks. On the release build RL5's placed top (I2), with the top's own
-9.5 mW spread evenly over its cells for want of the final top's power run, it
-reads 1.24% on VDD (8.71 mV) and 1.42% on VSS (9.94 mV), and with the slice's
-own drop (S12: 4.52 and 4.40 mV) the levels sum to 1.89% and 2.05%. Fed from
-one bump point a rail (`tests/cases/bad_ir_spread`) it fails at 290% on VDD.
-It has not yet been run on the final top, whose build RL5 resumes in the next
-sitting; until then the figures above are a reading of the placed top, and
-the last final-top figure is that of the analysis before its weighting, on
-F14 (each slice's current in equal parts, the vias left out: 1.51% and
-1.89%), which is the optimistic bound. The drop along the slices' M6 straps
+and the checks. On RL5's final top F16 (I3), with the top's own 9.4 mW at its
+cells from the sign-off command's power run of F16 (IR4) and the slice's
+power from S14, it reads 1.41% on VDD (9.86 mV) and 1.48% on VSS (10.38 mV),
+the worst at top cells on the west margin (the slices' M6 pins: 8.68 and
+9.93 mV), and with the slice's own drop (4.52 and 4.40 mV) the levels sum to
+1.89% and 2.05%. Fed from one bump point a rail
+(`tests/cases/bad_ir_spread`) it fails on F16 at 289.5% on VDD and 341.4% on
+VSS.
+F16 is the release's final top as it stands; the routing tail's input
+buffers, which its next sitting routes, change a few cells and neither the
+grid nor the slices, and the release's `ir_spread` step reads the figure
+again then. The drop along the slices' M6 straps
 from an instance to its crossing is counted at neither level, since the
 slice's own analysis is fed over its whole pins. The project's IR sum check
 reads the sign-off report as it is and fails at 3.89%.
