@@ -160,7 +160,7 @@ S14 mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966     
 IR3 kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         release.rst
 IR4 kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         release.rst
 I3  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         release.rst
-T15 kendal_mcr sign-off     \-       \-         \-    \-       \-     \-         release.rst
+T15 kendal_mcr sign-off     -4.71    -4.7       +3.54 \-       0      4,929      signoff_kendal_mcr_T15.txt
 === ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
@@ -394,7 +394,8 @@ tail with that step, started at 09:16:36; its hold figure is read in a fresh
 session (its own report read -12.9 ps, the step's zeroed loads still in force).
 F16 is the final stage on RT9, run again once it no longer stopped on a
 clock buffer's name. S14 is the slice's sign-off again (SIGNOFF PASS), T15 the top's
-on F16, which was still running when this was written. IR3 and IR4 are the
+on F16: SIGNOFF FAIL on setup alone (-4.71 ps at ``req_valid[4]``), the IR
+item open on its ``tool:`` row. IR3 and IR4 are the
 sign-off command's IR item alone on F16; IR3 ran while S14 had emptied the
 slice's run folder, gave each slice 0 W and is void. I3 is the project's IR
 analysis on F16 with IR4's power: 1.41% on VDD and 1.48% on VSS at the top,

@@ -170,7 +170,9 @@ timed without wire (design review row L13); the routing tail now removes such
 buffers where hold allows. With that, the tail (RT9) passed those inputs and
 the final stage gave F16 at setup -3.5 ps at SS, hold +3.5 ps at FF: one
 input, `req_valid[4]`, whose pin drives 27.4 fF to its repeater, still
-misses. The tail now also gives such inputs a buffer beside the pin; that is
+misses. Its sign-off run T15 passed 27 checks, DRC and LVS among them, and
+failed on that input's setup alone (-4.71 ps, `runs/signoff_kendal_mcr_T15.txt`),
+the IR item open on its `tool:` row. The tail now also gives such inputs a buffer beside the pin; that is
 not yet routed, and the release's next sitting runs the tail and the stages
 after it again. Until the top is signed off, its figures below come from F14
 and T14, built on F6.
