@@ -340,8 +340,10 @@ top's T4.
        paths) passed 18 of 18 items on copies of HO4; lost with the old
        machine, it was written again in the flow, set for the top's views
        only; the slice's SS model that the changed
-       script writes is byte for byte F15's (VF1). Open until the read-back
-       passes on the final top's views.
+       script writes is byte for byte F15's (VF1). On F16's views (HO5) the
+       read-back passes 17 of 18 items (output hold within 3.4 ps); input
+       setup at SS at ``req_valid[4]`` reads 39.2 ps pessimistic, cause not
+       yet read. Open until the read-back passes.
      - The read-back on HO4 (13 of 16 items), on the fixed copies (18 of 18)
        and on a bad input, the SS model in the FF model's place (6 items
        failed).

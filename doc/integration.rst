@@ -305,9 +305,11 @@ from F14 (HO4), before those two changes, passed 13 of its 16 items: input
 setup read up to 10.0 ps better than sign-off at SS, and output hold up to
 10.8 ps better at SS and 5.8 ps at FF; copies written with an earlier version of
 both changes passed 18 of
-18. Views of the release's final top with both have not been read back yet
-(``runs/release.rst``); until they pass, keep that margin at the block's
-ports, or time those paths on the block's netlist and SPEF.
+18. On the views of the release's top F16 with both (HO5), 17 of 18 items
+passed: output setup and hold within 3.4 ps, input setup at FF within
+0.5 ps; input setup at SS at ``req_valid[4]``, whose pin drives 27.4 fF, read
+39.2 ps pessimistic (``runs/release.rst``). Until the read-back passes, time
+the input paths on the block's netlist and SPEF where that margin matters.
 
 The slice's abstract cuts windows round its pins so that the top's router can
 reach them. The top's abstract covers its whole outline on every layer that it

@@ -7,161 +7,163 @@ FF with 8 ps uncertainty. Before the clock tree, clocks are ideal. Overflow is
 the global router's total; DRC is the detailed router's count. Area is the
 standard-cell area without macros and taps.
 
-=== ========== ============ ======== ========== ===== ======== ====== ========== ===============
-run level      stage        WNS (ps) TNS (ps)   hold  overflow DRC    area (um2) record
-=== ========== ============ ======== ========== ===== ======== ====== ========== ===============
-S1  mcr_slice  synthesis    \-       \-         \-    \-       \-     7,569 [#]_ sizing.rst
-P1  mcr_slice  placement    -29.4    -399.8     +4.0  \-       \-     3,084      slice_place.rst
-P2  kendal_mcr placement    -3,101.8 -4,752,628 +13.6 \-       \-     4,008      top_place.rst
-P3  mcr_slice  placement    +1.1     0          +9.7  0        \-     3,633      slice_place.rst
-P4  kendal_mcr placement    -274.0   -4,571     +7.8  60,420   \-     4,056      top_place.rst
-C1  mcr_slice  clock tree   +4.4     0          +0.9  \-       \-     3,876      slice_route.rst
-G1  mcr_slice  global route -6.8     -29.4      +1.4  0        \-     3,937      slice_route.rst
-D1  mcr_slice  detail route \-       \-         \-    0        4,583  \-         slice_route.rst
-C2  kendal_mcr clock tree   \-       \-         \-    \-       \-     \-         top_route.rst
-G2  kendal_mcr global route -5.8     -6.3       +7.9  0        \-     \-         top_route.rst
-D2  kendal_mcr detail route \-       \-         \-    0        17,984 \-         top_route.rst
-P5  kendal_mcr placement    +16.5    0          +1.1  \-       \-     4,032      top_route.rst
-C3  kendal_mcr clock tree   -29.5    -446.5     +6.4  \-       \-     4,764      top_route.rst
-G3  kendal_mcr global route -41.9    -1,519.2   -11.2 0        \-     4,886      top_route.rst
-D4  kendal_mcr detail route \-       \-         \-    0        13,463 \-         top_route.rst
-P6  mcr_slice  placement    -1.1     -1.1       +3.5  \-       \-     3,589      slice_route.rst
-D3  mcr_slice  detail route -45.9    \-         -5.9  0        0      3,937      slice_route.rst
-P7  kendal_mcr placement    +0.3     0          -18.7 \-       \-     4,040      top_route.rst
-C4  kendal_mcr clock tree   -2.5     -6.9       +16.0 \-       \-     4,670      top_route.rst
-G4  kendal_mcr global route -49.6    -288.1     -2.7  0        \-     4,797      top_route.rst
-E3  mcr_slice  ECO pass 1   -8.4     -30.7      -5.1  \-       \-     \-         slice_route.rst
-E4  mcr_slice  ECO pass 2   +0.6     0          +2.4  \-       0      3,966      slice_route.rst
-F1  mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      signoff_mcr_slice.txt
-D6  kendal_mcr detail route +77.4    0          -40.0 0        24,871 4,797      top_route.rst
-F2  kendal_mcr final        -84.6    -1,548.1   -10.3 \-       24,871 4,797      top_route.rst
-T2  kendal_mcr sign-off     -9.7     \-         -10.3 \-       \-     \-         top_route.rst
-G5  kendal_mcr global route \-       \-         \-    0        \-     \-         top_route.rst
-P8  kendal_mcr placement    +8.2     0          -19.2 \-       \-     4,245      top_route.rst
-C5  kendal_mcr clock tree   -21.8    -383.9     +11.4 \-       \-     4,854      top_route.rst
-F3  mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      signoff_mcr_slice.txt
-G6  kendal_mcr global route -5.7     -5.7       +7.1  0        \-     4,887      top_route.rst
-D7  kendal_mcr detail route +67.6    0          -26.2 0        7,362  4,887      top_route.rst
-F4  kendal_mcr final        -4.0     -5.2       -3.2  \-       7,362  4,887      top_route.rst
-T3  kendal_mcr sign-off     -4.0     \-         -3.2  \-       \-     \-         signoff_kendal_mcr_T3.txt
-P9  kendal_mcr placement    +7.1     0          -21.8 \-       \-     4,245      top_route.rst
-C6  kendal_mcr clock tree   -24.2    -443.0     +15.7 \-       \-     4,886      top_route.rst
-G7a kendal_mcr global route -59.7    \-         +10.6 0        \-     \-         top_route.rst
-G7  kendal_mcr global route -58.5    \-         +10.8 0        \-     \-         top_route.rst
-P10 kendal_mcr placement    +7.1     0          -21.8 \-       \-     4,245      top_route.rst
-C7  kendal_mcr clock tree   -24.2    -443.0     +15.7 \-       \-     4,886      top_route.rst
-G8  kendal_mcr global route -30.3    -238.4     +10.9 0        \-     \-         top_route.rst
-D8  kendal_mcr detail route +67.2    0          -24.8 0        6,469  4,930      top_route.rst
-F5  kendal_mcr final        -102.8   -549.2     -11.0 \-       6,469  4,930      top_route.rst
-T4  kendal_mcr sign-off     -104.5   \-         -11.0 \-       \-     \-         signoff_kendal_mcr_T4.txt
-I1  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         runs.rst
-B1  kendal_mcr mutants      \-       \-         \-    \-       \-     \-         runs.rst
-B2  mcr_slice  mutants      \-       \-         \-    \-       \-     \-         runs.rst
-S5  mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      signoff_mcr_slice.txt
-A1  \-         router trial \-       \-         \-    \-       8 / 0  \-         top_closure.rst
-X1  kendal_mcr crossings    \-       \-         \-    \-       \-     \-         top_closure.rst
-CT3 kendal_mcr clock tree   -32.2    -812.4     +15.8 \-       \-     4,762      top_closure.rst
-C8  kendal_mcr clock tree   -32.2    -812.4     +15.8 \-       \-     4,762      top_closure.rst
-G10 kendal_mcr global route -49.3    -381.9     +9.2  0        \-     4,838      top_closure.rst
-D9  kendal_mcr detail route \-       \-         \-    0        344    \-         top_closure.rst
-D10 kendal_mcr detail route \-       \-         \-    0        320    \-         top_closure.rst
-FL1 kendal_mcr flat timing  -88.2    \-         -19.1 \-       \-     \-         top_closure.rst
-R1  kendal_mcr IR item      \-       \-         \-    \-       \-     \-         top_closure.rst
-D11 kendal_mcr detail route \-       \-         \-    0        123    \-         top_closure.rst
-P12 kendal_mcr placement    +0.2     0          -31.7 \-       \-     4,244      top_closure.rst
-C9  kendal_mcr clock tree   -52.4    -4,841.4   +15.3 \-       \-     4,824      top_closure.rst
-G11 kendal_mcr global route -21.1    -122.8     +10.2 0        \-     4,874      top_closure.rst
-D12 kendal_mcr detail route \-       \-         \-    0        69     \-         top_closure.rst
-D13 kendal_mcr detail route \-       \-         \-    0        138    \-         top_closure.rst
-X2  kendal_mcr crossings    \-       \-         \-    \-       \-     \-         top_closure.rst
-D14 kendal_mcr detail route \-       \-         \-    0        67     \-         top_closure.rst
-P13 mcr_slice  placement    -1.1     -1.1       +3.5  \-       \-     3,589      release.rst
-C10 mcr_slice  clock tree   +4.4     0          +0.9  \-       \-     3,876      release.rst
-G12 mcr_slice  global route -9.5     -22.2      +1.0  0        \-     3,936      release.rst
-D15 mcr_slice  detail route +29.1    0          -31.3 0        0      3,936      release.rst
-E5  mcr_slice  ECO pass 1   -9.6     -36.7      -4.8  \-       0      3,945      release.rst
-E6  mcr_slice  ECO pass 2   +8.4     0          +3.9  \-       0      3,960      release.rst
-S6  mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      signoff_mcr_slice.txt
-P14 kendal_mcr placement    +1.0     0          -30.9 \-       \-     4,242      release.rst
-C11 kendal_mcr clock tree   -39.5    -1,231.0   +15.8 \-       \-     4,812      release.rst
-G13 kendal_mcr global route -20.3    -132.5     +11.5 0        \-     4,867      release.rst
-D16 kendal_mcr detail route -37.5    -185.1     -2.1  0        70     4,867      release.rst
-E7  kendal_mcr ECO pass 1   -29.4    -53.6      +5.1  \-       \-     \-         release.rst
-RL1 both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
-E8  kendal_mcr ECO pass 1   -29.4    -53.6      +5.1  \-       \-     \-         release.rst
-E9  kendal_mcr ECO pass 1   -29.4    -53.6      +5.1  \-       \-     \-         top_closure.rst
-E10 kendal_mcr ECO pass 1   -26.8    -50.9      +3.3  \-       55     4,872      top_closure.rst
-RT1 kendal_mcr route tail   -27.1    -57.4      +3.5  \-       0      4,872      top_closure.rst
-S7  mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      release.rst
-S8  mcr_slice  release bars +8.49    0          +3.62 \-       0      3,960      release.rst
-T6  kendal_mcr sign-off     -23.8    \-         +3.1  \-       0      4,872      signoff_kendal_mcr.txt
-FL2 both       flat timing  -21.3    \-         -2.1  \-       \-     \-         release.rst
-RL2 both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
-HO1 both       hand-off     \-       \-         \-    \-       \-     \-         release.rst
-E11 kendal_mcr ECO pass 2   +2.0     0          -5.0  \-       67     4,907      top_closure.rst
-RT2 kendal_mcr route tail   -4.9     -4.9       -4.6  \-       0      4,907      top_closure.rst
-F8  kendal_mcr final        +2.0     0          +3.2  \-       0      4,907      top_closure.rst
-T7  kendal_mcr sign-off     +0.64    0          +3.25 \-       0      4,907      release.rst
-FL3 both       flat timing  -4.2     \-         +3.2  \-       \-     \-         release.rst
-RL3 both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
-HO2 both       hand-off     \-       \-         \-    \-       \-     \-         release.rst
-T8  kendal_mcr sign-off     +0.64    0          +3.25 \-       \-     \-         release.rst
-T9  kendal_mcr sign-off     +0.64    0          +3.25 \-       0      4,907      signoff_kendal_mcr.txt
-CT4 kendal_mcr clock tree   -44.1    -627.8     +15.1 \-       \-     4,825      top_closure.rst
-CT5 kendal_mcr clock tree   -44.1    -690.2     +15.3 \-       \-     4,818      top_closure.rst
-CT8 kendal_mcr clock tree   -45.5    -899.4     +13.4 \-       \-     4,826      top_closure.rst
-CT9 kendal_mcr clock tree   \-       \-         \-    \-       \-     \-         top_closure.rst
-IR1 kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         top_closure.rst
-RT3 kendal_mcr route tail   +1.4     0          -4.6  \-       0      4,921      top_closure.rst
-F9  kendal_mcr final        +2.1     0          +3.2  \-       0      4,921      top_closure.rst
-FL4 both       flat timing  -2.7     \-         +3.2  \-       \-     \-         top_closure.rst
-F10 kendal_mcr final        +2.1     0          +3.2  \-       0      4,921      top_closure.rst
-FL5 both       flat timing  +3.4     \-         +3.2  \-       \-     \-         top_closure.rst
-T10 kendal_mcr sign-off     +2.13    0          +3.25 \-       0      4,921      signoff_kendal_mcr.txt
-RT4 kendal_mcr route tail   +1.7     0          -3.5  \-       0      4,947      top_closure.rst
-F11 kendal_mcr final        +2.5     0          +3.1  \-       0      4,947      top_closure.rst
-FL6 both       flat timing  -10.1    \-         +3.1  \-       \-     \-         top_closure.rst
-T11 kendal_mcr sign-off     +2.42    0          +3.10 \-       0      4,947      top_closure.rst
-HO3 kendal_mcr hand-off     \-       \-         \-    \-       \-     \-         top_closure.rst
-IR2 kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         top_closure.rst
-RT5 kendal_mcr route tail   -4.1     -13.2      +0.7  \-       0      4,947      top_closure.rst
-F12 kendal_mcr final        +2.1     0          +3.2  \-       0      4,947      top_closure.rst
-FL7 both       flat timing  -11.2    \-         +3.2  \-       \-     \-         top_closure.rst
-T12 kendal_mcr sign-off     +1.92    0          +3.17 \-       0      4,947      top_closure.rst
-RT6 kendal_mcr route tail   -3.9     -10.9      +0.8  \-       0      4,947      top_closure.rst
-F13 kendal_mcr final        +2.7     0          +3.0  \-       0      4,947      top_closure.rst
-FL8 both       flat timing  -0.5     \-         +3.0  \-       \-     \-         top_closure.rst
-F14 kendal_mcr final        +2.7     0          +3.0  \-       0      4,947      top_closure.rst
-FL9 both       flat timing  +4.7     \-         +3.0  \-       \-     \-         top_closure.rst
-S9  mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      top_closure.rst
-T14 kendal_mcr sign-off     +2.91    0          +3.04 \-       0      4,947      signoff_kendal_mcr.txt
-HO4 kendal_mcr hand-off     \-       \-         \-    \-       \-     \-         top_closure.rst
-S10 mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      release.rst
-S11 mcr_slice  release bars +8.49    0          +3.62 \-       0      3,960      signoff_mcr_slice_release.txt
-RL4 both       release      \-       \-         \-    \-       \-     \-         release.rst
-RP1 kendal_mcr reset probe  \-       \-         \-    \-       \-     \-         runs.rst
-F15 mcr_slice  final        +0.6     0          +2.4  \-       0      3,966      release.rst
-S12 mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      release.rst
-P15 kendal_mcr placement    +0.2     0          -31.7 \-       \-     4,244      release.rst
-C12 kendal_mcr clock tree   -52.4    -4,841.4   +15.3 \-       \-     4,824      release.rst
-G14 kendal_mcr global route -21.1    -122.8     +10.2 0        \-     4,874      release.rst
-D17 kendal_mcr detail route +55.2    0          -28.7 0        67     4,874      release.rst
-I2  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         runs.rst
-RL5 both       release      \-       \-         \-    \-       \-     \-         release.rst
-VF1 both       views trial  \-       \-         \-    \-       \-     \-         runs.rst
-E12 kendal_mcr ECO pass 1   -35.0    -181.3     +2.7  \-       97     4,877      release.rst
-E13 kendal_mcr ECO pass 2   -60.8    -82.8      +1.9  \-       120    4,900      release.rst
-RT7 kendal_mcr route tail   \-       \-         \-    \-       \-     \-         release.rst
-TB1 kendal_mcr tail trial   +2.45    \-         +1.9  \-       \-     \-         release.rst
-RT8 kendal_mcr route tail   \-       \-         \-    \-       \-     \-         release.rst
-RT9 kendal_mcr route tail   -3.5     -3.5       +2.5  \-       0      4,929      release.rst
-F16 kendal_mcr final        -3.5     -3.5       +3.5  \-       0      4,929      release.rst
-S14 mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      release.rst
-IR3 kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         release.rst
-IR4 kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         release.rst
-I3  kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         release.rst
-T15 kendal_mcr sign-off     -4.71    -4.7       +3.54 \-       0      4,929      signoff_kendal_mcr_T15.txt
-=== ========== ============ ======== ========== ===== ======== ====== ========== ===============
+==== ========== ============ ======== ========== ===== ======== ====== ========== ===============
+run  level      stage        WNS (ps) TNS (ps)   hold  overflow DRC    area (um2) record
+==== ========== ============ ======== ========== ===== ======== ====== ========== ===============
+S1   mcr_slice  synthesis    \-       \-         \-    \-       \-     7,569 [#]_ sizing.rst
+P1   mcr_slice  placement    -29.4    -399.8     +4.0  \-       \-     3,084      slice_place.rst
+P2   kendal_mcr placement    -3,101.8 -4,752,628 +13.6 \-       \-     4,008      top_place.rst
+P3   mcr_slice  placement    +1.1     0          +9.7  0        \-     3,633      slice_place.rst
+P4   kendal_mcr placement    -274.0   -4,571     +7.8  60,420   \-     4,056      top_place.rst
+C1   mcr_slice  clock tree   +4.4     0          +0.9  \-       \-     3,876      slice_route.rst
+G1   mcr_slice  global route -6.8     -29.4      +1.4  0        \-     3,937      slice_route.rst
+D1   mcr_slice  detail route \-       \-         \-    0        4,583  \-         slice_route.rst
+C2   kendal_mcr clock tree   \-       \-         \-    \-       \-     \-         top_route.rst
+G2   kendal_mcr global route -5.8     -6.3       +7.9  0        \-     \-         top_route.rst
+D2   kendal_mcr detail route \-       \-         \-    0        17,984 \-         top_route.rst
+P5   kendal_mcr placement    +16.5    0          +1.1  \-       \-     4,032      top_route.rst
+C3   kendal_mcr clock tree   -29.5    -446.5     +6.4  \-       \-     4,764      top_route.rst
+G3   kendal_mcr global route -41.9    -1,519.2   -11.2 0        \-     4,886      top_route.rst
+D4   kendal_mcr detail route \-       \-         \-    0        13,463 \-         top_route.rst
+P6   mcr_slice  placement    -1.1     -1.1       +3.5  \-       \-     3,589      slice_route.rst
+D3   mcr_slice  detail route -45.9    \-         -5.9  0        0      3,937      slice_route.rst
+P7   kendal_mcr placement    +0.3     0          -18.7 \-       \-     4,040      top_route.rst
+C4   kendal_mcr clock tree   -2.5     -6.9       +16.0 \-       \-     4,670      top_route.rst
+G4   kendal_mcr global route -49.6    -288.1     -2.7  0        \-     4,797      top_route.rst
+E3   mcr_slice  ECO pass 1   -8.4     -30.7      -5.1  \-       \-     \-         slice_route.rst
+E4   mcr_slice  ECO pass 2   +0.6     0          +2.4  \-       0      3,966      slice_route.rst
+F1   mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      signoff_mcr_slice.txt
+D6   kendal_mcr detail route +77.4    0          -40.0 0        24,871 4,797      top_route.rst
+F2   kendal_mcr final        -84.6    -1,548.1   -10.3 \-       24,871 4,797      top_route.rst
+T2   kendal_mcr sign-off     -9.7     \-         -10.3 \-       \-     \-         top_route.rst
+G5   kendal_mcr global route \-       \-         \-    0        \-     \-         top_route.rst
+P8   kendal_mcr placement    +8.2     0          -19.2 \-       \-     4,245      top_route.rst
+C5   kendal_mcr clock tree   -21.8    -383.9     +11.4 \-       \-     4,854      top_route.rst
+F3   mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      signoff_mcr_slice.txt
+G6   kendal_mcr global route -5.7     -5.7       +7.1  0        \-     4,887      top_route.rst
+D7   kendal_mcr detail route +67.6    0          -26.2 0        7,362  4,887      top_route.rst
+F4   kendal_mcr final        -4.0     -5.2       -3.2  \-       7,362  4,887      top_route.rst
+T3   kendal_mcr sign-off     -4.0     \-         -3.2  \-       \-     \-         signoff_kendal_mcr_T3.txt
+P9   kendal_mcr placement    +7.1     0          -21.8 \-       \-     4,245      top_route.rst
+C6   kendal_mcr clock tree   -24.2    -443.0     +15.7 \-       \-     4,886      top_route.rst
+G7a  kendal_mcr global route -59.7    \-         +10.6 0        \-     \-         top_route.rst
+G7   kendal_mcr global route -58.5    \-         +10.8 0        \-     \-         top_route.rst
+P10  kendal_mcr placement    +7.1     0          -21.8 \-       \-     4,245      top_route.rst
+C7   kendal_mcr clock tree   -24.2    -443.0     +15.7 \-       \-     4,886      top_route.rst
+G8   kendal_mcr global route -30.3    -238.4     +10.9 0        \-     \-         top_route.rst
+D8   kendal_mcr detail route +67.2    0          -24.8 0        6,469  4,930      top_route.rst
+F5   kendal_mcr final        -102.8   -549.2     -11.0 \-       6,469  4,930      top_route.rst
+T4   kendal_mcr sign-off     -104.5   \-         -11.0 \-       \-     \-         signoff_kendal_mcr_T4.txt
+I1   kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         runs.rst
+B1   kendal_mcr mutants      \-       \-         \-    \-       \-     \-         runs.rst
+B2   mcr_slice  mutants      \-       \-         \-    \-       \-     \-         runs.rst
+S5   mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      signoff_mcr_slice.txt
+A1   \-         router trial \-       \-         \-    \-       8 / 0  \-         top_closure.rst
+X1   kendal_mcr crossings    \-       \-         \-    \-       \-     \-         top_closure.rst
+CT3  kendal_mcr clock tree   -32.2    -812.4     +15.8 \-       \-     4,762      top_closure.rst
+C8   kendal_mcr clock tree   -32.2    -812.4     +15.8 \-       \-     4,762      top_closure.rst
+G10  kendal_mcr global route -49.3    -381.9     +9.2  0        \-     4,838      top_closure.rst
+D9   kendal_mcr detail route \-       \-         \-    0        344    \-         top_closure.rst
+D10  kendal_mcr detail route \-       \-         \-    0        320    \-         top_closure.rst
+FL1  kendal_mcr flat timing  -88.2    \-         -19.1 \-       \-     \-         top_closure.rst
+R1   kendal_mcr IR item      \-       \-         \-    \-       \-     \-         top_closure.rst
+D11  kendal_mcr detail route \-       \-         \-    0        123    \-         top_closure.rst
+P12  kendal_mcr placement    +0.2     0          -31.7 \-       \-     4,244      top_closure.rst
+C9   kendal_mcr clock tree   -52.4    -4,841.4   +15.3 \-       \-     4,824      top_closure.rst
+G11  kendal_mcr global route -21.1    -122.8     +10.2 0        \-     4,874      top_closure.rst
+D12  kendal_mcr detail route \-       \-         \-    0        69     \-         top_closure.rst
+D13  kendal_mcr detail route \-       \-         \-    0        138    \-         top_closure.rst
+X2   kendal_mcr crossings    \-       \-         \-    \-       \-     \-         top_closure.rst
+D14  kendal_mcr detail route \-       \-         \-    0        67     \-         top_closure.rst
+P13  mcr_slice  placement    -1.1     -1.1       +3.5  \-       \-     3,589      release.rst
+C10  mcr_slice  clock tree   +4.4     0          +0.9  \-       \-     3,876      release.rst
+G12  mcr_slice  global route -9.5     -22.2      +1.0  0        \-     3,936      release.rst
+D15  mcr_slice  detail route +29.1    0          -31.3 0        0      3,936      release.rst
+E5   mcr_slice  ECO pass 1   -9.6     -36.7      -4.8  \-       0      3,945      release.rst
+E6   mcr_slice  ECO pass 2   +8.4     0          +3.9  \-       0      3,960      release.rst
+S6   mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      signoff_mcr_slice.txt
+P14  kendal_mcr placement    +1.0     0          -30.9 \-       \-     4,242      release.rst
+C11  kendal_mcr clock tree   -39.5    -1,231.0   +15.8 \-       \-     4,812      release.rst
+G13  kendal_mcr global route -20.3    -132.5     +11.5 0        \-     4,867      release.rst
+D16  kendal_mcr detail route -37.5    -185.1     -2.1  0        70     4,867      release.rst
+E7   kendal_mcr ECO pass 1   -29.4    -53.6      +5.1  \-       \-     \-         release.rst
+RL1  both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
+E8   kendal_mcr ECO pass 1   -29.4    -53.6      +5.1  \-       \-     \-         release.rst
+E9   kendal_mcr ECO pass 1   -29.4    -53.6      +5.1  \-       \-     \-         top_closure.rst
+E10  kendal_mcr ECO pass 1   -26.8    -50.9      +3.3  \-       55     4,872      top_closure.rst
+RT1  kendal_mcr route tail   -27.1    -57.4      +3.5  \-       0      4,872      top_closure.rst
+S7   mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      release.rst
+S8   mcr_slice  release bars +8.49    0          +3.62 \-       0      3,960      release.rst
+T6   kendal_mcr sign-off     -23.8    \-         +3.1  \-       0      4,872      signoff_kendal_mcr.txt
+FL2  both       flat timing  -21.3    \-         -2.1  \-       \-     \-         release.rst
+RL2  both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
+HO1  both       hand-off     \-       \-         \-    \-       \-     \-         release.rst
+E11  kendal_mcr ECO pass 2   +2.0     0          -5.0  \-       67     4,907      top_closure.rst
+RT2  kendal_mcr route tail   -4.9     -4.9       -4.6  \-       0      4,907      top_closure.rst
+F8   kendal_mcr final        +2.0     0          +3.2  \-       0      4,907      top_closure.rst
+T7   kendal_mcr sign-off     +0.64    0          +3.25 \-       0      4,907      release.rst
+FL3  both       flat timing  -4.2     \-         +3.2  \-       \-     \-         release.rst
+RL3  both       release      \-       \-         \-    \-       \-     \-         release_summary.txt
+HO2  both       hand-off     \-       \-         \-    \-       \-     \-         release.rst
+T8   kendal_mcr sign-off     +0.64    0          +3.25 \-       \-     \-         release.rst
+T9   kendal_mcr sign-off     +0.64    0          +3.25 \-       0      4,907      signoff_kendal_mcr.txt
+CT4  kendal_mcr clock tree   -44.1    -627.8     +15.1 \-       \-     4,825      top_closure.rst
+CT5  kendal_mcr clock tree   -44.1    -690.2     +15.3 \-       \-     4,818      top_closure.rst
+CT8  kendal_mcr clock tree   -45.5    -899.4     +13.4 \-       \-     4,826      top_closure.rst
+CT9  kendal_mcr clock tree   \-       \-         \-    \-       \-     \-         top_closure.rst
+IR1  kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         top_closure.rst
+RT3  kendal_mcr route tail   +1.4     0          -4.6  \-       0      4,921      top_closure.rst
+F9   kendal_mcr final        +2.1     0          +3.2  \-       0      4,921      top_closure.rst
+FL4  both       flat timing  -2.7     \-         +3.2  \-       \-     \-         top_closure.rst
+F10  kendal_mcr final        +2.1     0          +3.2  \-       0      4,921      top_closure.rst
+FL5  both       flat timing  +3.4     \-         +3.2  \-       \-     \-         top_closure.rst
+T10  kendal_mcr sign-off     +2.13    0          +3.25 \-       0      4,921      signoff_kendal_mcr.txt
+RT4  kendal_mcr route tail   +1.7     0          -3.5  \-       0      4,947      top_closure.rst
+F11  kendal_mcr final        +2.5     0          +3.1  \-       0      4,947      top_closure.rst
+FL6  both       flat timing  -10.1    \-         +3.1  \-       \-     \-         top_closure.rst
+T11  kendal_mcr sign-off     +2.42    0          +3.10 \-       0      4,947      top_closure.rst
+HO3  kendal_mcr hand-off     \-       \-         \-    \-       \-     \-         top_closure.rst
+IR2  kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         top_closure.rst
+RT5  kendal_mcr route tail   -4.1     -13.2      +0.7  \-       0      4,947      top_closure.rst
+F12  kendal_mcr final        +2.1     0          +3.2  \-       0      4,947      top_closure.rst
+FL7  both       flat timing  -11.2    \-         +3.2  \-       \-     \-         top_closure.rst
+T12  kendal_mcr sign-off     +1.92    0          +3.17 \-       0      4,947      top_closure.rst
+RT6  kendal_mcr route tail   -3.9     -10.9      +0.8  \-       0      4,947      top_closure.rst
+F13  kendal_mcr final        +2.7     0          +3.0  \-       0      4,947      top_closure.rst
+FL8  both       flat timing  -0.5     \-         +3.0  \-       \-     \-         top_closure.rst
+F14  kendal_mcr final        +2.7     0          +3.0  \-       0      4,947      top_closure.rst
+FL9  both       flat timing  +4.7     \-         +3.0  \-       \-     \-         top_closure.rst
+S9   mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      top_closure.rst
+T14  kendal_mcr sign-off     +2.91    0          +3.04 \-       0      4,947      signoff_kendal_mcr.txt
+HO4  kendal_mcr hand-off     \-       \-         \-    \-       \-     \-         top_closure.rst
+S10  mcr_slice  sign-off     +8.49    0          +3.62 \-       0      3,960      release.rst
+S11  mcr_slice  release bars +8.49    0          +3.62 \-       0      3,960      signoff_mcr_slice_release.txt
+RL4  both       release      \-       \-         \-    \-       \-     \-         release.rst
+RP1  kendal_mcr reset probe  \-       \-         \-    \-       \-     \-         runs.rst
+F15  mcr_slice  final        +0.6     0          +2.4  \-       0      3,966      release.rst
+S12  mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      release.rst
+P15  kendal_mcr placement    +0.2     0          -31.7 \-       \-     4,244      release.rst
+C12  kendal_mcr clock tree   -52.4    -4,841.4   +15.3 \-       \-     4,824      release.rst
+G14  kendal_mcr global route -21.1    -122.8     +10.2 0        \-     4,874      release.rst
+D17  kendal_mcr detail route +55.2    0          -28.7 0        67     4,874      release.rst
+I2   kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         runs.rst
+RL5  both       release      \-       \-         \-    \-       \-     \-         release.rst
+VF1  both       views trial  \-       \-         \-    \-       \-     \-         runs.rst
+E12  kendal_mcr ECO pass 1   -35.0    -181.3     +2.7  \-       97     4,877      release.rst
+E13  kendal_mcr ECO pass 2   -60.8    -82.8      +1.9  \-       120    4,900      release.rst
+RT7  kendal_mcr route tail   \-       \-         \-    \-       \-     \-         release.rst
+TB1  kendal_mcr tail trial   +2.45    \-         +1.9  \-       \-     \-         release.rst
+RT8  kendal_mcr route tail   \-       \-         \-    \-       \-     \-         release.rst
+RT9  kendal_mcr route tail   -3.5     -3.5       +2.5  \-       0      4,929      release.rst
+F16  kendal_mcr final        -3.5     -3.5       +3.5  \-       0      4,929      release.rst
+S14  mcr_slice  sign-off     +0.58    0          +2.44 \-       0      3,966      release.rst
+IR3  kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         release.rst
+IR4  kendal_mcr sign-off ir  \-       \-         \-    \-       \-     \-         release.rst
+I3   kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-         release.rst
+T15  kendal_mcr sign-off     -4.71    -4.7       +3.54 \-       0      4,929      signoff_kendal_mcr_T15.txt
+FL10 both       flat timing  -5.7     \-         +2.4  \-       \-     \-         release.rst
+HO5  kendal_mcr hand-off     \-       \-         \-    \-       \-     \-         release.rst
+==== ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.
 

@@ -193,7 +193,8 @@ def reference_arrivals(path, sdc):
     return late.pop(), early.pop()
 
 
-ITEM = re.compile(r"^(-?[0-9.eE+-]+) ns \(at least 0\), (\S+) to (\S+)$")
+# A failing item adds how many endpoints miss, and by how much in all
+ITEM = re.compile(r"^(-?[0-9.eE+-]+) ns \(at least 0\), (\S+) to (\S+?)(?:; \d+ of \d+ endpoints miss, by [0-9.eE+-]+ ns in all)?$")
 
 
 def signoff_items(report):

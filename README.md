@@ -148,8 +148,12 @@ patch was lost with the old machine; the fix was written again in
 `flow/views.tcl`, set for the top's views only (`INPUT_DRIVER`,
 `MIN_VIEW` in `flow/handoff.mk`). The slice's SS model written by the
 changed script is byte for byte F15's (VF1), so no slice or top stage
-changes; the read-back on the final top's views is not yet run
-(`runs/release.rst`, "Read-back of the top's views").
+changes. On F16's views (HO5) the read-back passes 17 of 18 items: output
+setup and hold within 3.4 ps of sign-off at SS and FF, input setup at FF
++0.5 ps; it fails input setup at SS, where the model reads `req_valid[4]`
+(F16's failing input, whose pin drives 27.4 fF) at -43.9 ps against
+sign-off's -4.7 ps, 39.2 ps pessimistic, for a reason not yet read
+(`runs/release.rst`).
 
 Release 1.0 is being built. RL4 (`runs/release.rst`), one `make signoff`
 from a fresh clone of commit 5c3577d, built and signed off the slice (S10,
