@@ -342,8 +342,11 @@ top's T4.
        only; the slice's SS model that the changed
        script writes is byte for byte F15's (VF1). On F16's views (HO5) the
        read-back passes 17 of 18 items (output hold within 3.4 ps); input
-       setup at SS at ``req_valid[4]`` reads 39.2 ps pessimistic, cause not
-       yet read. Open until the read-back passes.
+       setup at SS at ``req_valid[4]`` reads 39.2 ps pessimistic: the check
+       keeps the driver's delay, which the level above counts again, and
+       leaving out the delay into the wire (VF2) overshoots to 20.7 ps
+       optimistic; the driver's delay into the model's pin capacitance is to
+       be left out. Open until the read-back passes.
      - The read-back on HO4 (13 of 16 items), on the fixed copies (18 of 18)
        and on a bad input, the SS model in the FF model's place (6 items
        failed).

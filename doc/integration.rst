@@ -308,7 +308,8 @@ both changes passed 18 of
 18. On the views of the release's top F16 with both (HO5), 17 of 18 items
 passed: output setup and hold within 3.4 ps, input setup at FF within
 0.5 ps; input setup at SS at ``req_valid[4]``, whose pin drives 27.4 fF, read
-39.2 ps pessimistic (``runs/release.rst``). Until the read-back passes, time
+39.2 ps pessimistic, since its check keeps the SDC driver's delay into the
+wire (``runs/release.rst``). Until the read-back passes, time
 the input paths on the block's netlist and SPEF where that margin matters.
 
 The slice's abstract cuts windows round its pins so that the top's router can

@@ -163,6 +163,7 @@ I3   kendal_mcr IR analysis  \-       \-         \-    \-       \-     \-       
 T15  kendal_mcr sign-off     -4.71    -4.7       +3.54 \-       0      4,929      signoff_kendal_mcr_T15.txt
 FL10 both       flat timing  -5.7     \-         +2.4  \-       \-     \-         release.rst
 HO5  kendal_mcr hand-off     \-       \-         \-    \-       \-     \-         release.rst
+VF2  kendal_mcr views trial  \-       \-         \-    \-       \-     \-         release.rst
 ==== ========== ============ ======== ========== ===== ======== ====== ========== ===============
 
 .. [#] Yosys's chip area, the seven macros (4,916 um2) included.

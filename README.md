@@ -152,8 +152,10 @@ changes. On F16's views (HO5) the read-back passes 17 of 18 items: output
 setup and hold within 3.4 ps of sign-off at SS and FF, input setup at FF
 +0.5 ps; it fails input setup at SS, where the model reads `req_valid[4]`
 (F16's failing input, whose pin drives 27.4 fF) at -43.9 ps against
-sign-off's -4.7 ps, 39.2 ps pessimistic, for a reason not yet read
-(`runs/release.rst`).
+sign-off's -4.7 ps, 39.2 ps pessimistic: its check keeps the SDC driver's
+delay, which the level above counts again; the fix (leave out the driver's
+delay into the model's pin capacitance) is not yet written
+(`runs/release.rst`, VF2).
 
 Release 1.0 is being built. RL4 (`runs/release.rst`), one `make signoff`
 from a fresh clone of commit 5c3577d, built and signed off the slice (S10,
